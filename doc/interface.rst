@@ -1,6 +1,6 @@
-=====================
+=======================
 erythrite-rcc interface
-=====================
+=======================
 
 erythrite-rcc tracks every outstanding remote get of one network port. The get
 engine issues a request for each get, the network returns the get as response
