@@ -18,4 +18,4 @@ help:
 	@echo "targets: test ci model bench early place signoff views clean"
 
 -include flow/flow.mk
--include tests/tests.mk
+-include $(wildcard tests/*.mk)

@@ -430,13 +430,14 @@ within 4 cycles of the domain's clock.
        transaction in progress resumes after release; counters read 0 after
        release
    * - axil_aresetn alone
-     - 4 ``clk_reg`` cycles, with ``rst_n`` high
+     - 4 rising edges of ``clk_reg``, with ``rst_n`` high
      - resets the AXI4-Lite slave and the registers to their reset values;
        the core keeps running and uses CTRL's reset value from the next cycle;
        a transaction in progress is abandoned
    * - both
-     - 16 ``clk`` cycles for ``rst_n``, then ``axil_aresetn`` for 4 more
-       ``clk_reg`` cycles after ``rst_n`` rises
+     - 16 ``clk`` cycles for ``rst_n``, then ``axil_aresetn`` until 4 rising
+       edges of ``clk_reg`` have passed after ``rst_n`` rises (``clk_reg``
+       restarts at the second ``clk`` edge after release)
      - power-up: both are asserted together and ``rst_n`` is released first,
        because the register domain takes its reset only while ``clk_reg`` runs
 
