@@ -256,6 +256,9 @@ Resource collisions
      - every update is applied, one per cycle
    * - request and its first fragment in consecutive cycles
      - the fragment is applied after the line is opened
+   * - request and a fragment of its transfer accepted at the same edge
+     - the fragment is taken as earlier than the request: it is dropped as
+       stale and ``STALE_FRAGMENTS`` counts it
    * - fragment of a transfer while its open waits in the bank for a free way
        or a spill credit
      - the bank takes no fragment until the open has left its input buffer,
@@ -304,6 +307,11 @@ Error cases
    * - fragment that finds its line absent at the memory (fill with
        present = 0)
      - dropped, ``BANK_ERRORS`` counts each such fragment
+   * - fragment beyond the transfer's length, after its completion
+     - dropped, ``STALE_FRAGMENTS`` counts it if its slot was already free when
+       it was checked, otherwise ``BANK_ERRORS`` counts it (the bank finds the
+       line at zero or absent, and a fill request it causes returns with
+       present = 0)
    * - fill for an ID with no pending fill request, or a fill requested before
        a core reset
      - accepted and discarded, ``BANK_ERRORS`` counts it
@@ -411,11 +419,11 @@ Resets
 ======
 
 Both resets are synchronous and active low. A handshake may still complete at
-the first edge at which a reset is sampled low, and is then lost in the reset.
-From the second such edge until the logic behind a port leaves reset, every
-ready and valid output of that domain is low, so no port accepts a transfer
-while the logic behind it is in reset. After release the outputs rise again
-within 4 cycles of the domain's clock.
+the first two edges at which a reset is sampled low, and is then lost in the
+reset. From the third such edge until the logic behind a port leaves reset,
+every ready and valid output of that domain is low, so no port accepts a
+transfer while the logic behind it is in reset. After release the outputs rise
+again within 4 cycles of the domain's clock.
 
 .. list-table::
    :header-rows: 1
@@ -442,7 +450,9 @@ within 4 cycles of the domain's clock.
        because the register domain takes its reset only while ``clk_reg`` runs
 
 The first request, fragment or fill may be offered in the first cycle after a
-reset ends and is accepted when ready is high. The memory side must not return
+reset ends and is accepted when ready is high. At power-up nothing may be
+offered on any port until both resets have ended, because CTRL is unknown
+until the register domain has taken its reset. The memory side must not return
 a fill after ``rst_n`` rises for a fill request sent before it; a bank that
 receives one regardless discards it as an unexpected fill if no request for
 that ID is pending. A core reset loses every outstanding transfer, so the get
