@@ -201,9 +201,9 @@ Fragment
    A fragment whose ID matches an outstanding transfer subtracts its byte count
    from bytes remaining and 1 from fragments outstanding. When bytes remaining
    reaches zero, one completion is sent and the slot is free again. Its slot
-   becomes free for a new request once the completion has been accepted on
-   ``cpl_*`` plus at most 8 cycles. A request for that slot before then is a
-   duplicate (see Error cases).
+   becomes free for a new request at the 9th ``clk`` edge after the
+   completion's handshake on ``cpl_*``. A request for that slot accepted
+   earlier may be taken as a duplicate (see Error cases).
 
 Order
    A response fragment that is accepted after the request of its transfer is
@@ -229,12 +229,26 @@ Throughput
 Capacity
    The request table holds 1,024 slots. The four banks cache 256 lines each.
    When a bank needs a way for a new line and every way of the set is in use,
-   the least recently used unlocked line is spilled on ``spill_*``. A fragment
+   a line chosen by the replacement rule below is spilled on ``spill_*``. A fragment
    whose line is not cached is queued in its bank (MISS_DEPTH entries), and the
    bank sends a fill request for the transfer unless one is pending. The
    memory side returns the line on ``fill_*`` in any order relative to other
    fill requests, and the bank replays the queued fragments after installing
    it.
+
+Replacement
+   A line's way within its set is chosen by tree pseudo-LRU. Each set has
+   three bits (b0, b1, b2), all 0 after reset. Every fragment applied to a
+   line in way w, and every install into way w, sets b0 to the inverse of
+   w[1], and sets b1 (for ways 0 and 1) or b2 (for ways 2 and 3) to the
+   inverse of w[0]. An install takes the lowest-numbered invalid way of the
+   set. When all four ways are valid it takes the way that the bits point at:
+   the pair of ways 2 and 3 when b0 is 1, else the pair of ways 0 and 1, and
+   within the pair the odd way when its bit is 1, else the even way. A locked
+   line (one with an update in the pipeline or with fragments waiting to be
+   replayed) is passed over: the other pair is taken when the pair pointed at
+   has no unlocked way, and the other way of the pair when the one pointed at
+   is locked.
 
 Context memory
    The memory side keeps each spilled line by its transfer ID and answers each
@@ -383,7 +397,8 @@ zero and changes nothing. Writes to read-only registers are ignored with OKAY.
      - SPILLS
      - RO
      - 0
-     - lines spilled
+     - lines chosen as victims, counted when evicted and before they leave on
+       ``spill_*``
    * - 0x28
      - FILLS
      - RO
@@ -403,7 +418,9 @@ zero and changes nothing. Writes to read-only registers are ignored with OKAY.
 Counters are 32 bits and wrap. They count in the core domain, and a read
 returns the value of the ``clk_reg`` edge at which the read address is taken.
 With CTRL bit 0 clear, ``req_ready`` stays low. With CTRL bit 1 clear,
-``rsp_ready`` stays low.
+``rsp_ready`` stays low. A CTRL write takes effect at the ports within 8
+``clk`` cycles of its write response. REQUESTS and FRAGMENTS count every
+handshake, dropped ones included, and FILLS counts every fill handshake.
 
 Clocking of the register port
 =============================

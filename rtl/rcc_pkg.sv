@@ -1,7 +1,7 @@
 package rcc_pkg;
 
   // miss queue entries per bank, accepted range 8 to 24
-  localparam int MISS_DEPTH = 16;
+  localparam int MISS_DEPTH = 23;
 
   // field widths
   localparam int ID_W = 32;

@@ -1,0 +1,2929 @@
+`timescale 1ns/1ps
+
+module rcc_tb;
+
+  import rcc_pkg::REG_ID;
+  import rcc_pkg::REG_CTRL;
+  import rcc_pkg::REG_SCRATCH;
+  import rcc_pkg::REG_STATUS;
+  import rcc_pkg::REG_REQUESTS;
+  import rcc_pkg::REG_SPILLS;
+  import rcc_pkg::BLOCK_ID;
+  import rcc_pkg::id_hash;
+
+  localparam int SLOTS = 1024;
+  localparam int COUNTERS = 9;
+  localparam int CASE_WORDS = 4096;
+  localparam int RETIRE_MARGIN = 12;
+  localparam int RETIRE_EDGES = 9;
+  localparam int MISS_DEPTH_LIMIT = 24;
+  localparam int SET_COUNT = 256;
+  localparam int QUIET_EDGES = 20;
+  localparam int PRESSURE_EDGES = 100;
+  localparam int BEYOND_CHECK_EDGES = 64;
+
+  // counter order follows the register map
+  localparam int C_REQUESTS = 0;
+  localparam int C_FRAGMENTS = 1;
+  localparam int C_COMPLETIONS = 2;
+  localparam int C_STALE = 3;
+  localparam int C_MISSES = 4;
+  localparam int C_SPILLS = 5;
+  localparam int C_FILLS = 6;
+  localparam int C_REQ_ERRORS = 7;
+  localparam int C_BANK_ERRORS = 8;
+
+  // case file opcodes, written by model/rcc_ref.py
+  localparam logic [7:0] OP_END = 8'h00;
+  localparam logic [7:0] OP_REQ = 8'h01;
+  localparam logic [7:0] OP_RSP = 8'h02;
+  localparam logic [7:0] OP_WAIT = 8'h03;
+  localparam logic [7:0] OP_DRAIN = 8'h04;
+  localparam logic [7:0] OP_EXPECT_CPL = 8'h05;
+  localparam logic [7:0] OP_CHECK_CPL = 8'h06;
+  localparam logic [7:0] OP_REG_WRITE = 8'h07;
+  localparam logic [7:0] OP_REG_READ = 8'h08;
+  localparam logic [7:0] OP_MEM_DROP = 8'h09;
+  localparam logic [7:0] OP_FILL_INJECT = 8'h0A;
+  localparam logic [7:0] OP_CPL_READY = 8'h0B;
+  localparam logic [7:0] OP_SPILL_READY = 8'h0C;
+  localparam logic [7:0] OP_FILL_LATENCY = 8'h0D;
+  localparam logic [7:0] OP_CORE_RESET = 8'h0E;
+  localparam logic [7:0] OP_MEM_HOLD = 8'h0F;
+  localparam logic [7:0] OP_MEM_RELEASE = 8'h10;
+
+  typedef enum logic [1:0] {
+    SLOT_FREE,
+    SLOT_OPEN,
+    SLOT_DONE,
+    SLOT_RETIRE
+  } slot_state_t;
+
+  typedef struct {
+    logic [127:0] data;
+    longint       due;
+    bit           held;
+    bit           stale;
+    bit           unexpected;
+  } fill_entry_t;
+
+  typedef enum logic [2:0] {
+    EVENT_OPEN,
+    EVENT_HIT,
+    EVENT_MISS,
+    EVENT_FILL,
+    EVENT_OTHER
+  } set_event_t;
+
+  // ports
+  logic         clk;
+  logic         rst_n;
+  logic         axil_aresetn;
+  logic         clk_reg_phase;
+  logic         req_valid;
+  logic [95:0]  req_data;
+  logic         req_ready;
+  logic         rsp_valid;
+  logic [63:0]  rsp_data;
+  logic         rsp_ready;
+  logic         cpl_valid;
+  logic [63:0]  cpl_data;
+  logic         cpl_ready;
+  logic         spill_valid;
+  logic [127:0] spill_data;
+  logic         spill_ready;
+  logic         fill_valid;
+  logic [127:0] fill_data;
+  logic         fill_ready;
+  logic         axil_awvalid;
+  logic [7:0]   axil_awaddr;
+  logic         axil_awready;
+  logic         axil_wvalid;
+  logic [31:0]  axil_wdata;
+  logic [3:0]   axil_wstrb;
+  logic         axil_wready;
+  logic         axil_bvalid;
+  logic [1:0]   axil_bresp;
+  logic         axil_bready;
+  logic         axil_arvalid;
+  logic [7:0]   axil_araddr;
+  logic         axil_arready;
+  logic         axil_rvalid;
+  logic [31:0]  axil_rdata;
+  logic [1:0]   axil_rresp;
+  logic         axil_rready;
+  logic         scan_en;
+  logic         test_mode;
+  logic [11:0]  scan_in;
+  logic [11:0]  scan_out;
+
+  rcc_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .axil_aresetn(axil_aresetn),
+    .clk_reg_phase(clk_reg_phase),
+    .req_valid(req_valid),
+    .req_data(req_data),
+    .req_ready(req_ready),
+    .rsp_valid(rsp_valid),
+    .rsp_data(rsp_data),
+    .rsp_ready(rsp_ready),
+    .cpl_valid(cpl_valid),
+    .cpl_data(cpl_data),
+    .cpl_ready(cpl_ready),
+    .spill_valid(spill_valid),
+    .spill_data(spill_data),
+    .spill_ready(spill_ready),
+    .fill_valid(fill_valid),
+    .fill_data(fill_data),
+    .fill_ready(fill_ready),
+    .axil_awvalid(axil_awvalid),
+    .axil_awaddr(axil_awaddr),
+    .axil_awready(axil_awready),
+    .axil_wvalid(axil_wvalid),
+    .axil_wdata(axil_wdata),
+    .axil_wstrb(axil_wstrb),
+    .axil_wready(axil_wready),
+    .axil_bvalid(axil_bvalid),
+    .axil_bresp(axil_bresp),
+    .axil_bready(axil_bready),
+    .axil_arvalid(axil_arvalid),
+    .axil_araddr(axil_araddr),
+    .axil_arready(axil_arready),
+    .axil_rvalid(axil_rvalid),
+    .axil_rdata(axil_rdata),
+    .axil_rresp(axil_rresp),
+    .axil_rready(axil_rready),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // checkers
+  logic checks_on;
+  int reset_errors;
+  int axil_errors;
+
+  rcc_reset_checker u_reset_checker (
+    .clk(clk),
+    .enable(checks_on),
+    .rst_n(rst_n),
+    .axil_aresetn(axil_aresetn),
+    .clk_reg_phase(clk_reg_phase),
+    .req_valid(req_valid),
+    .req_ready(req_ready),
+    .rsp_valid(rsp_valid),
+    .rsp_ready(rsp_ready),
+    .cpl_valid(cpl_valid),
+    .cpl_ready(cpl_ready),
+    .spill_valid(spill_valid),
+    .spill_ready(spill_ready),
+    .fill_valid(fill_valid),
+    .fill_ready(fill_ready),
+    .axil_awvalid(axil_awvalid),
+    .axil_awready(axil_awready),
+    .axil_wvalid(axil_wvalid),
+    .axil_wready(axil_wready),
+    .axil_bvalid(axil_bvalid),
+    .axil_bready(axil_bready),
+    .axil_arvalid(axil_arvalid),
+    .axil_arready(axil_arready),
+    .axil_rvalid(axil_rvalid),
+    .axil_rready(axil_rready),
+    .error_count(reset_errors)
+  );
+
+  rcc_axil_checker u_axil_checker (
+    .clk(clk),
+    .enable(checks_on),
+    .clk_reg_phase(clk_reg_phase),
+    .axil_aresetn(axil_aresetn),
+    .axil_awvalid(axil_awvalid),
+    .axil_awaddr(axil_awaddr),
+    .axil_awready(axil_awready),
+    .axil_wvalid(axil_wvalid),
+    .axil_wdata(axil_wdata),
+    .axil_wstrb(axil_wstrb),
+    .axil_wready(axil_wready),
+    .axil_bvalid(axil_bvalid),
+    .axil_bresp(axil_bresp),
+    .axil_bready(axil_bready),
+    .axil_arvalid(axil_arvalid),
+    .axil_araddr(axil_araddr),
+    .axil_arready(axil_arready),
+    .axil_rvalid(axil_rvalid),
+    .axil_rdata(axil_rdata),
+    .axil_rresp(axil_rresp),
+    .axil_rready(axil_rready),
+    .error_count(axil_errors)
+  );
+
+  // clock
+  real period_ns;
+
+  initial begin
+    period_ns = 1.25;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // run control
+  string test_name;
+  bit trace;
+  int unsigned seed;
+  int errors;
+  longint cycle;
+  longint last_activity;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 100) begin
+      $display("BENCH FAIL cycle %0d: %s", cycle, message);
+    end
+  endfunction
+
+  // xorshift, so that runs repeat whatever the simulator seeds
+  logic [31:0] rng_state;
+
+  function automatic logic [31:0] rand32();
+    rng_state = rng_state ^ (rng_state << 13);
+    rng_state = rng_state ^ (rng_state >> 17);
+    rng_state = rng_state ^ (rng_state << 5);
+    return rng_state;
+  endfunction
+
+  function automatic int unsigned below(int unsigned limit);
+    if (limit == 0) begin
+      return 0;
+    end
+    return rand32() % limit;
+  endfunction
+
+  function automatic bit chance(int unsigned percent);
+    return below(100) < percent;
+  endfunction
+
+  function automatic logic [31:0] make_id(int slot, logic [13:0] generation, logic [7:0] hash);
+    logic [23:0] low;
+    logic [7:0] top;
+    low = {generation, slot[9:0]};
+    top = hash ^ low[7:0] ^ low[15:8] ^ low[23:16];
+    return {top, low};
+  endfunction
+
+  // sampled outputs, taken in mid cycle and used at the next edge
+  logic req_ready_s;
+  logic rsp_ready_s;
+  logic cpl_valid_s;
+  logic [63:0] cpl_data_s;
+  logic spill_valid_s;
+  logic [127:0] spill_data_s;
+  logic fill_ready_s;
+  logic phase_s;
+  logic awready_s;
+  logic wready_s;
+  logic bvalid_s;
+  logic [1:0] bresp_s;
+  logic arready_s;
+  logic rvalid_s;
+  logic [31:0] rdata_s;
+  logic [1:0] rresp_s;
+
+  always @(negedge clk) begin
+    req_ready_s = req_ready;
+    rsp_ready_s = rsp_ready;
+    cpl_valid_s = cpl_valid;
+    cpl_data_s = cpl_data;
+    spill_valid_s = spill_valid;
+    spill_data_s = spill_data;
+    fill_ready_s = fill_ready;
+    phase_s = clk_reg_phase;
+    awready_s = axil_awready;
+    wready_s = axil_wready;
+    bvalid_s = axil_bvalid;
+    bresp_s = axil_bresp;
+    arready_s = axil_arready;
+    rvalid_s = axil_rvalid;
+    rdata_s = axil_rdata;
+    rresp_s = axil_rresp;
+  end
+
+  // scoreboard
+  slot_state_t slot_state [SLOTS];
+  logic [31:0] slot_id [SLOTS];
+  logic [31:0] slot_length [SLOTS];
+  logic [31:0] slot_remaining [SLOTS];
+  logic [15:0] slot_count [SLOTS];
+  logic [15:0] slot_applied [SLOTS];
+  logic [7:0] slot_queue [SLOTS];
+  logic [7:0] slot_flags [SLOTS];
+  longint slot_done_cycle [SLOTS];
+  longint slot_cpl_cycle [SLOTS];
+  bit slot_poisoned [SLOTS];
+  bit slot_planned [SLOTS];
+  int pending_req [SLOTS];
+  logic [31:0] plan_id [SLOTS];
+  logic [13:0] slot_generation [SLOTS];
+  int unsigned plan_bytes [SLOTS][$];
+  int active_slots [$];
+
+  logic [31:0] expect_count [COUNTERS];
+  bit bank_errors_exact;
+  bit misses_exact;
+  int stale_or_bank;
+  int same_edge_pairs;
+  longint beyond_cycles [SLOTS][$];
+  bit beyond_ids [logic [31:0]];
+  int fill_requests_seen;
+  int done_waiting;
+  logic [63:0] cpl_log [$];
+  logic [63:0] cpl_expected [$];
+
+  bit latency_probe;
+  int latency_max;
+  int latency_last;
+
+  // replacement model, exact only for sets that the bench keeps quiet
+  logic [31:0] way_id [SET_COUNT][4];
+  bit way_valid [SET_COUNT][4];
+  logic [2:0] plru [SET_COUNT];
+  bit set_exact [SET_COUNT];
+  longint set_last_event [SET_COUNT];
+  logic [31:0] set_last_id [SET_COUNT];
+  set_event_t set_last_kind [SET_COUNT];
+  int set_live [SET_COUNT];
+  int set_victims [SET_COUNT];
+  bit victim_expected [logic [31:0]];
+  int miss_waiting [logic [31:0]];
+  longint last_pressure;
+  int victims_checked;
+
+  // drivers and sinks
+  logic [95:0] req_queue [$];
+  logic [63:0] rsp_queue [$];
+  int req_idle_percent;
+  int rsp_idle_percent;
+  int fill_idle_percent;
+  int cpl_ready_mode;
+  int cpl_ready_percent;
+  int spill_ready_mode;
+  int spill_ready_percent;
+  bit junk_in_reset;
+  bit random_inputs;
+  bit power_up_hold;
+  bit rsp_with_request;
+
+  // context memory
+  logic [63:0] memory_line [logic [31:0]];
+  bit memory_drop [logic [31:0]];
+  bit fill_requested [logic [31:0]];
+  fill_entry_t fill_list [$];
+  fill_entry_t fill_current;
+  int fill_latency_min;
+  int fill_latency_max;
+  bit fill_hold;
+  bit fill_hold_keep;
+
+  // resets
+  localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
+  bit sb_on;
+  bit both_reset_start;
+  bit both_reset_any_edge;
+  int core_reset_length;
+  int core_low_edges;
+  bit core_reset_start;
+  int core_high_edges;
+  int reg_reset_length;
+  int reg_low_edges;
+  bit reg_reset_start;
+  logic [31:0] ctrl_expected;
+  longint ctrl_settled_cycle;
+
+  // AXI4-Lite master, advanced only at clk_reg edges
+  logic [43:0] write_queue [$];
+  logic [7:0] read_queue [$];
+  logic [2:0] write_results [$];
+  logic [34:0] read_results [$];
+  int write_tickets;
+  int read_tickets;
+  bit write_busy;
+  bit read_busy;
+  int axil_idle_percent;
+  int axil_ready_percent;
+
+  // traffic
+  bit traffic_requests;
+  bit traffic_fragments;
+  int traffic_max_active;
+  int traffic_request_percent;
+  int traffic_max_fragments;
+  int traffic_max_length;
+  int traffic_count_skew_percent;
+  int traffic_burst;
+  int burst_left;
+  int burst_slot;
+  logic [7:0] hot_hash [16];
+  int hot_count;
+  int hot_percent;
+
+  // fragment stream for the throughput figures
+  int stream_mode;
+  logic [31:0] stream_ids [2];
+  bit stream_toggle;
+  bit stream_requests;
+  int stream_fires;
+  int window_left;
+  int window_fires;
+  int rsp_stall_cycles;
+
+  function automatic void clear_expected_counters();
+    for (int i = 0; i < COUNTERS; i++) begin
+      expect_count[i] = 0;
+    end
+    bank_errors_exact = 1'b1;
+    misses_exact = 1'b1;
+    stale_or_bank = 0;
+    fill_requests_seen = 0;
+  endfunction
+
+  function automatic void bump(int index);
+    expect_count[index] = expect_count[index] + 1;
+  endfunction
+
+  // replacement model
+  function automatic void set_reset_all();
+    for (int set_index = 0; set_index < SET_COUNT; set_index++) begin
+      for (int way = 0; way < 4; way++) begin
+        way_valid[set_index][way] = 1'b0;
+        way_id[set_index][way] = '0;
+      end
+      plru[set_index] = 3'b000;
+      set_exact[set_index] = 1'b1;
+      set_last_event[set_index] = -1000;
+      set_last_id[set_index] = '0;
+      set_last_kind[set_index] = EVENT_OTHER;
+      set_live[set_index] = 0;
+      set_victims[set_index] = 0;
+    end
+    victim_expected.delete();
+    miss_waiting.delete();
+  endfunction
+
+  function automatic int way_of(int set_index, logic [31:0] id);
+    for (int way = 0; way < 4; way++) begin
+      if (way_valid[set_index][way] && way_id[set_index][way] == id) begin
+        return way;
+      end
+    end
+    return -1;
+  endfunction
+
+  // a lost set may hold fragments in flight whose hit or miss is no longer known
+  function automatic void set_lose(int set_index);
+    logic [31:0] dropped [$];
+    set_exact[set_index] = 1'b0;
+    misses_exact = 1'b0;
+    foreach (victim_expected[id]) begin
+      if (int'(id_hash(id)) == set_index) begin
+        dropped.push_back(id);
+      end
+    end
+    foreach (dropped[i]) begin
+      victim_expected.delete(dropped[i]);
+    end
+    set_victims[set_index] = 0;
+  endfunction
+
+  function automatic bit fill_pending_in_set(int set_index);
+    foreach (fill_requested[id]) begin
+      if (int'(id_hash(id)) == set_index) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // An operation is ordered against the one before it in its set only when they are
+  // far apart and no port has pushed back, since a stalled bank may reorder opens,
+  // fragments and fills. Back-to-back hits or misses of one line are safe.
+  function automatic void set_event(logic [31:0] id, set_event_t kind);
+    int set_index;
+    bit quiet;
+    set_index = int'(id_hash(id));
+    quiet = cycle - set_last_event[set_index] >= QUIET_EDGES && cycle - last_pressure >= PRESSURE_EDGES;
+    if (!set_exact[set_index] && quiet && set_live[set_index] == 0 && !fill_pending_in_set(set_index)) begin
+      // every line of the set has completed, so every way is invalid and only the bits are unknown
+      set_exact[set_index] = 1'b1;
+      for (int way = 0; way < 4; way++) begin
+        way_valid[set_index][way] = 1'b0;
+      end
+      plru[set_index] = 3'bxxx;
+    end
+    if (kind == set_last_kind[set_index] && id == set_last_id[set_index] && (kind == EVENT_HIT || kind == EVENT_MISS) &&
+        cycle - last_pressure >= PRESSURE_EDGES) begin
+      quiet = 1'b1;
+    end
+    if (set_exact[set_index] && (!quiet || set_victims[set_index] != 0)) begin
+      if (trace) $display("trace %0d set %h lost at %h kind %0d: gap %0d pressure %0d victims %0d", cycle, set_index, id, kind, cycle - set_last_event[set_index], cycle - last_pressure, set_victims[set_index]);
+      set_lose(set_index);
+    end
+    set_last_event[set_index] = cycle;
+    set_last_id[set_index] = id;
+    set_last_kind[set_index] = kind;
+  endfunction
+
+  function automatic void set_touch(int set_index, int way);
+    logic [1:0] index;
+    index = 2'(way);
+    plru[set_index][0] = ~index[1];
+    if (index[1]) begin
+      plru[set_index][2] = ~index[0];
+    end else begin
+      plru[set_index][1] = ~index[0];
+    end
+  endfunction
+
+  function automatic void set_install(logic [31:0] id);
+    int set_index;
+    int way;
+    logic pair;
+    logic odd;
+    set_index = int'(id_hash(id));
+    if (!set_exact[set_index]) begin
+      return;
+    end
+    way = -1;
+    for (int candidate = 3; candidate >= 0; candidate--) begin
+      if (!way_valid[set_index][candidate]) begin
+        way = candidate;
+      end
+    end
+    if (way < 0) begin
+      pair = plru[set_index][0];
+      odd = pair ? plru[set_index][2] : plru[set_index][1];
+      if ($isunknown({pair, odd})) begin
+        set_lose(set_index);
+        return;
+      end
+      way = int'({pair, odd});
+      victim_expected[way_id[set_index][way]] = 1'b1;
+      set_victims[set_index]++;
+    end
+    way_id[set_index][way] = id;
+    way_valid[set_index][way] = 1'b1;
+    set_touch(set_index, way);
+  endfunction
+
+  function automatic void set_spill(logic [31:0] id);
+    int set_index;
+    string expected;
+    set_index = int'(id_hash(id));
+    if (victim_expected.exists(id)) begin
+      victim_expected.delete(id);
+      set_victims[set_index]--;
+      set_last_event[set_index] = cycle;
+      set_last_kind[set_index] = EVENT_OTHER;
+      victims_checked++;
+      return;
+    end
+    if (set_exact[set_index]) begin
+      expected = "";
+      for (int way = 0; way < 4; way++) begin
+        expected = {expected, $sformatf(" way %0d %h%s", way, way_id[set_index][way], way_valid[set_index][way] ? "" : " (invalid)")};
+      end
+      fail($sformatf("spill of %h from set %h, which the replacement rule does not choose (bits %b,%s)",
+                     id, set_index, plru[set_index], expected));
+      set_lose(set_index);
+    end
+  endfunction
+
+  function automatic void check_victims(string where);
+    foreach (victim_expected[id]) begin
+      fail($sformatf("%s: line %h was chosen as the victim by the replacement rule but never spilled", where, id));
+    end
+    victim_expected.delete();
+    for (int set_index = 0; set_index < SET_COUNT; set_index++) begin
+      set_victims[set_index] = 0;
+    end
+  endfunction
+
+  function automatic void clear_core_model(bit keep_held);
+    fill_entry_t kept [$];
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      slot_state[slot] = SLOT_FREE;
+      slot_poisoned[slot] = 1'b0;
+      slot_planned[slot] = 1'b0;
+      pending_req[slot] = 0;
+      plan_bytes[slot].delete();
+      beyond_cycles[slot].delete();
+    end
+    beyond_ids.delete();
+    set_reset_all();
+    active_slots.delete();
+    burst_left = 0;
+    cpl_shown_last = 1'b0;
+    spill_shown_last = 1'b0;
+    cpl_fire_last = 1'b0;
+    spill_fire_last = 1'b0;
+    done_waiting = 0;
+    req_queue.delete();
+    rsp_queue.delete();
+    stream_mode = 0;
+    clear_expected_counters();
+    memory_line.delete();
+    memory_drop.delete();
+    fill_requested.delete();
+    kept.delete();
+    foreach (fill_list[i]) begin
+      if (keep_held && fill_list[i].held) begin
+        fill_list[i].stale = 1'b1;
+        kept.push_back(fill_list[i]);
+      end
+    end
+    fill_list = kept;
+  endfunction
+
+  function automatic int outstanding_slots();
+    int total;
+    total = 0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (slot_state[slot] == SLOT_OPEN || slot_state[slot] == SLOT_DONE) begin
+        total++;
+      end
+    end
+    return total;
+  endfunction
+
+  function automatic bit slot_free(int slot);
+    if (slot_planned[slot] || pending_req[slot] != 0) begin
+      return 1'b0;
+    end
+    if (slot_state[slot] == SLOT_FREE) begin
+      return 1'b1;
+    end
+    return slot_state[slot] == SLOT_RETIRE && cycle - slot_cpl_cycle[slot] > RETIRE_MARGIN;
+  endfunction
+
+  // request accepted
+  function automatic void sb_request(logic [95:0] data);
+    logic [31:0] id;
+    int slot;
+    id = data[31:0];
+    slot = int'(id[9:0]);
+    bump(C_REQUESTS);
+    if (pending_req[slot] > 0) begin
+      pending_req[slot]--;
+    end
+    if (data[63:32] == 0) begin
+      bump(C_REQ_ERRORS);
+      set_event(id, EVENT_OTHER);
+      return;
+    end
+    if (slot_state[slot] == SLOT_OPEN || slot_state[slot] == SLOT_DONE) begin
+      bump(C_REQ_ERRORS);
+      set_event(id, EVENT_OTHER);
+      return;
+    end
+    if (slot_state[slot] == SLOT_RETIRE && cycle - slot_cpl_cycle[slot] < RETIRE_EDGES) begin
+      fail($sformatf("bench issued request %h inside the retire window of its slot", id));
+    end
+    set_event(id, EVENT_OPEN);
+    set_live[int'(id_hash(id))]++;
+    set_install(id);
+    slot_state[slot] = SLOT_OPEN;
+    slot_id[slot] = id;
+    slot_length[slot] = data[63:32];
+    slot_remaining[slot] = data[63:32];
+    slot_count[slot] = data[79:64];
+    slot_applied[slot] = 0;
+    slot_queue[slot] = data[87:80];
+    slot_flags[slot] = data[95:88];
+    slot_poisoned[slot] = 1'b0;
+  endfunction
+
+  // fragment accepted
+  function automatic void sb_fragment(logic [63:0] data);
+    logic [31:0] id;
+    logic [31:0] bytes;
+    int slot;
+    int set_index;
+    int way;
+    bit known;
+    id = data[31:0];
+    bytes = data[63:32];
+    slot = int'(id[9:0]);
+    set_index = int'(id_hash(id));
+    bump(C_FRAGMENTS);
+
+    // beyond the length: a bank error while the slot is outstanding, stale once it is free
+    if (slot_state[slot] == SLOT_DONE && slot_id[slot] == id) begin
+      beyond_cycles[slot].push_back(cycle);
+      beyond_ids[id] = 1'b1;
+      set_event(id, EVENT_OTHER);
+      return;
+    end
+    if (slot_state[slot] == SLOT_RETIRE && slot_id[slot] == id && cycle - slot_cpl_cycle[slot] < RETIRE_EDGES) begin
+      stale_or_bank++;
+      beyond_ids[id] = 1'b1;
+      set_event(id, EVENT_OTHER);
+      return;
+    end
+    if (slot_state[slot] != SLOT_OPEN || slot_id[slot] != id) begin
+      bump(C_STALE);
+      return;
+    end
+
+    // hit or miss, known only while the set is quiet
+    way = set_exact[set_index] ? way_of(set_index, id) : -1;
+    set_event(id, way >= 0 ? EVENT_HIT : EVENT_MISS);
+    known = set_exact[set_index];
+    if (!known) begin
+      misses_exact = 1'b0;
+    end else if (way < 0) begin
+      miss_waiting[id] = miss_waiting.exists(id) ? miss_waiting[id] + 1 : 1;
+    end
+
+    if (slot_poisoned[slot]) begin
+      return;
+    end
+    if (bytes > slot_remaining[slot]) begin
+      bump(C_BANK_ERRORS);
+      return;
+    end
+    slot_remaining[slot] = slot_remaining[slot] - bytes;
+    slot_applied[slot] = slot_applied[slot] + 1;
+    if (known && way >= 0) begin
+      set_touch(set_index, way);
+    end
+    if (slot_remaining[slot] == 0) begin
+      slot_state[slot] = SLOT_DONE;
+      slot_done_cycle[slot] = cycle;
+      done_waiting++;
+      set_live[set_index]--;
+      if (known && way >= 0) begin
+        way_valid[set_index][way] = 1'b0;
+      end else if (known) begin
+        set_lose(set_index);
+      end
+    end
+  endfunction
+
+  function automatic logic [63:0] expected_completion(int slot);
+    logic [15:0] outstanding;
+    outstanding = slot_count[slot] - slot_applied[slot];
+    return {slot_flags[slot], slot_queue[slot], outstanding, slot_id[slot]};
+  endfunction
+
+  // a completion shows on cpl_valid for the first time
+  function automatic void sb_completion_shown(logic [63:0] data);
+    int slot;
+    slot = int'(data[9:0]);
+    if (slot_state[slot] != SLOT_DONE || slot_id[slot] != data[31:0]) begin
+      fail($sformatf("completion %h shown before its last byte was accepted (slot state %0d, remaining %0d)",
+                     data, slot_state[slot], slot_remaining[slot]));
+      return;
+    end
+    latency_last = int'(cycle - 1 - slot_done_cycle[slot]);
+    if (latency_probe && latency_last > latency_max) begin
+      latency_max = latency_last;
+    end
+  endfunction
+
+  function automatic void sb_completion(logic [63:0] data);
+    int slot;
+    slot = int'(data[9:0]);
+    cpl_log.push_back(data);
+    bump(C_COMPLETIONS);
+    if (slot_state[slot] != SLOT_DONE || slot_id[slot] != data[31:0]) begin
+      fail($sformatf("unexpected completion %h (slot state %0d, slot ID %h, remaining %0d)",
+                     data, slot_state[slot], slot_id[slot], slot_remaining[slot]));
+      return;
+    end
+    if (data != expected_completion(slot)) begin
+      fail($sformatf("completion %h, expected %h", data, expected_completion(slot)));
+    end
+
+    // the slot check of a fragment beyond the length follows its handshake closely
+    foreach (beyond_cycles[slot][i]) begin
+      if (cycle - beyond_cycles[slot][i] >= BEYOND_CHECK_EDGES) begin
+        bump(C_BANK_ERRORS);
+      end else begin
+        stale_or_bank++;
+      end
+    end
+    beyond_cycles[slot].delete();
+    slot_state[slot] = SLOT_RETIRE;
+    slot_cpl_cycle[slot] = cycle;
+    slot_planned[slot] = 1'b0;
+    done_waiting--;
+  endfunction
+
+  // context memory: spills and fill requests
+  function automatic void memory_spill(logic [127:0] data);
+    logic [31:0] id;
+    logic [63:0] line;
+    int slot;
+    id = data[31:0];
+    line = data[95:32];
+    slot = int'(id[9:0]);
+    if (data[127:97] != 0) begin
+      fail($sformatf("spill_data %h has bits 127:97 set", data));
+    end
+    if (data[96]) begin
+      bump(C_SPILLS);
+      set_spill(id);
+      if (!((slot_state[slot] == SLOT_OPEN || slot_state[slot] == SLOT_DONE) && slot_id[slot] == id)) begin
+        fail($sformatf("spill of line %h that has no outstanding transfer", id));
+      end else if (line[63:56] != slot_flags[slot] || line[55:48] != slot_queue[slot] ||
+                   line[31:0] > slot_length[slot] || line[31:0] < slot_remaining[slot]) begin
+        fail($sformatf("spilled line %h of %h does not match the transfer (length %0d, remaining %0d)",
+                       line, id, slot_length[slot], slot_remaining[slot]));
+      end
+      if (memory_line.exists(id)) begin
+        fail($sformatf("second spill of line %h without a fill between", id));
+      end
+      if (memory_drop.exists(id)) begin
+        memory_drop.delete(id);
+      end else begin
+        memory_line[id] = line;
+      end
+      return;
+    end
+
+    // fill request
+    fill_requests_seen++;
+    if (line != 0) begin
+      fail($sformatf("fill request %h carries a nonzero line field", data));
+    end
+    if (fill_requested.exists(id)) begin
+      fail($sformatf("second fill request for %h while one is pending", id));
+    end
+    if (!memory_line.exists(id) && !slot_poisoned[slot] && !beyond_ids.exists(id)) begin
+      fail($sformatf("fill request for %h, whose line the memory does not hold", id));
+    end
+    fill_requested[id] = 1'b1;
+    begin
+      fill_entry_t entry;
+      entry.data = '0;
+      entry.data[31:0] = id;
+      if (memory_line.exists(id)) begin
+        entry.data[95:32] = memory_line[id];
+        entry.data[96] = 1'b1;
+        memory_line.delete(id);
+      end
+      entry.due = cycle + fill_latency_min + below(fill_latency_max - fill_latency_min + 1);
+      entry.held = fill_hold;
+      entry.stale = 1'b0;
+      entry.unexpected = 1'b0;
+      fill_list.push_back(entry);
+    end
+  endfunction
+
+  function automatic void memory_fill_accepted(fill_entry_t entry);
+    logic [31:0] id;
+    int slot;
+    int set_index;
+    id = entry.data[31:0];
+    slot = int'(id[9:0]);
+    set_index = int'(id_hash(id));
+    bump(C_FILLS);
+    if (entry.stale || entry.unexpected) begin
+      bump(C_BANK_ERRORS);
+      set_event(id, EVENT_OTHER);
+      return;
+    end
+    fill_requested.delete(id);
+    set_event(id, EVENT_FILL);
+
+    // misses are certain only when the fill arrives long after them, with no port held
+    if (miss_waiting.exists(id)) begin
+      if (set_exact[set_index]) begin
+        expect_count[C_MISSES] = expect_count[C_MISSES] + 32'(miss_waiting[id]);
+      end else begin
+        misses_exact = 1'b0;
+      end
+      miss_waiting.delete(id);
+    end
+
+    if (!entry.data[96]) begin
+      if (!beyond_ids.exists(id)) begin
+        bank_errors_exact = 1'b0;
+      end
+      return;
+    end
+    if (slot_state[slot] == SLOT_OPEN && slot_id[slot] == id) begin
+      set_install(id);
+    end else if (set_exact[set_index]) begin
+      set_lose(set_index);
+    end
+  endfunction
+
+  function automatic int fills_waiting();
+    int total;
+    total = 0;
+    foreach (fill_list[i]) begin
+      if (!fill_list[i].held) begin
+        total++;
+      end
+    end
+    return total;
+  endfunction
+
+  // the search bound is a variable so that the simulator keeps these loops rolled
+  int search_limit;
+
+  function automatic int pick_free_slot();
+    int slot;
+    for (int attempt = 0; attempt < search_limit; attempt++) begin
+      slot = int'(below(SLOTS));
+      if (slot_free(slot)) begin
+        return slot;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic logic [7:0] pick_hash();
+    if (hot_count > 0 && chance(hot_percent)) begin
+      return hot_hash[below(hot_count)];
+    end
+    return 8'(rand32());
+  endfunction
+
+  function automatic void push_req(logic [95:0] data);
+    req_queue.push_back(data);
+    pending_req[int'(data[9:0])]++;
+  endfunction
+
+  function automatic void push_rsp(logic [31:0] id, logic [31:0] bytes);
+    rsp_queue.push_back({bytes, id});
+  endfunction
+
+  // plan a transfer and queue its request, its fragments follow from the plan
+  function automatic logic [31:0] create_transfer(logic [7:0] hash, int length, int pieces, int skew);
+    int slot;
+    logic [31:0] id;
+    int left;
+    int piece;
+    logic [15:0] count;
+    slot = pick_free_slot();
+    if (slot < 0) begin
+      return 32'hFFFF_FFFF;
+    end
+    slot_generation[slot] = slot_generation[slot] + 1;
+    id = make_id(slot, slot_generation[slot], hash);
+    if (pieces > length) begin
+      pieces = length;
+    end
+    plan_bytes[slot].delete();
+    left = length;
+    for (int i = 0; i < pieces - 1; i++) begin
+      piece = 1 + int'(below(2 * left / (pieces - i)));
+      if (piece > left - (pieces - 1 - i)) begin
+        piece = left - (pieces - 1 - i);
+      end
+      plan_bytes[slot].push_back(piece);
+      left -= piece;
+    end
+    plan_bytes[slot].push_back(left);
+    count = 16'(pieces + skew);
+    push_req({8'(rand32()), 8'(rand32()), count, 32'(length), id});
+    slot_planned[slot] = 1'b1;
+    plan_id[slot] = id;
+    active_slots.push_back(slot);
+    return id;
+  endfunction
+
+  function automatic void retire_active(int slot);
+    foreach (active_slots[i]) begin
+      if (active_slots[i] == slot) begin
+        active_slots.delete(i);
+        return;
+      end
+    end
+  endfunction
+
+  function automatic bit fragment_ready(int slot);
+    return slot_state[slot] == SLOT_OPEN && pending_req[slot] == 0 && plan_bytes[slot].size() > 0;
+  endfunction
+
+  function automatic void push_planned_fragment(int slot);
+    if (plan_bytes[slot].size() == 0) begin
+      return;
+    end
+    push_rsp(plan_id[slot], plan_bytes[slot].pop_front());
+    if (plan_bytes[slot].size() == 0) begin
+      retire_active(slot);
+    end
+  endfunction
+
+  function automatic void traffic_step();
+    int slot;
+    int skew;
+    if (traffic_requests && req_queue.size() == 0 && active_slots.size() < traffic_max_active &&
+        chance(traffic_request_percent)) begin
+      skew = chance(traffic_count_skew_percent) ? int'(below(4)) - 1 : 0;
+      void'(create_transfer(pick_hash(), 1 + int'(below(traffic_max_length)),
+                            1 + int'(below(traffic_max_fragments)), skew));
+    end
+    if (traffic_fragments && rsp_queue.size() < 2 && active_slots.size() > 0) begin
+      if (burst_left > 0 && fragment_ready(burst_slot)) begin
+        burst_left--;
+        push_planned_fragment(burst_slot);
+        return;
+      end
+      for (int attempt = 0; attempt < search_limit / 8; attempt++) begin
+        slot = active_slots[below(active_slots.size())];
+        if (fragment_ready(slot)) begin
+          burst_slot = slot;
+          burst_left = int'(below(traffic_burst + 1));
+          push_planned_fragment(slot);
+          return;
+        end
+      end
+    end
+  endfunction
+
+  // one edge of the bench
+  bit req_fire;
+  bit rsp_fire;
+  bit cpl_fire;
+  bit spill_fire;
+  bit fill_fire;
+  bit cpl_shown_last;
+  bit spill_shown_last;
+  bit cpl_fire_last;
+  bit spill_fire_last;
+  logic [63:0] cpl_last_data;
+  logic [127:0] spill_last_data;
+
+  always @(posedge clk) begin
+    cycle++;
+    req_fire = req_valid && req_ready_s;
+    rsp_fire = rsp_valid && rsp_ready_s;
+    cpl_fire = cpl_valid_s && cpl_ready;
+    spill_fire = spill_valid_s && spill_ready;
+    fill_fire = fill_valid && fill_ready_s;
+    if (req_fire || rsp_fire || cpl_fire || spill_fire || fill_fire) begin
+      last_activity = cycle;
+    end
+    if (!cpl_ready || !spill_ready || (req_valid && !req_ready_s) || (rsp_valid && !rsp_ready_s) ||
+        (fill_valid && !fill_ready_s)) begin
+      last_pressure = cycle;
+    end
+
+    if (trace && (!rst_n || !axil_aresetn || core_high_edges < 8 || random_inputs)) begin
+      $display("trace %0d rst_n %b req %b%b rsp %b%b fill_ready %b phase %b aresetn %b aw %b%b w %b%b b %b%b ar %b%b r %b%b",
+               cycle, rst_n, req_valid, req_ready_s, rsp_valid, rsp_ready_s, fill_ready_s, phase_s, axil_aresetn,
+               axil_awvalid, awready_s, axil_wvalid, wready_s, bvalid_s, axil_bready, axil_arvalid, arready_s, rvalid_s, axil_rready);
+    end
+    if (random_inputs) begin
+      drive_random_inputs();
+    end else begin
+      core_edge();
+      register_edge();
+    end
+  end
+
+  task automatic drive_random_inputs();
+    rst_n <= 1'(rand32() % 4 != 0);
+    axil_aresetn <= 1'(rand32() % 4 != 0);
+    req_valid <= 1'(rand32());
+    req_data <= {rand32(), rand32(), rand32()};
+    rsp_valid <= 1'(rand32());
+    rsp_data <= {rand32(), rand32()};
+    cpl_ready <= 1'(rand32());
+    spill_ready <= 1'(rand32());
+    fill_valid <= 1'(rand32());
+    fill_data <= {rand32(), rand32(), rand32(), rand32()};
+    axil_awvalid <= 1'(rand32());
+    axil_awaddr <= 8'(rand32());
+    axil_wvalid <= 1'(rand32());
+    axil_wdata <= rand32();
+    axil_wstrb <= 4'(rand32());
+    axil_bready <= 1'(rand32());
+    axil_arvalid <= 1'(rand32());
+    axil_araddr <= 8'(rand32());
+    axil_rready <= 1'(rand32());
+    scan_in <= 12'(rand32());
+  endtask
+
+  task automatic core_edge();
+    bit in_reset;
+    bit release_now;
+    in_reset = !rst_n;
+    release_now = 1'b0;
+
+    // core reset sequencing, rst_n as the block samples it at this edge
+    if (!rst_n) begin
+      core_low_edges++;
+      core_high_edges = 0;
+      if (core_low_edges == 1) begin
+        clear_core_model(fill_hold_keep);
+        sb_on = 1'b1;
+      end
+      if (core_low_edges >= core_reset_length) begin
+        rst_n <= 1'b1;
+        release_now = 1'b1;
+      end
+    end else begin
+      core_low_edges = 0;
+      core_high_edges++;
+    end
+
+    // both resets start at a clk_reg edge, as at power-up
+    if (both_reset_start && (phase_s || !rst_n || both_reset_any_edge)) begin
+      both_reset_start = 1'b0;
+      both_reset_any_edge = 1'b0;
+      core_reset_start = 1'b0;
+      core_reset_length = 16;
+      reg_reset_length = 4;
+      core_low_edges = 0;
+      rst_n <= 1'b0;
+      axil_aresetn <= 1'b0;
+      power_up_hold = 1'b1;
+      abandon_transactions();
+      ctrl_expected = 32'h3;
+      ctrl_settled_cycle = NEVER;
+      in_reset = 1'b1;
+      release_now = 1'b0;
+    end else if (core_reset_start) begin
+      core_reset_start = 1'b0;
+      core_low_edges = 0;
+      rst_n <= 1'b0;
+      in_reset = 1'b1;
+      release_now = 1'b0;
+    end
+
+    if (!in_reset && sb_on) begin
+      handle_fires();
+      check_ready_rules();
+      if (traffic_requests || traffic_fragments) begin
+        traffic_step();
+      end
+      drive_req(1'b0);
+      drive_rsp(1'b0);
+      drive_fill(1'b0);
+    end else begin
+      drive_in_reset(release_now);
+    end
+    drive_sinks(in_reset && !release_now);
+  endtask
+
+  task automatic handle_fires();
+    // completions and spills: stability, first showing, then the handshake
+    if (cpl_shown_last && !cpl_fire_last && cpl_valid_s && cpl_data_s != cpl_last_data) begin
+      fail($sformatf("cpl_data changed from %h to %h while waiting for cpl_ready", cpl_last_data, cpl_data_s));
+    end
+    if (cpl_shown_last && !cpl_fire_last && !cpl_valid_s) begin
+      fail("cpl_valid dropped before cpl_ready");
+    end
+    if (cpl_valid_s && (!cpl_shown_last || cpl_fire_last)) begin
+      sb_completion_shown(cpl_data_s);
+    end
+    if (spill_shown_last && !spill_fire_last && (!spill_valid_s || spill_data_s != spill_last_data)) begin
+      fail("spill_valid or spill_data changed before spill_ready");
+    end
+    cpl_shown_last = cpl_valid_s;
+    cpl_fire_last = cpl_fire;
+    cpl_last_data = cpl_data_s;
+    spill_shown_last = spill_valid_s;
+    spill_fire_last = spill_fire;
+    spill_last_data = spill_data_s;
+
+    if (trace && req_fire) begin
+      $display("trace %0d req %h", cycle, req_data);
+    end
+    if (trace && rsp_fire) begin
+      $display("trace %0d rsp %h", cycle, rsp_data);
+    end
+    if (trace && cpl_fire) begin
+      $display("trace %0d cpl %h", cycle, cpl_data_s);
+    end
+    if (trace && spill_fire) begin
+      $display("trace %0d spill %h", cycle, spill_data_s);
+    end
+    if (trace && fill_fire) begin
+      $display("trace %0d fill %h", cycle, fill_current.data);
+    end
+    // a fragment taken at the edge of its own request counts as the earlier of the two
+    if (req_fire && rsp_fire && req_data[31:0] == rsp_data[31:0]) begin
+      same_edge_pairs++;
+    end
+    if (rsp_fire) begin
+      sb_fragment(rsp_data);
+      if (stream_mode != 0) begin
+        stream_fires++;
+      end
+    end
+    if (req_fire) begin
+      sb_request(req_data);
+    end
+    if (window_left > 0) begin
+      window_left--;
+      if (rsp_fire) begin
+        window_fires++;
+      end
+    end
+    if (rsp_valid && !rsp_ready_s) begin
+      rsp_stall_cycles++;
+    end
+    if (cpl_fire) begin
+      sb_completion(cpl_data_s);
+    end
+    if (spill_fire) begin
+      memory_spill(spill_data_s);
+    end
+    if (fill_fire) begin
+      memory_fill_accepted(fill_current);
+    end
+  endtask
+
+  task automatic check_ready_rules();
+    bit settled;
+    settled = cycle >= ctrl_settled_cycle;
+    if (settled && !ctrl_expected[0] && req_ready_s) begin
+      fail("req_ready high with CTRL bit 0 clear");
+    end
+    if (settled && !ctrl_expected[1] && rsp_ready_s) begin
+      fail("rsp_ready high with CTRL bit 1 clear");
+    end
+
+    // ready outputs are back within 4 cycles after the first edge that samples rst_n high
+    if (core_high_edges == 5 && settled) begin
+      if (ctrl_expected[0] && !req_ready_s) begin
+        fail("req_ready still low 4 cycles after the core reset");
+      end
+      if (ctrl_expected[1] && !rsp_ready_s) begin
+        fail("rsp_ready still low 4 cycles after the core reset");
+      end
+      if (!fill_ready_s) begin
+        fail("fill_ready still low 4 cycles after the core reset");
+      end
+    end
+  endtask
+
+  // fresh: the inputs were dropped at this edge, as at the end of a reset
+  task automatic drive_req(bit fresh);
+    if (!fresh && req_valid && !req_fire) begin
+      return;
+    end
+    req_valid <= 1'b0;
+    if (power_up_hold) begin
+      return;
+    end
+    if (req_queue.size() > 0 && !chance(req_idle_percent)) begin
+      req_valid <= 1'b1;
+      req_data <= req_queue.pop_front();
+    end
+  endtask
+
+  task automatic drive_rsp(bit fresh);
+    logic [31:0] id;
+    if (!fresh && rsp_valid && !rsp_fire) begin
+      return;
+    end
+    rsp_valid <= 1'b0;
+    if (power_up_hold) begin
+      return;
+    end
+    if (rsp_queue.size() > 0) begin
+      // a fragment never goes ahead of a request to its slot that is still queued, unless a case asks for it
+      id = rsp_queue[0][31:0];
+      if ((pending_req[int'(id[9:0])] == 0 || rsp_with_request) && !chance(rsp_idle_percent)) begin
+        rsp_valid <= 1'b1;
+        rsp_data <= rsp_queue.pop_front();
+      end
+    end else if (stream_mode != 0) begin
+      rsp_valid <= 1'b1;
+      rsp_data <= {32'd64, stream_ids[stream_toggle]};
+      if (stream_mode == 2) begin
+        stream_toggle = !stream_toggle;
+      end
+      if (stream_requests && stream_fires > 0 && stream_fires % 16 == 0) begin
+        stream_fires = 0;
+        void'(create_transfer(8'(rand32()), 64 + int'(below(960)), 1 + int'(below(4)), 0));
+      end
+    end
+  endtask
+
+  task automatic drive_fill(bit fresh);
+    int candidates [$];
+    int pick;
+    if (!fresh && fill_valid && !fill_fire) begin
+      return;
+    end
+    fill_valid <= 1'b0;
+    if (power_up_hold || fill_list.size() == 0 || chance(fill_idle_percent)) begin
+      return;
+    end
+    foreach (fill_list[i]) begin
+      if (!fill_list[i].held && fill_list[i].due <= cycle) begin
+        candidates.push_back(i);
+      end
+    end
+    if (candidates.size() == 0) begin
+      return;
+    end
+
+    // the memory returns fills in any order
+    pick = candidates[below(candidates.size())];
+    fill_current = fill_list[pick];
+    fill_list.delete(pick);
+    fill_valid <= 1'b1;
+    fill_data <= fill_current.data;
+  endtask
+
+  // inputs held active through the reset, so a port that takes anything shows it
+  task automatic drive_in_reset(bit release_now);
+    if (release_now) begin
+      drive_req(1'b1);
+      drive_rsp(1'b1);
+      drive_fill(1'b1);
+      return;
+    end
+    if (!junk_in_reset) begin
+      req_valid <= 1'b0;
+      rsp_valid <= 1'b0;
+      fill_valid <= 1'b0;
+      return;
+    end
+    req_valid <= 1'b1;
+    req_data <= {rand32(), rand32(), rand32()};
+    rsp_valid <= 1'b1;
+    rsp_data <= {rand32(), rand32()};
+    fill_valid <= 1'b1;
+    fill_data <= {rand32(), rand32(), rand32(), rand32()};
+  endtask
+
+  task automatic drive_sinks(bit in_reset);
+    if (in_reset && junk_in_reset) begin
+      cpl_ready <= 1'b1;
+      spill_ready <= 1'b1;
+      return;
+    end
+    case (cpl_ready_mode)
+      0: cpl_ready <= 1'b0;
+      1: cpl_ready <= 1'b1;
+      default: cpl_ready <= chance(cpl_ready_percent);
+    endcase
+    case (spill_ready_mode)
+      0: spill_ready <= 1'b0;
+      1: spill_ready <= 1'b1;
+      default: spill_ready <= chance(spill_ready_percent);
+    endcase
+  endtask
+
+  // register port, at edges that end a cycle with clk_reg_phase high
+  bit aw_pending;
+  bit w_pending;
+  bit ar_pending;
+
+  task automatic register_edge();
+    bit aw_fire;
+    bit w_fire;
+    bit b_fire;
+    bit ar_fire;
+    bit r_fire;
+    bit reg_release;
+    logic [43:0] write_op;
+    if (!phase_s) begin
+      return;
+    end
+
+    // accesses queued in the reset are offered in the first cycle after it
+    reg_release = 1'b0;
+    if (rst_n) begin
+      if (!axil_aresetn) begin
+        reg_low_edges++;
+        if (reg_low_edges >= reg_reset_length) begin
+          axil_aresetn <= 1'b1;
+          reg_release = 1'b1;
+          if (ctrl_settled_cycle == NEVER) begin
+            ctrl_settled_cycle = cycle + 8;
+          end
+          if (power_up_hold) begin
+            power_up_hold = 1'b0;
+            drive_req(1'b1);
+            drive_rsp(1'b1);
+            drive_fill(1'b1);
+          end
+        end
+      end else begin
+        reg_low_edges = 0;
+      end
+    end
+    if (reg_reset_start) begin
+      reg_reset_start = 1'b0;
+      axil_aresetn <= 1'b0;
+      abandon_transactions();
+      ctrl_expected = 32'h3;
+      ctrl_settled_cycle = cycle + 2;
+      return;
+    end
+    if (!axil_aresetn && !reg_release) begin
+      return;
+    end
+
+    aw_fire = !reg_release && axil_awvalid && awready_s;
+    w_fire = !reg_release && axil_wvalid && wready_s;
+    b_fire = !reg_release && bvalid_s && axil_bready;
+    ar_fire = !reg_release && axil_arvalid && arready_s;
+    r_fire = !reg_release && rvalid_s && axil_rready;
+
+    // write channel
+    if (aw_fire) begin
+      aw_pending = 1'b0;
+      axil_awvalid <= 1'b0;
+    end
+    if (w_fire) begin
+      w_pending = 1'b0;
+      axil_wvalid <= 1'b0;
+    end
+    if (b_fire) begin
+      if (!write_busy || aw_pending || w_pending) begin
+        fail("AXI4-Lite write response before its address and data");
+      end else begin
+        write_results.push_back({1'b0, bresp_s});
+        write_busy = 1'b0;
+      end
+    end
+    if (!write_busy && write_queue.size() > 0 && !chance(axil_idle_percent)) begin
+      write_op = write_queue.pop_front();
+      write_busy = 1'b1;
+      aw_pending = 1'b1;
+      w_pending = 1'b1;
+      axil_awvalid <= 1'b1;
+      axil_awaddr <= write_op[43:36];
+      axil_wvalid <= 1'b1;
+      axil_wdata <= write_op[35:4];
+      axil_wstrb <= write_op[3:0];
+    end
+    axil_bready <= chance(axil_ready_percent);
+
+    // read channel
+    if (ar_fire) begin
+      ar_pending = 1'b0;
+      axil_arvalid <= 1'b0;
+    end
+    if (r_fire) begin
+      if (!read_busy || ar_pending) begin
+        fail("AXI4-Lite read response before its address");
+      end else begin
+        read_results.push_back({1'b0, rresp_s, rdata_s});
+        read_busy = 1'b0;
+      end
+    end
+    if (!read_busy && read_queue.size() > 0 && !chance(axil_idle_percent)) begin
+      read_busy = 1'b1;
+      ar_pending = 1'b1;
+      axil_arvalid <= 1'b1;
+      axil_araddr <= read_queue.pop_front();
+    end
+    axil_rready <= chance(axil_ready_percent);
+  endtask
+
+  function automatic void abandon_transactions();
+    if (write_busy) begin
+      write_results.push_back(3'b100);
+      write_busy = 1'b0;
+    end
+    if (read_busy) begin
+      read_results.push_back({3'b100, 32'h0});
+      read_busy = 1'b0;
+    end
+    while (write_queue.size() > 0) begin
+      void'(write_queue.pop_front());
+      write_results.push_back(3'b100);
+    end
+    while (read_queue.size() > 0) begin
+      void'(read_queue.pop_front());
+      read_results.push_back({3'b100, 32'h0});
+    end
+    aw_pending = 1'b0;
+    w_pending = 1'b0;
+    ar_pending = 1'b0;
+    axil_awvalid <= 1'b0;
+    axil_wvalid <= 1'b0;
+    axil_arvalid <= 1'b0;
+  endfunction
+
+  // test-side tasks, acting a quarter cycle after each edge
+  task automatic step(int cycles = 1);
+    repeat (cycles) begin
+      @(posedge clk);
+      #(period_ns / 4.0);
+    end
+  endtask
+
+  task automatic wait_queues(int limit = 200000);
+    longint start;
+    start = cycle;
+    while (req_queue.size() > 0 || req_valid || rsp_queue.size() > 0 || rsp_valid) begin
+      if (cycle - start > limit) begin
+        fail($sformatf("request or fragment queue stuck (%0d requests, %0d fragments, req_ready %b, rsp_ready %b)",
+                       req_queue.size(), rsp_queue.size(), req_ready_s, rsp_ready_s));
+        return;
+      end
+      step();
+    end
+  endtask
+
+  task automatic drain(int limit = 50000);
+    longint start;
+    string missing;
+    wait_queues(limit);
+    start = cycle;
+    while (done_waiting > 0 || fills_waiting() > 0 || fill_valid || cycle - last_activity < 48) begin
+      if (cycle - start > limit) begin
+        missing = "";
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          if (slot_state[slot] == SLOT_DONE) begin
+            missing = {missing, $sformatf(" %h", slot_id[slot])};
+          end
+        end
+        fail($sformatf("drain timed out: %0d completions missing (%s), %0d fills waiting, rsp_ready %b, cpl_valid %b",
+                       done_waiting, missing, fills_waiting(), rsp_ready_s, cpl_valid_s));
+        return;
+      end
+      step();
+    end
+  endtask
+
+  // the begin tasks return inside the reset, so that inputs can be queued for its first cycle after
+  task automatic core_reset_begin(int cycles);
+    core_reset_length = cycles;
+    core_reset_start = 1'b1;
+    step();
+    while (rst_n || core_low_edges < 2) begin
+      step();
+    end
+  endtask
+
+  task automatic core_reset_end();
+    while (!rst_n) begin
+      step();
+    end
+  endtask
+
+  task automatic core_reset(int cycles);
+    core_reset_begin(cycles);
+    core_reset_end();
+  endtask
+
+  task automatic register_reset_begin(int cycles);
+    reg_reset_length = cycles;
+    reg_reset_start = 1'b1;
+    step();
+    while (reg_reset_start || axil_aresetn) begin
+      step();
+    end
+  endtask
+
+  task automatic register_reset_end();
+    while (!axil_aresetn) begin
+      step();
+    end
+  endtask
+
+  task automatic both_resets_begin();
+    both_reset_start = 1'b1;
+    step();
+    while (both_reset_start || rst_n || core_low_edges < 2) begin
+      step();
+    end
+  endtask
+
+  task automatic both_resets_end();
+    while (!rst_n || !axil_aresetn) begin
+      step();
+    end
+  endtask
+
+  task automatic axi_write_start(logic [7:0] address, logic [31:0] data, logic [3:0] strobe, output int ticket);
+    ticket = write_tickets;
+    write_tickets++;
+    if (address[7:2] == 6'h01) begin
+      ctrl_settled_cycle = NEVER;
+    end
+    write_queue.push_back({address, data, strobe});
+  endtask
+
+  task automatic axi_write_wait(int ticket, output logic [2:0] result);
+    longint start;
+    start = cycle;
+    while (write_results.size() <= ticket) begin
+      if (cycle - start > 4000) begin
+        fail("AXI4-Lite write response never came");
+        result = 3'b111;
+        return;
+      end
+      step();
+    end
+    result = write_results[ticket];
+  endtask
+
+  task automatic axi_read_start(logic [7:0] address, output int ticket);
+    ticket = read_tickets;
+    read_tickets++;
+    read_queue.push_back(address);
+  endtask
+
+  task automatic axi_read_wait(int ticket, output logic [34:0] result);
+    longint start;
+    start = cycle;
+    while (read_results.size() <= ticket) begin
+      if (cycle - start > 4000) begin
+        fail("AXI4-Lite read response never came");
+        result = '1;
+        return;
+      end
+      step();
+    end
+    result = read_results[ticket];
+  endtask
+
+  // a write to CTRL updates what the bench expects of the ports
+  task automatic reg_write(logic [7:0] address, logic [31:0] data, logic [3:0] strobe, output logic [1:0] resp);
+    int ticket;
+    logic [2:0] result;
+    logic [31:0] mask;
+    axi_write_start(address, data, strobe, ticket);
+    axi_write_wait(ticket, result);
+    resp = result[1:0];
+    if (result[2]) begin
+      fail($sformatf("write of %h to %h abandoned", data, address));
+    end
+    if (address[7:2] == 6'h01) begin
+      mask = {{8{strobe[3]}}, {8{strobe[2]}}, {8{strobe[1]}}, {8{strobe[0]}}};
+      if (resp == 2'b00 && (mask & data & 32'h100) != 0) begin
+        clear_expected_counters();
+      end
+      if (resp == 2'b00) begin
+        ctrl_expected = ((ctrl_expected & ~mask) | (data & mask)) & 32'h3;
+      end
+      ctrl_settled_cycle = cycle + 8;
+    end
+  endtask
+
+  task automatic reg_read(logic [7:0] address, output logic [31:0] data, output logic [1:0] resp);
+    int ticket;
+    logic [34:0] result;
+    axi_read_start(address, ticket);
+    axi_read_wait(ticket, result);
+    data = result[31:0];
+    resp = result[33:32];
+    if (result[34]) begin
+      fail($sformatf("read of %h abandoned", address));
+    end
+  endtask
+
+  task automatic expect_reg(logic [7:0] address, logic [31:0] value, string name);
+    logic [31:0] data;
+    logic [1:0] resp;
+    reg_read(address, data, resp);
+    if (resp != 2'b00 || data != value) begin
+      fail($sformatf("%s reads %h (resp %0d), expected %h", name, data, resp, value));
+    end
+  endtask
+
+  // every counter against the scoreboard, at a quiet point
+  task automatic check_counters(string where);
+    logic [31:0] value;
+    logic [31:0] values [COUNTERS];
+    logic [31:0] floor;
+    logic [1:0] resp;
+    string names [COUNTERS];
+    names = '{"REQUESTS", "FRAGMENTS", "COMPLETIONS", "STALE_FRAGMENTS", "MISSES", "SPILLS", "FILLS", "REQ_ERRORS", "BANK_ERRORS"};
+    expect_reg(REG_STATUS, 32'(outstanding_slots()), {where, ": STATUS"});
+    if (miss_waiting.size() > 0) begin
+      misses_exact = 1'b0;
+    end
+    for (int i = 0; i < COUNTERS; i++) begin
+      reg_read(8'(REG_REQUESTS + 4 * i), value, resp);
+      if (resp != 2'b00) begin
+        fail($sformatf("%s: %s read returned resp %0d", where, names[i], resp));
+      end
+      values[i] = value;
+      if (i == C_MISSES && !misses_exact) begin
+        floor = expect_count[C_MISSES] > 32'(fill_requests_seen) ? expect_count[C_MISSES] : 32'(fill_requests_seen);
+        if (value < floor || value > expect_count[C_FRAGMENTS] - expect_count[C_STALE]) begin
+          fail($sformatf("%s: MISSES %0d outside %0d to %0d", where, value, floor,
+                         expect_count[C_FRAGMENTS] - expect_count[C_STALE]));
+        end
+      end else if (i == C_BANK_ERRORS && !bank_errors_exact) begin
+        if (value < expect_count[i]) begin
+          fail($sformatf("%s: BANK_ERRORS %0d below %0d", where, value, expect_count[i]));
+        end
+      end else if ((i == C_STALE || i == C_BANK_ERRORS) && stale_or_bank > 0) begin
+        if (value < expect_count[i] || value > expect_count[i] + 32'(stale_or_bank)) begin
+          fail($sformatf("%s: %s reads %0d, expected %0d to %0d", where, names[i], value, expect_count[i],
+                         expect_count[i] + 32'(stale_or_bank)));
+        end
+      end else if (value != expect_count[i]) begin
+        fail($sformatf("%s: %s reads %0d, expected %0d", where, names[i], value, expect_count[i]));
+      end
+    end
+
+    // a fragment beyond the length that raced its slot's release is counted exactly once
+    if (stale_or_bank > 0 && bank_errors_exact &&
+        values[C_STALE] + values[C_BANK_ERRORS] != expect_count[C_STALE] + expect_count[C_BANK_ERRORS] + 32'(stale_or_bank)) begin
+      fail($sformatf("%s: STALE_FRAGMENTS %0d and BANK_ERRORS %0d do not add up to %0d", where, values[C_STALE],
+                     values[C_BANK_ERRORS], expect_count[C_STALE] + expect_count[C_BANK_ERRORS] + 32'(stale_or_bank)));
+    end
+    check_victims(where);
+  endtask
+
+  // directed cases written by the reference model
+  logic [191:0] case_words [CASE_WORDS];
+
+  task automatic run_case(string path);
+    logic [7:0] op;
+    logic [23:0] a;
+    logic [31:0] b;
+    logic [127:0] d;
+    logic [31:0] data;
+    logic [1:0] resp;
+    logic [31:0] mask;
+    int index;
+    fill_entry_t entry;
+    for (int i = 0; i < CASE_WORDS; i++) begin
+      case_words[i] = '1;
+    end
+    $readmemh(path, case_words);
+    if (case_words[0] === '1) begin
+      fail($sformatf("case file %s missing or empty", path));
+      return;
+    end
+    $display("case %s", path);
+    cpl_log.delete();
+    cpl_expected.delete();
+    index = 0;
+    forever begin
+      op = case_words[index][191:184];
+      a = case_words[index][183:160];
+      b = case_words[index][159:128];
+      d = case_words[index][127:0];
+      index++;
+      case (op)
+        OP_END: begin
+          return;
+        end
+        OP_REQ: begin
+          push_req(d[95:0]);
+        end
+        OP_RSP: begin
+          push_rsp(d[31:0], d[63:32]);
+        end
+        OP_WAIT: begin
+          wait_queues();
+          step(int'(a));
+        end
+        OP_DRAIN: begin
+          drain();
+        end
+        OP_EXPECT_CPL: begin
+          cpl_expected.push_back(d[63:0]);
+        end
+        OP_CHECK_CPL: begin
+          compare_completions(path, index);
+        end
+        OP_REG_WRITE: begin
+          reg_write(a[7:0], b, a[11:8], resp);
+          if (resp != d[1:0]) begin
+            fail($sformatf("%s line %0d: write %h to %h returned resp %0d, expected %0d", path, index + 1, b, a[7:0], resp, d[1:0]));
+          end
+        end
+        OP_REG_READ: begin
+          reg_read(a[7:0], data, resp);
+          mask = d[63:32];
+          if (resp != d[1:0] || (data & mask) != (b & mask)) begin
+            fail($sformatf("%s line %0d: read %h returned %h resp %0d, expected %h resp %0d", path, index + 1, a[7:0], data, resp, b, d[1:0]));
+          end
+        end
+        OP_MEM_DROP: begin
+          memory_drop[d[31:0]] = 1'b1;
+          slot_poisoned[int'(d[9:0])] = 1'b1;
+        end
+        OP_FILL_INJECT: begin
+          entry.data = d;
+          entry.due = cycle;
+          entry.held = 1'b0;
+          entry.stale = 1'b0;
+          entry.unexpected = 1'b1;
+          fill_list.push_back(entry);
+        end
+        OP_CPL_READY: begin
+          cpl_ready_mode = int'(a);
+        end
+        OP_SPILL_READY: begin
+          spill_ready_mode = int'(a);
+        end
+        OP_FILL_LATENCY: begin
+          fill_latency_min = int'(a);
+          fill_latency_max = int'(a);
+        end
+        OP_CORE_RESET: begin
+          core_reset(int'(a));
+        end
+        OP_MEM_HOLD: begin
+          fill_hold = 1'b1;
+          fill_hold_keep = a[0];
+        end
+        OP_MEM_RELEASE: begin
+          release_fills();
+        end
+        default: begin
+          fail($sformatf("%s line %0d: unknown operation %h", path, index + 1, op));
+          return;
+        end
+      endcase
+    end
+  endtask
+
+  function automatic void release_fills();
+    fill_hold = 1'b0;
+    fill_hold_keep = 1'b0;
+    foreach (fill_list[i]) begin
+      fill_list[i].held = 1'b0;
+      fill_list[i].due = cycle;
+    end
+  endfunction
+
+  task automatic compare_completions(string path, int index);
+    logic [63:0] seen [$];
+    logic [63:0] wanted [$];
+    seen = cpl_log;
+    wanted = cpl_expected;
+    seen.sort();
+    wanted.sort();
+    if (seen.size() != wanted.size()) begin
+      fail($sformatf("%s line %0d: %0d completions, the model expects %0d", path, index + 1, seen.size(), wanted.size()));
+    end else begin
+      foreach (seen[i]) begin
+        if (seen[i] != wanted[i]) begin
+          fail($sformatf("%s line %0d: completion %h, the model expects %h", path, index + 1, seen[i], wanted[i]));
+          break;
+        end
+      end
+    end
+    cpl_log.delete();
+    cpl_expected.delete();
+  endtask
+
+  // settings each run starts from
+  task automatic defaults();
+    req_idle_percent = 0;
+    rsp_idle_percent = 0;
+    fill_idle_percent = 0;
+    cpl_ready_mode = 1;
+    cpl_ready_percent = 100;
+    spill_ready_mode = 1;
+    spill_ready_percent = 100;
+    fill_latency_min = 8;
+    fill_latency_max = 40;
+    axil_idle_percent = 0;
+    axil_ready_percent = 100;
+    traffic_max_active = 48;
+    traffic_request_percent = 20;
+    traffic_max_fragments = 8;
+    traffic_max_length = 4096;
+    traffic_count_skew_percent = 10;
+    traffic_burst = 4;
+    hot_count = 0;
+    hot_percent = 0;
+  endtask
+
+  task automatic finish_traffic(int limit = 200000);
+    longint start;
+    start = cycle;
+    traffic_requests = 1'b0;
+    traffic_fragments = 1'b1;
+    while (active_slots.size() > 0 || req_queue.size() > 0) begin
+      if (cycle - start > limit) begin
+        fail($sformatf("traffic did not finish, %0d transfers left", active_slots.size()));
+        break;
+      end
+      step();
+    end
+    traffic_fragments = 1'b0;
+    drain();
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (slot_planned[slot] && !slot_poisoned[slot]) begin
+        fail($sformatf("transfer %h never completed (state %0d, remaining %0d)", plan_id[slot], slot_state[slot], slot_remaining[slot]));
+      end
+    end
+  endtask
+
+  task automatic run_traffic(int cycles);
+    traffic_requests = 1'b1;
+    traffic_fragments = 1'b1;
+    step(cycles);
+    finish_traffic();
+  endtask
+
+  // background counter reads: never ahead of the events seen, never backwards
+  bit poll_counters;
+  logic [31:0] poll_last [COUNTERS];
+
+  task automatic counter_poller();
+    logic [31:0] value;
+    logic [1:0] resp;
+    logic [31:0] bound;
+    logic [31:0] spill_floor;
+    int index;
+    forever begin
+      step();
+      if (poll_counters && rst_n && axil_aresetn) begin
+        index = int'(below(COUNTERS));
+        spill_floor = expect_count[C_SPILLS];
+        reg_read(8'(REG_REQUESTS + 4 * index), value, resp);
+        if (!poll_counters || !rst_n || core_high_edges < 64) begin
+          continue;
+        end
+        bound = poll_last[index];
+        if (resp != 2'b00) begin
+          fail($sformatf("counter %0d read returned resp %0d", index, resp));
+        end
+        // spills are counted when a bank evicts, ahead of the spill port
+        if (index == C_STALE && value > expect_count[index] + 32'(stale_or_bank)) begin
+          fail($sformatf("counter %0d reads %0d, ahead of the %0d events seen", index, value, expect_count[index] + 32'(stale_or_bank)));
+        end
+        if (index != C_MISSES && index != C_BANK_ERRORS && index != C_SPILLS && index != C_STALE && value > expect_count[index]) begin
+          fail($sformatf("counter %0d reads %0d, ahead of the %0d events seen", index, value, expect_count[index]));
+        end
+        if (index == C_SPILLS && value < spill_floor) begin
+          fail($sformatf("SPILLS reads %0d, behind the %0d spills that had left before the read", value, spill_floor));
+        end
+        if (value < bound) begin
+          fail($sformatf("counter %0d went back from %0d to %0d", index, poll_last[index], value));
+        end
+        poll_last[index] = value;
+      end
+    end
+  endtask
+
+  // tests
+
+  // line V spilled by four opens into its set, which the replacement rule guarantees for an unlocked set
+  task automatic spill_line(logic [7:0] hash, int length, int pieces, output logic [31:0] victim, output logic [31:0] others [4]);
+    victim = create_transfer(hash, length, pieces, 0);
+    wait_queues();
+    step(QUIET_EDGES);
+    for (int i = 0; i < 4; i++) begin
+      others[i] = create_transfer(hash, 16 + int'(below(64)), 1, 0);
+      wait_queues();
+      step(QUIET_EDGES);
+    end
+    drain();
+    if (memory_line.exists(victim) == 0) begin
+      fail($sformatf("line %h was not spilled by four opens into its set", victim));
+    end
+  endtask
+
+  function automatic void send_plan(int slot);
+    while (plan_bytes[slot].size() > 0) begin
+      push_planned_fragment(slot);
+    end
+  endfunction
+
+  task automatic measure_window(output int fires);
+    window_fires = 0;
+    window_left = 1000;
+    while (window_left > 0) begin
+      step();
+    end
+    fires = window_fires;
+  endtask
+
+  task automatic test_workload();
+    int slot;
+    int hit_fires;
+    int one_line_fires;
+    int two_line_fires;
+    logic [7:0] hash;
+    logic [31:0] id;
+    int first;
+    real mixed;
+
+    // latency without contention, two single-fragment transfers per bank
+    latency_max = 0;
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int repeat_index = 0; repeat_index < 2; repeat_index++) begin
+        id = create_transfer({6'(below(64)), 2'(bank)}, 64, 1, 0);
+        drain();
+        latency_probe = 1'b1;
+        send_plan(int'(id[9:0]));
+        drain();
+        latency_probe = 1'b0;
+      end
+    end
+
+    // one line, no requests
+    hash = 8'h35;
+    stream_ids[0] = create_transfer(hash, 32'h4000_0000, 1, 0);
+    stream_ids[1] = create_transfer({6'h2A, hash[1:0]}, 32'h4000_0000, 1, 0);
+    drain();
+    stream_toggle = 1'b0;
+    stream_requests = 1'b0;
+    stream_mode = 1;
+    step(64);
+    measure_window(hit_fires);
+
+    // one line, one request per 16 fragments
+    stream_fires = 0;
+    stream_requests = 1'b1;
+    step(64);
+    measure_window(one_line_fires);
+
+    // two lines of one bank, alternating
+    stream_mode = 2;
+    step(64);
+    measure_window(two_line_fires);
+    stream_requests = 1'b0;
+    stream_mode = 0;
+    wait_queues();
+    step(20);
+    for (int i = 0; i < 2; i++) begin
+      slot = int'(stream_ids[i][9:0]);
+      plan_bytes[slot].delete();
+      plan_bytes[slot].push_back(int'(slot_remaining[slot]));
+      retire_active(slot);
+      send_plan(slot);
+    end
+    finish_traffic();
+    check_counters("after the throughput windows");
+
+    mixed = (one_line_fires < two_line_fires ? one_line_fires : two_line_fires) / 10.0;
+    $display("FIGURE hit_throughput_pct %0.1f", hit_fires / 10.0);
+    $display("FIGURE mixed_throughput_pct %0.1f", mixed);
+    $display("FIGURE mixed_one_line_throughput_pct %0.1f", one_line_fires / 10.0);
+    $display("FIGURE mixed_two_line_throughput_pct %0.1f", two_line_fires / 10.0);
+    $display("FIGURE rsp_to_cpl_cycles %0d", latency_max);
+    if (hit_fires != 1000) begin
+      fail($sformatf("rsp_ready fell while every fragment hit one line (%0d of 1000 accepted)", hit_fires));
+    end
+    if (one_line_fires < 977 || two_line_fires < 977) begin
+      fail($sformatf("mixed throughput under 97.7%% (one line %0d, two lines %0d of 1000)", one_line_fires, two_line_fires));
+    end
+    if (latency_max > 14 || latency_max < 1) begin
+      fail($sformatf("response to completion took %0d edges, the bound is 14", latency_max));
+    end
+
+    // realistic mix: hot sets force spills, misses and fills, with counter reads alongside
+    hot_count = 12;
+    for (int i = 0; i < hot_count; i++) begin
+      hot_hash[i] = 8'(rand32());
+    end
+    hot_percent = 35;
+    traffic_max_active = 96;
+    traffic_request_percent = 12;
+    traffic_max_fragments = 16;
+    traffic_burst = 6;
+    fill_latency_min = 12;
+    fill_latency_max = 90;
+    cpl_ready_mode = 2;
+    cpl_ready_percent = 95;
+    spill_ready_mode = 2;
+    spill_ready_percent = 90;
+    poll_counters = 1'b1;
+    first = int'(cycle);
+    run_traffic(20000);
+    poll_counters = 1'b0;
+    step(20);
+    check_counters("after the mix");
+    $display("FIGURE cycles %0d", cycle);
+    $display("mix: %0d cycles, %0d fragments, %0d completions, %0d spills, %0d fills",
+             cycle - first, expect_count[C_FRAGMENTS], expect_count[C_COMPLETIONS], expect_count[C_SPILLS], expect_count[C_FILLS]);
+  endtask
+
+  task automatic test_missq();
+    logic [31:0] victims [4];
+    logic [31:0] others [4];
+    logic [31:0] hits [4];
+    int slot;
+    int pieces;
+
+    // one bank: a long fill while fragments of the line keep coming
+    pieces = 3 * MISS_DEPTH_LIMIT;
+    fill_latency_min = 400;
+    fill_latency_max = 400;
+    spill_line(8'h14, pieces * 8, pieces, victims[0], others);
+    hits[0] = create_transfer(8'h24, pieces, pieces, 0);
+    drain();
+    rsp_stall_cycles = 0;
+    slot = int'(victims[0][9:0]);
+    for (int i = 0; i < pieces; i++) begin
+      push_planned_fragment(slot);
+      if (i % 4 == 3) begin
+        push_planned_fragment(int'(hits[0][9:0]));
+      end
+    end
+    while (plan_bytes[int'(hits[0][9:0])].size() > 0) begin
+      push_planned_fragment(int'(hits[0][9:0]));
+    end
+    drain();
+    $display("miss queue: rsp_ready low for %0d cycles with a fragment waiting", rsp_stall_cycles);
+    if (rsp_stall_cycles < 100) begin
+      fail($sformatf("the miss queue never filled: rsp_ready low for only %0d cycles", rsp_stall_cycles));
+    end
+    for (int i = 0; i < 4; i++) begin
+      send_plan(int'(others[i][9:0]));
+    end
+    drain();
+    check_counters("one bank");
+
+    // every bank at once, fills of different latency in any order, spill_ready random
+    fill_latency_min = 150;
+    fill_latency_max = 450;
+    spill_ready_mode = 2;
+    spill_ready_percent = 70;
+    for (int bank = 0; bank < 4; bank++) begin
+      spill_line({6'(9 + 7 * bank), 2'(bank)}, pieces * 4, pieces, victims[bank], others);
+      for (int i = 0; i < 4; i++) begin
+        send_plan(int'(others[i][9:0]));
+      end
+      drain();
+    end
+    rsp_stall_cycles = 0;
+    for (int i = 0; i < pieces; i++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        push_planned_fragment(int'(victims[bank][9:0]));
+      end
+    end
+    drain();
+    $display("four banks: rsp_ready low for %0d cycles with a fragment waiting", rsp_stall_cycles);
+    check_counters("four banks");
+
+    // random traffic on a few hot sets with long fills
+    fill_latency_min = 100;
+    fill_latency_max = 300;
+    hot_count = 4;
+    for (int i = 0; i < hot_count; i++) begin
+      hot_hash[i] = 8'(rand32());
+    end
+    hot_percent = 80;
+    traffic_max_active = 64;
+    traffic_request_percent = 20;
+    traffic_max_fragments = 24;
+    traffic_burst = 12;
+    run_traffic(6000);
+    check_counters("hot sets");
+  endtask
+
+  task automatic test_opens();
+    logic [31:0] lines [8];
+    logic [31:0] late;
+    int slot;
+    logic [7:0] hash;
+    bit fill_ready_dropped;
+    logic [31:0] spills_before;
+    logic [31:0] spills_after;
+    logic [1:0] resp;
+
+    run_case("tests/cases/lines.hex");
+    check_counters("lines case");
+
+    // opens into a full set while one of its lines streams, each open followed by its own fragment
+    hash = {6'd9, 2'd2};
+    for (int i = 0; i < 4; i++) begin
+      lines[i] = create_transfer(hash, 400, 400, 0);
+    end
+    drain();
+    slot = int'(lines[0][9:0]);
+    for (int i = 0; i < 300; i++) begin
+      if (rsp_queue.size() < 1) begin
+        push_planned_fragment(slot);
+      end
+      if (i % 60 == 30) begin
+        late = create_transfer(hash, 100, 4, 0);
+        push_planned_fragment(int'(late[9:0]));
+      end
+      step();
+    end
+    wait_queues();
+    for (int i = 4; i < 8; i++) begin
+      lines[i] = create_transfer(hash, 64, 2, 0);
+      push_planned_fragment(int'(lines[i][9:0]));
+      wait_queues();
+    end
+    finish_traffic();
+    check_counters("opens into a streaming set");
+
+    // four ways kept locked by a round robin of fragments, then an open into the set
+    hash = {6'd33, 2'd3};
+    for (int i = 0; i < 4; i++) begin
+      lines[i] = create_transfer(hash, 200, 60, 0);
+    end
+    drain();
+    for (int round_index = 0; round_index < 60; round_index++) begin
+      for (int i = 0; i < 4; i++) begin
+        push_planned_fragment(int'(lines[i][9:0]));
+      end
+      if (round_index % 15 == 7) begin
+        late = create_transfer(hash, 50, 5, 0);
+        push_planned_fragment(int'(late[9:0]));
+      end
+      while (rsp_queue.size() > 4) begin
+        step();
+      end
+    end
+    finish_traffic();
+    check_counters("locked set");
+
+    // spill_ready low: spills use up the bank's buffer entries and an open waits for a credit
+    hash = {6'd20, 2'd1};
+    spill_ready_mode = 0;
+    for (int i = 0; i < 4; i++) begin
+      void'(create_transfer(hash, 32, 2, 0));
+    end
+    for (int i = 0; i < 24; i++) begin
+      void'(create_transfer(hash, 32, 2, 0));
+    end
+    late = create_transfer(hash, 48, 3, 0);
+    push_planned_fragment(int'(late[9:0]));
+    reg_read(REG_SPILLS, spills_before, resp);
+    fill_ready_dropped = 1'b0;
+    for (int i = 0; i < 300; i++) begin
+      if (!fill_ready_s) begin
+        fill_ready_dropped = 1'b1;
+      end
+      step();
+    end
+    if (fill_ready_dropped) begin
+      fail("fill_ready fell while spill_ready was low");
+    end
+    reg_read(REG_SPILLS, spills_after, resp);
+    $display("spill credit: %0d lines evicted while spill_ready was low, for 25 opens into a full set", spills_after - spills_before);
+    spill_ready_mode = 1;
+    finish_traffic();
+    check_counters("spill credit");
+  endtask
+
+  task automatic test_reqfrag();
+    logic [31:0] id;
+    logic [31:0] victim;
+    logic [31:0] others [4];
+    logic [7:0] hash;
+
+    // a burst of requests into one bank, each followed in the next cycle by its first fragment
+    for (int i = 0; i < 48; i++) begin
+      hash = {6'(below(64)), 2'd1};
+      id = create_transfer(hash, 128, 2, 0);
+      push_planned_fragment(int'(id[9:0]));
+    end
+    finish_traffic();
+    check_counters("request burst");
+
+    // the bank held by a full miss queue
+    fill_latency_min = 300;
+    fill_latency_max = 300;
+    spill_line({6'd40, 2'd1}, 40 * 8, 40, victim, others);
+    send_plan(int'(victim[9:0]));
+    step(30);
+    for (int i = 0; i < 6; i++) begin
+      id = create_transfer({6'(below(64)), 2'd1}, 90, 3, 0);
+      push_planned_fragment(int'(id[9:0]));
+    end
+    finish_traffic();
+    check_counters("miss queue back-pressure");
+
+    // the banks held by cpl_ready low
+    fill_latency_min = 8;
+    fill_latency_max = 40;
+    cpl_ready_mode = 0;
+    for (int i = 0; i < 40; i++) begin
+      id = create_transfer({6'(below(64)), 2'(i % 2)}, 10, 1, 0);
+      push_planned_fragment(int'(id[9:0]));
+    end
+    step(200);
+    for (int i = 0; i < 8; i++) begin
+      id = create_transfer({6'(below(64)), 2'd0}, 90, 3, 0);
+      push_planned_fragment(int'(id[9:0]));
+    end
+    step(100);
+    cpl_ready_mode = 1;
+    finish_traffic();
+    check_counters("cpl_ready back-pressure");
+
+    // random opens and first fragments on one bank with ready patterns on every port
+    hot_count = 16;
+    for (int i = 0; i < hot_count; i++) begin
+      hot_hash[i] = {6'(rand32()), 2'd2};
+    end
+    hot_percent = 100;
+    traffic_request_percent = 60;
+    traffic_max_fragments = 3;
+    traffic_burst = 0;
+    cpl_ready_mode = 2;
+    cpl_ready_percent = 60;
+    run_traffic(3000);
+    check_counters("random opens");
+  endtask
+
+  task automatic test_fillrace();
+    logic [31:0] victim;
+    logic [31:0] others [4];
+    logic [31:0] current;
+    logic [31:0] next_victim;
+    int slot;
+    logic [7:0] hash;
+    int stream;
+
+    // the fill of a spilled line against a stream of its fragments, at each offset
+    stream = 8;
+    for (int bank = 0; bank < 4; bank++) begin
+      hash = {6'(5 + 11 * bank), 2'(bank)};
+      spill_line(hash, 100, 10, victim, others);
+      current = victim;
+      for (int offset = -4; offset <= 10; offset++) begin
+        slot = int'(current[9:0]);
+        fill_hold = 1'b1;
+        push_planned_fragment(slot);
+        wait_queues();
+        step(30);
+        if (!fill_requested.exists(current)) begin
+          fail($sformatf("no fill request for spilled line %h", current));
+        end
+        if (offset < 0) begin
+          for (int i = 0; i < stream; i++) begin
+            push_planned_fragment(slot);
+          end
+          step(-offset);
+          release_fills();
+        end else begin
+          release_fills();
+          step(offset);
+          for (int i = 0; i < stream; i++) begin
+            push_planned_fragment(slot);
+          end
+        end
+        drain();
+
+        // finish this line and spill another one of the set for the next offset
+        send_plan(slot);
+        drain();
+        next_victim = create_transfer(hash, 100, 10, 0);
+        drain();
+        for (int i = 0; i < 4; i++) begin
+          void'(create_transfer(hash, 8, 1, 0));
+          wait_queues();
+          step(QUIET_EDGES);
+        end
+        drain();
+        current = next_victim;
+        if (!memory_line.exists(current)) begin
+          fail($sformatf("line %h was not spilled for the next offset", current));
+        end
+      end
+      send_plan(int'(current[9:0]));
+      finish_traffic();
+    end
+    check_counters("fill against fragment stream");
+  endtask
+
+  task automatic test_collide();
+    run_case("tests/cases/collide.hex");
+    check_counters("collide case");
+
+    // random X, Y, X streams on three lines of one bank, cpl_ready random
+    for (int bank = 0; bank < 4; bank++) begin
+      hot_count = 3;
+      for (int i = 0; i < hot_count; i++) begin
+        hot_hash[i] = {6'(rand32()), 2'(bank)};
+      end
+      hot_percent = 100;
+      traffic_max_active = 3;
+      traffic_request_percent = 50;
+      traffic_max_fragments = 12;
+      traffic_max_length = 600;
+      traffic_burst = 1;
+      cpl_ready_mode = bank % 2 == 0 ? 2 : 1;
+      cpl_ready_percent = 30;
+      run_traffic(1500);
+    end
+    cpl_ready_mode = 1;
+    check_counters("random collisions");
+  endtask
+
+  task automatic test_errors();
+    logic [31:0] id;
+    logic [31:0] again;
+    int slot;
+
+    run_case("tests/cases/errors.hex");
+    check_counters("errors case");
+
+    // a request for a slot whose completion waits on cpl_ready is a duplicate
+    for (int bank = 0; bank < 4; bank++) begin
+      cpl_ready_mode = 0;
+      id = create_transfer({6'(below(64)), 2'(bank)}, 30, 2, 0);
+      slot = int'(id[9:0]);
+      send_plan(slot);
+      wait_queues();
+      step(30);
+      push_req({16'h0101, 16'd1, 32'd8, make_id(slot, slot_generation[slot] + 14'd7, 8'(rand32()))});
+      wait_queues();
+      step(5);
+      cpl_ready_mode = 1;
+
+      // the slot is free 9 cycles after the completion handshake
+      slot_generation[slot] = slot_generation[slot] + 14'd9;
+      again = make_id(slot, slot_generation[slot], {6'(below(64)), 2'(bank)});
+      while (slot_state[slot] != SLOT_RETIRE || cycle - slot_cpl_cycle[slot] < 7) begin
+        if (slot_state[slot] == SLOT_RETIRE && cycle - slot_cpl_cycle[slot] > 7) begin
+          break;
+        end
+        step();
+      end
+      if (cycle - slot_cpl_cycle[slot] != 7) begin
+        fail("slot reuse check lost its timing");
+      end
+      push_req({16'h0202, 16'd1, 32'd16, again});
+      push_rsp(again, 32'd16);
+      drain();
+      if (slot_state[slot] != SLOT_RETIRE || slot_id[slot] != again) begin
+        fail($sformatf("request %h 9 cycles after the completion of %h in its slot did not complete", again, id));
+      end
+    end
+    check_counters("slot reuse");
+
+    // a request and a fragment of its transfer offered together, then the transfer's own fragments
+    same_edge_pairs = 0;
+    for (int bank = 0; bank < 4; bank++) begin
+      id = create_transfer({6'(below(64)), 2'(bank)}, 48, 2, 0);
+      slot = int'(id[9:0]);
+      rsp_with_request = 1'b1;
+      push_rsp(id, 32'd16);
+      wait_queues();
+      rsp_with_request = 1'b0;
+      step(QUIET_EDGES);
+      send_plan(slot);
+      drain();
+    end
+    if (same_edge_pairs != 4) begin
+      fail($sformatf("only %0d of 4 requests were accepted at the edge of their own fragment", same_edge_pairs));
+    end
+    check_counters("request and fragment at one edge");
+
+    // fragments beyond the length: one while the completion waits on cpl_ready, one after the slot is free
+    for (int bank = 0; bank < 4; bank++) begin
+      id = create_transfer({6'(below(64)), 2'(bank)}, 40, 2, 0);
+      slot = int'(id[9:0]);
+      wait_queues();
+      step(QUIET_EDGES);
+      cpl_ready_mode = 0;
+      send_plan(slot);
+      wait_queues();
+      step(QUIET_EDGES);
+      push_rsp(id, 32'd8);
+      wait_queues();
+      step(2 * BEYOND_CHECK_EDGES);
+      cpl_ready_mode = 1;
+      drain();
+      push_rsp(id, 32'd8);
+      drain();
+    end
+    check_counters("fragments beyond the length");
+  endtask
+
+  task automatic test_axil();
+    logic [31:0] data;
+    logic [1:0] resp;
+    int write_ticket;
+    int read_ticket;
+    logic [2:0] write_result;
+    logic [34:0] read_result;
+    logic [31:0] id;
+    logic [31:0] issued_count [COUNTERS];
+    logic [31:0] answered_count [COUNTERS];
+
+    run_case("tests/cases/registers.hex");
+    check_counters("registers case");
+
+    // a write and a read waiting together: the write goes first
+    for (int i = 0; i < 8; i++) begin
+      data = rand32();
+      axi_write_start(REG_SCRATCH, data, 4'hF, write_ticket);
+      axi_read_start(REG_SCRATCH, read_ticket);
+      axi_write_wait(write_ticket, write_result);
+      axi_read_wait(read_ticket, read_result);
+      if (read_result[31:0] != data) begin
+        fail($sformatf("read issued with a write of %h to SCRATCH returned %h", data, read_result[31:0]));
+      end
+    end
+
+    // back-to-back writes and reads, then with random ready and idle cycles
+    for (int pass = 0; pass < 2; pass++) begin
+      axil_ready_percent = pass == 0 ? 100 : 50;
+      axil_idle_percent = pass == 0 ? 0 : 30;
+      for (int i = 0; i < 16; i++) begin
+        axi_write_start(REG_SCRATCH, 32'(i * 32'h01010101 + pass), 4'hF, write_ticket);
+      end
+      axi_write_wait(write_ticket, write_result);
+      for (int i = 0; i < 16; i++) begin
+        axi_read_start(8'(i * 4), read_ticket);
+      end
+      axi_read_wait(read_ticket, read_result);
+      expect_reg(REG_SCRATCH, 32'(15 * 32'h01010101 + pass), "SCRATCH after a burst of writes");
+      expect_reg(REG_ID, BLOCK_ID, "ID");
+    end
+    axil_ready_percent = 100;
+    axil_idle_percent = 0;
+
+    // CTRL bit 0 gates req_ready, bit 1 gates rsp_ready
+    reg_write(REG_CTRL, 32'h2, 4'hF, resp);
+    step(10);
+    id = create_transfer(8'h5C, 40, 2, 0);
+    step(200);
+    if (slot_state[int'(id[9:0])] == SLOT_OPEN) begin
+      fail("request accepted with CTRL bit 0 clear");
+    end
+    reg_write(REG_CTRL, 32'h1, 4'hF, resp);
+    wait_queues();
+    push_planned_fragment(int'(id[9:0]));
+    step(200);
+    if (slot_applied[int'(id[9:0])] != 0) begin
+      fail("fragment accepted with CTRL bit 1 clear");
+    end
+    reg_write(REG_CTRL, 32'h3, 4'hF, resp);
+    finish_traffic();
+    expect_reg(REG_CTRL, 32'h3, "CTRL");
+    check_counters("CTRL gating");
+
+    // a clear during traffic drops every event before the write and counts every event from 8 cycles after its response
+    traffic_requests = 1'b1;
+    traffic_fragments = 1'b1;
+    step(300);
+    for (int i = 0; i < COUNTERS; i++) begin
+      issued_count[i] = expect_count[i];
+    end
+    axi_write_start(REG_CTRL, 32'h103, 4'hF, write_ticket);
+    axi_write_wait(write_ticket, write_result);
+    ctrl_settled_cycle = cycle + 8;
+    step(8);
+    for (int i = 0; i < COUNTERS; i++) begin
+      answered_count[i] = expect_count[i];
+    end
+    step(300);
+    finish_traffic();
+    for (int i = 0; i < 3; i++) begin
+      reg_read(8'(REG_REQUESTS + 4 * i), data, resp);
+      if (data > expect_count[i] - issued_count[i] || data < expect_count[i] - answered_count[i]) begin
+        fail($sformatf("counter %0d reads %0d after a clear in traffic, expected %0d to %0d", i, data,
+                       expect_count[i] - answered_count[i], expect_count[i] - issued_count[i]));
+      end
+    end
+    reg_write(REG_CTRL, 32'h103, 4'hF, resp);
+    check_counters("quiet clear");
+
+    // counter clear with traffic stopped, then counting again
+    run_traffic(400);
+    check_counters("before clear");
+    reg_write(REG_CTRL, 32'h103, 4'hF, resp);
+    step(4);
+    check_counters("after clear");
+    run_traffic(400);
+    check_counters("after clear and traffic");
+  endtask
+
+  task automatic test_random();
+    hot_count = 8;
+    for (int i = 0; i < hot_count; i++) begin
+      hot_hash[i] = 8'(rand32());
+    end
+    hot_percent = seed % 2 == 0 ? 70 : 40;
+    req_idle_percent = 30;
+    rsp_idle_percent = 25;
+    fill_idle_percent = 30;
+    cpl_ready_mode = 2;
+    cpl_ready_percent = seed % 2 == 0 ? 40 : 70;
+    spill_ready_mode = 2;
+    spill_ready_percent = 50;
+    fill_latency_min = 4;
+    fill_latency_max = seed % 2 == 0 ? 200 : 60;
+    axil_ready_percent = 60;
+    axil_idle_percent = 20;
+    traffic_max_active = 80;
+    traffic_request_percent = 25;
+    traffic_max_fragments = 12;
+    traffic_burst = 3;
+    poll_counters = 1'b1;
+    run_traffic(12000);
+    poll_counters = 1'b0;
+    step(20);
+    check_counters("random backpressure");
+  endtask
+
+  // queued inside a reset, so that they are offered in the first cycle after it
+  function automatic logic [31:0] queue_first_access();
+    logic [31:0] id;
+    id = create_transfer(8'(rand32()), 20, 2, 0);
+    send_plan(int'(id[9:0]));
+    return id;
+  endfunction
+
+  task automatic check_first_access(logic [31:0] id, string where);
+    drain();
+    if (slot_state[int'(id[9:0])] != SLOT_RETIRE || slot_id[int'(id[9:0])] != id) begin
+      fail($sformatf("%s: transfer %h offered in the first cycle did not complete", where, id));
+    end
+  endtask
+
+  task automatic expect_read(int ticket, logic [31:0] value, string name);
+    logic [34:0] result;
+    axi_read_wait(ticket, result);
+    if (result != {3'b000, value}) begin
+      fail($sformatf("%s read %h (abandoned, resp, data), expected %h", name, result, value));
+    end
+  endtask
+
+  task automatic test_reset();
+    logic [31:0] data;
+    logic [1:0] resp;
+    int write_ticket;
+    int read_ticket;
+    int ctrl_ticket;
+    int scratch_ticket;
+    logic [2:0] write_result;
+    logic [34:0] read_result;
+    logic [31:0] count_before;
+    logic [31:0] value;
+    logic [31:0] id;
+    fill_entry_t entry;
+
+    check_first_access(power_up_id, "power-up");
+    expect_read(power_up_read, BLOCK_ID, "ID in the first clk_reg cycle after power-up");
+    check_counters("after power-up");
+
+    // rst_n alone in mid-traffic, with a register read in flight across it
+    hot_count = 6;
+    for (int i = 0; i < hot_count; i++) begin
+      hot_hash[i] = 8'(rand32());
+    end
+    hot_percent = 50;
+    cpl_ready_mode = 2;
+    cpl_ready_percent = 80;
+    traffic_requests = 1'b1;
+    traffic_fragments = 1'b1;
+    step(1500);
+    reg_write(REG_SCRATCH, 32'h600D_CAFE, 4'hF, resp);
+    axi_read_start(REG_SCRATCH, read_ticket);
+    step(1);
+    traffic_requests = 1'b0;
+    traffic_fragments = 1'b0;
+    core_reset_begin(16);
+    cpl_ready_mode = 1;
+    id = queue_first_access();
+    core_reset_end();
+    check_first_access(id, "rst_n alone");
+    expect_read(read_ticket, 32'h600D_CAFE, "SCRATCH across the core reset");
+    check_counters("after rst_n alone");
+
+    // an unexpected fill in the first cycle after a core reset
+    core_reset_begin(16);
+    entry.data = {31'h0, 1'b1, 64'h1234, make_id(77, 14'h11, 8'h3)};
+    entry.due = 0;
+    entry.held = 1'b0;
+    entry.stale = 1'b0;
+    entry.unexpected = 1'b1;
+    fill_list.push_back(entry);
+    id = queue_first_access();
+    core_reset_end();
+    check_first_access(id, "fill after rst_n");
+    check_counters("fill after rst_n");
+
+    // axil_aresetn alone in mid register traffic, the core running
+    reg_write(REG_SCRATCH, 32'h1234_5678, 4'hF, resp);
+    traffic_requests = 1'b1;
+    traffic_fragments = 1'b1;
+    step(300);
+    reg_write(REG_CTRL, 32'h2, 4'hF, resp);
+    for (int i = 0; i < 4; i++) begin
+      axi_write_start(REG_SCRATCH, rand32(), 4'hF, write_ticket);
+      axi_read_start(8'(4 * below(13)), read_ticket);
+    end
+    step(7);
+    register_reset_begin(4);
+    axi_read_start(REG_CTRL, ctrl_ticket);
+    axi_read_start(REG_SCRATCH, scratch_ticket);
+    register_reset_end();
+    expect_read(ctrl_ticket, 32'h3, "CTRL in the first clk_reg cycle after axil_aresetn");
+    expect_read(scratch_ticket, 32'h0, "SCRATCH after axil_aresetn");
+    step(300);
+    finish_traffic();
+    check_counters("after axil_aresetn alone");
+
+    // both together at their minimum lengths, during traffic
+    traffic_requests = 1'b1;
+    traffic_fragments = 1'b1;
+    step(800);
+    traffic_requests = 1'b0;
+    traffic_fragments = 1'b0;
+    both_resets_begin();
+    id = queue_first_access();
+    axi_read_start(REG_CTRL, ctrl_ticket);
+    axi_read_start(REG_SCRATCH, scratch_ticket);
+    both_resets_end();
+    expect_read(ctrl_ticket, 32'h3, "CTRL after both resets");
+    expect_read(scratch_ticket, 32'h0, "SCRATCH after both resets");
+    check_first_access(id, "both resets");
+    check_counters("after both resets");
+
+    // rst_n asserted in each cycle of a register write to CTRL and of a counter read
+    for (int offset = 0; offset < 12; offset++) begin
+      data = offset % 2 == 0 ? 32'h103 : 32'h2;
+      axi_write_start(REG_CTRL, data, 4'hF, write_ticket);
+      step(offset);
+      core_reset(16);
+      axi_write_wait(write_ticket, write_result);
+      if (write_result != 3'b000) begin
+        fail($sformatf("CTRL write across a core reset at offset %0d returned %b", offset, write_result));
+      end
+      ctrl_expected = data & 32'h3;
+      ctrl_settled_cycle = cycle + 8;
+      expect_reg(REG_CTRL, data & 32'h3, $sformatf("CTRL after a write across a core reset at offset %0d", offset));
+      step(40);
+      reg_write(REG_CTRL, 32'h3, 4'hF, resp);
+      id = queue_first_access();
+      check_first_access(id, $sformatf("offset %0d", offset));
+      check_counters($sformatf("CTRL write, reset at offset %0d", offset));
+
+      count_before = expect_count[C_REQUESTS];
+      axi_read_start(REG_REQUESTS, read_ticket);
+      step(offset);
+      core_reset(16);
+      axi_read_wait(read_ticket, read_result);
+      value = read_result[31:0];
+      if (read_result[34:32] != 3'b000 || (value != count_before && value != 0)) begin
+        fail($sformatf("REQUESTS read across a core reset at offset %0d returned %h, expected %0d or 0", offset, read_result, count_before));
+      end
+    end
+    check_counters("after the offset sweep");
+  endtask
+
+  // main sequence
+  logic [31:0] power_up_id;
+  int power_up_read;
+
+  initial begin
+    longint limit;
+    errors = 0;
+    cycle = 0;
+    last_activity = 0;
+    search_limit = 64;
+    seed = 1;
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+    rng_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
+    if (rng_state == 0) begin
+      rng_state = 32'h1;
+    end
+
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      slot_generation[slot] = 14'(rand32());
+      slot_done_cycle[slot] = 0;
+      slot_cpl_cycle[slot] = 0;
+    end
+    clear_core_model(1'b0);
+    defaults();
+    sb_on = 1'b0;
+    latency_probe = 1'b0;
+    latency_max = 0;
+    poll_counters = 1'b0;
+    traffic_requests = 1'b0;
+    traffic_fragments = 1'b0;
+    stream_mode = 0;
+    window_left = 0;
+    junk_in_reset = 1'b1;
+    power_up_hold = 1'b1;
+    rsp_with_request = 1'b0;
+    same_edge_pairs = 0;
+    last_pressure = 0;
+    victims_checked = 0;
+    fill_hold = 1'b0;
+    fill_hold_keep = 1'b0;
+    write_tickets = 0;
+    read_tickets = 0;
+    write_busy = 1'b0;
+    read_busy = 1'b0;
+    aw_pending = 1'b0;
+    w_pending = 1'b0;
+    ar_pending = 1'b0;
+    ctrl_expected = 32'h3;
+    ctrl_settled_cycle = NEVER;
+    both_reset_start = 1'b0;
+    both_reset_any_edge = 1'b0;
+    core_reset_start = 1'b0;
+    reg_reset_start = 1'b0;
+    core_low_edges = 0;
+    core_high_edges = 0;
+    reg_low_edges = 0;
+    core_reset_length = 16;
+    reg_reset_length = 4;
+    for (int i = 0; i < COUNTERS; i++) begin
+      poll_last[i] = 0;
+    end
+
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    req_valid = 1'b0;
+    req_data = '0;
+    rsp_valid = 1'b0;
+    rsp_data = '0;
+    cpl_ready = 1'b1;
+    spill_ready = 1'b1;
+    fill_valid = 1'b0;
+    fill_data = '0;
+    axil_awvalid = 1'b0;
+    axil_awaddr = '0;
+    axil_wvalid = 1'b0;
+    axil_wdata = '0;
+    axil_wstrb = '0;
+    axil_bready = 1'b1;
+    axil_arvalid = 1'b0;
+    axil_araddr = '0;
+    axil_rready = 1'b1;
+
+    // power-up with both resets, rst_n released first, and the reset run starting from random inputs
+    if (test_name == "reset") begin
+      random_inputs = 1'b1;
+      checks_on = 1'b0;
+      rst_n = 1'b1;
+      axil_aresetn = 1'b1;
+    end else begin
+      random_inputs = 1'b0;
+      checks_on = 1'b1;
+      rst_n = 1'b0;
+      axil_aresetn = 1'b0;
+    end
+
+    fork
+      begin
+        limit = 250000;
+        void'($value$plusargs("watchdog=%d", limit));
+        while (cycle < limit) begin
+          @(posedge clk);
+        end
+        $display("BENCH FAIL watchdog: run %s still going after %0d cycles", test_name, limit);
+        $finish;
+      end
+      counter_poller();
+    join_none
+
+    if (random_inputs) begin
+      step(40);
+      random_inputs = 1'b0;
+      checks_on = 1'b1;
+      both_reset_any_edge = 1'b1;
+      both_resets_begin();
+    end else begin
+      step(2);
+    end
+    // the reset run offers its first accesses in the first cycle after power-up
+    if (test_name == "reset") begin
+      power_up_id = queue_first_access();
+    end
+    axi_read_start(REG_ID, power_up_read);
+    both_resets_end();
+    if (test_name != "reset") begin
+      expect_read(power_up_read, BLOCK_ID, "ID after power-up");
+      step(8);
+    end
+
+    case (test_name)
+      "workload": test_workload();
+      "missq": test_missq();
+      "opens": test_opens();
+      "reqfrag": test_reqfrag();
+      "fillrace": test_fillrace();
+      "collide": test_collide();
+      "errors": test_errors();
+      "reset": test_reset();
+      "axil": test_axil();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_traffic();
+
+    step(20);
+    errors = errors + reset_errors + axil_errors;
+    $display("run %s seed %0d: %0d cycles, %0d victims checked against the replacement rule, %0d errors",
+             test_name, seed, cycle, victims_checked, errors);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
