@@ -253,7 +253,8 @@ Replacement
 Context memory
    The memory side keeps each spilled line by its transfer ID and answers each
    fill request exactly once, with the line (present = 1) or, if it holds none
-   for that ID, with present = 0. A fill request for an ID always leaves after
+   for that ID, with present = 0. A line returned with present = 1 is no longer
+   held by the memory side. A fill request for an ID always leaves after
    the spill of that ID's line, on the same port.
 
 Resource collisions
