@@ -200,7 +200,8 @@ Request
 Fragment
    A fragment whose ID matches an outstanding transfer subtracts its byte count
    from bytes remaining and 1 from fragments outstanding. When bytes remaining
-   reaches zero, one completion is sent and the slot is free again. Its slot
+   reaches zero, one completion is sent, the line's way is free for another
+   line from then on, and the slot is free again. Its slot
    becomes free for a new request at the 9th ``clk`` edge after the
    completion's handshake on ``cpl_*``. A request for that slot accepted
    earlier may be taken as a duplicate (see Error cases).
@@ -238,8 +239,9 @@ Capacity
 
 Replacement
    A line's way within its set is chosen by tree pseudo-LRU. Each set has
-   three bits (b0, b1, b2), all 0 after reset. Every fragment applied to a
-   line in way w, and every install into way w, sets b0 to the inverse of
+   three bits (b0, b1, b2), all 0 after reset. Every fragment that finds its
+   line in way w (one dropped for underflow included), and every install into
+   way w, sets b0 to the inverse of
    w[1], and sets b1 (for ways 0 and 1) or b2 (for ways 2 and 3) to the
    inverse of w[0]. An install takes the lowest-numbered invalid way of the
    set. When all four ways are valid it takes the way that the bits point at:

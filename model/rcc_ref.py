@@ -33,6 +33,9 @@ CTRL_RESET = 0x00000003
 # cycles between two operations on one set, longer than the response-to-completion bound
 QUIET = 16
 
+# a burst of misses longer than the smallest miss queue would leave its tail waiting for the fill
+MISS_DEPTH_MIN = 8
+
 OKAY = 0
 SLVERR = 2
 
@@ -628,8 +631,10 @@ def lines_case():
         case.wait(QUIET)
     case.drain()
     assert victim in case.model.memory
-    for _ in range(9):
+    for _ in range(MISS_DEPTH_MIN):
         case.fragment(victim, 100)
+    case.drain()
+    case.fragment(victim, 100)
     case.drain()
     for tid in others:
         case.fragment(tid, 10)

@@ -18,7 +18,7 @@ module rcc_tb;
   localparam int RETIRE_EDGES = 9;
   localparam int MISS_DEPTH_LIMIT = 24;
   localparam int SET_COUNT = 256;
-  localparam int QUIET_EDGES = 20;
+  localparam int QUIET_EDGES = 16;
   localparam int PRESSURE_EDGES = 100;
   localparam int BEYOND_CHECK_EDGES = 64;
 
@@ -508,9 +508,9 @@ module rcc_tb;
     return 1'b0;
   endfunction
 
-  // An operation is ordered against the one before it in its set only when they are
-  // far apart and no port has pushed back, since a stalled bank may reorder opens,
-  // fragments and fills. Back-to-back hits or misses of one line are safe.
+  // an operation is ordered against the one before it in its set only when the two are
+  // far apart and no port has pushed back, because a stalled bank may reorder opens,
+  // fragments and fills. back-to-back hits or misses of one line keep their order.
   function automatic void set_event(logic [31:0] id, set_event_t kind);
     int set_index;
     bit quiet;
@@ -529,7 +529,9 @@ module rcc_tb;
       quiet = 1'b1;
     end
     if (set_exact[set_index] && (!quiet || set_victims[set_index] != 0)) begin
-      if (trace) $display("trace %0d set %h lost at %h kind %0d: gap %0d pressure %0d victims %0d", cycle, set_index, id, kind, cycle - set_last_event[set_index], cycle - last_pressure, set_victims[set_index]);
+      if (trace) begin
+        $display("trace %0d set %h no longer known at %h (%s)", cycle, set_index, id, kind.name());
+      end
       set_lose(set_index);
     end
     set_last_event[set_index] = cycle;
@@ -582,19 +584,19 @@ module rcc_tb;
   function automatic void set_spill(logic [31:0] id);
     int set_index;
     string expected;
+    string state;
     set_index = int'(id_hash(id));
     if (victim_expected.exists(id)) begin
       victim_expected.delete(id);
       set_victims[set_index]--;
-      set_last_event[set_index] = cycle;
-      set_last_kind[set_index] = EVENT_OTHER;
       victims_checked++;
       return;
     end
     if (set_exact[set_index]) begin
       expected = "";
       for (int way = 0; way < 4; way++) begin
-        expected = {expected, $sformatf(" way %0d %h%s", way, way_id[set_index][way], way_valid[set_index][way] ? "" : " (invalid)")};
+        state = way_valid[set_index][way] ? "valid" : "invalid";
+        expected = {expected, $sformatf(" way %0d %h %s", way, way_id[set_index][way], state)};
       end
       fail($sformatf("spill of %h from set %h, which the replacement rule does not choose (bits %b,%s)",
                      id, set_index, plru[set_index], expected));
@@ -624,6 +626,7 @@ module rcc_tb;
     end
     beyond_ids.delete();
     set_reset_all();
+    last_pressure = -1000;
     active_slots.delete();
     burst_left = 0;
     cpl_shown_last = 1'b0;
@@ -767,8 +770,6 @@ module rcc_tb;
       set_live[set_index]--;
       if (known && way >= 0) begin
         way_valid[set_index][way] = 1'b0;
-      end else if (known) begin
-        set_lose(set_index);
       end
     end
   endfunction
@@ -888,6 +889,7 @@ module rcc_tb;
     logic [31:0] id;
     int slot;
     int set_index;
+    int way;
     id = entry.data[31:0];
     slot = int'(id[9:0]);
     set_index = int'(id_hash(id));
@@ -916,10 +918,18 @@ module rcc_tb;
       end
       return;
     end
-    if (slot_state[slot] == SLOT_OPEN && slot_id[slot] == id) begin
-      set_install(id);
-    end else if (set_exact[set_index]) begin
-      set_lose(set_index);
+    if (slot_id[slot] != id || slot_state[slot] == SLOT_FREE) begin
+      if (set_exact[set_index]) begin
+        set_lose(set_index);
+      end
+      return;
+    end
+    set_install(id);
+
+    // the replays finish a transfer whose last byte came while the fill was out
+    way = set_exact[set_index] ? way_of(set_index, id) : -1;
+    if (slot_state[slot] != SLOT_OPEN && way >= 0) begin
+      way_valid[set_index][way] = 1'b0;
     end
   endfunction
 
@@ -1072,8 +1082,8 @@ module rcc_tb;
     if (req_fire || rsp_fire || cpl_fire || spill_fire || fill_fire) begin
       last_activity = cycle;
     end
-    if (!cpl_ready || !spill_ready || (req_valid && !req_ready_s) || (rsp_valid && !rsp_ready_s) ||
-        (fill_valid && !fill_ready_s)) begin
+    if (rst_n && (!cpl_ready || !spill_ready || (req_valid && !req_ready_s) || (rsp_valid && !rsp_ready_s) ||
+        (fill_valid && !fill_ready_s))) begin
       last_pressure = cycle;
     end
 
