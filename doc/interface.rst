@@ -212,6 +212,9 @@ Order
    including a fragment accepted in the cycle after the request.
    Fragments of one transfer may be applied in any order, since subtraction
    commutes, and the completion reports the same line whatever the order.
+   Fragments that wait for a fill are applied in the order in which they were
+   accepted, so a fragment beyond the length that arrived last is the one
+   dropped.
    Completions of different transfers leave in an order that the block chooses.
    A transfer's completion leaves only after every fragment accepted before its
    last byte was applied.
@@ -240,7 +243,7 @@ Capacity
 Replacement
    A line's way within its set is chosen by tree pseudo-LRU. Each set has
    three bits (b0, b1, b2), all 0 after reset. Every fragment that finds its
-   line in way w (one dropped for underflow included), and every install into
+   line in way w (one dropped for underflow, or one that finds it at zero, included), and every install into
    way w, sets b0 to the inverse of
    w[1], and sets b1 (for ways 0 and 1) or b2 (for ways 2 and 3) to the
    inverse of w[0]. An install takes the lowest-numbered invalid way of the

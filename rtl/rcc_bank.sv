@@ -127,6 +127,7 @@ module rcc_bank
 
   // lookup
   logic                            replay_valid;
+  logic                            replay_queued;
   logic                            replay_drop;
   logic [ID_W-1:0]                 replay_id;
   logic [LEN_W-1:0]                replay_bytes;
@@ -180,6 +181,7 @@ module rcc_bank
     .fill_head(fill_head),
     .fill_pop(fill_pop),
     .replay_valid(replay_valid),
+    .replay_queued(replay_queued),
     .replay_drop(replay_drop),
     .replay_id(replay_id),
     .replay_bytes(replay_bytes),
@@ -280,6 +282,7 @@ module rcc_bank
     .resolve_drop(resolve_drop),
     .resolve_line(resolve_line),
     .replay_valid(replay_valid),
+    .replay_queued(replay_queued),
     .replay_drop(replay_drop),
     .replay_id(replay_id),
     .replay_bytes(replay_bytes),

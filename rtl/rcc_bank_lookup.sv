@@ -16,6 +16,7 @@ module rcc_bank_lookup
   output logic                            fill_pop,
 
   input  logic                            replay_valid,
+  input  logic                            replay_queued,
   input  logic                            replay_drop,
   input  logic [ID_W-1:0]                 replay_id,
   input  logic [LEN_W-1:0]                replay_bytes,
@@ -171,6 +172,7 @@ module rcc_bank_lookup
   logic [5:0] cand_set [2];
   logic [3:0] cand_valid [2];
   logic [3:0] cand_lock [2];
+  logic [2:0] cand_tree [2];
   logic [1:0] cand_free_way [2];
   logic [1:0] cand_victim [2];
   logic [1:0] cand_has_free;
@@ -206,11 +208,17 @@ module rcc_bank_lookup
         cand_lock[c] = cand_lock[c] | way_mask(upd_line[7:6]);
       end
 
+      // an install in the lookup stage has not touched its set yet
+      cand_tree[c] = lru[cand_set[c]];
+      if (s4_install && s4_set == cand_set[c]) begin
+        cand_tree[c] = touch(cand_tree[c], s4_way);
+      end
+
       cand_hazard[c] = s4_lookup & (s4_set == cand_set[c]);
       cand_has_free[c] = !(&cand_valid[c]);
       cand_free_way[c] = first_free(cand_valid[c][2:0]);
       cand_usable[c] = |(~cand_lock[c]);
-      cand_victim[c] = pick_victim(lru[cand_set[c]], ~cand_lock[c]);
+      cand_victim[c] = pick_victim(cand_tree[c], ~cand_lock[c]);
       cand_conflict[c] = twr_valid & (twr_way == cand_victim[c]) & (twr_set != cand_set[c]);
       cand_bypass[c] = twr_valid & (twr_way == cand_victim[c]) & (twr_set == cand_set[c]);
       cand_ok[c] = cand_has_free[c]
@@ -247,7 +255,9 @@ module rcc_bank_lookup
   assign fill_twr_block = fill_ready & fill_install & cand_twr_block[1];
   assign open_ok = open_valid & cand_ok[0];
   assign open_twr_block = open_valid & cand_twr_block[0];
-  assign frag_ok = frag_valid & !open_valid & cpl_ok & queue_ok;
+  // New fragments wait while ready replays are queued, because a fragment
+  // must not pass earlier fragments of its own transfer.
+  assign frag_ok = frag_valid & !open_valid & !replay_queued & cpl_ok & queue_ok;
 
   // a fragment right behind a lookup of its own transfer reuses that lookup
   assign s4_keeps_line = s4_lookup | s4_install;

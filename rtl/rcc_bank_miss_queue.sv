@@ -24,6 +24,7 @@ module rcc_bank_miss_queue
   input  logic [7:0]                      resolve_line,
 
   output logic                            replay_valid,
+  output logic                            replay_queued,
   output logic                            replay_drop,
   output logic [ID_W-1:0]                 replay_id,
   output logic [LEN_W-1:0]                replay_bytes,
@@ -44,6 +45,7 @@ module rcc_bank_miss_queue
 );
 
   localparam int COUNT_W = $clog2(MISS_DEPTH + 1);
+  localparam int INDEX_W = $clog2(MISS_DEPTH);
 
   // each bit ors all lower bits in its own tree
   function automatic logic [MISS_DEPTH-1:0] first_one(input logic [MISS_DEPTH-1:0] bits);
@@ -61,9 +63,21 @@ module rcc_bank_miss_queue
     way_mask = 4'b0001 << way;
   endfunction
 
+  function automatic logic [INDEX_W-1:0] slot_index(input logic [MISS_DEPTH-1:0] onehot);
+    slot_index = '0;
+    for (int i = 0; i < MISS_DEPTH; i++) begin
+      if (onehot[i]) begin
+        slot_index = slot_index | INDEX_W'(i);
+      end
+    end
+  endfunction
+
   // every entry of one transfer is in the same state: waiting for its fill,
   // ready to replay on line entry_line, or to be dropped
   logic [MISS_DEPTH-1:0] entry_valid;
+  logic [MISS_DEPTH-1:0] entry_head;
+  logic [MISS_DEPTH-1:0] entry_tail;
+  logic [INDEX_W-1:0]    entry_next [MISS_DEPTH];
   logic [MISS_DEPTH-1:0] entry_ready;
   logic [MISS_DEPTH-1:0] entry_drop;
   logic [MISS_DEPTH-1:0] entry_request;
@@ -153,8 +167,11 @@ module rcc_bank_miss_queue
   logic [LEN_W-1:0]      stage_bytes;
   logic [HASH_W-1:0]     stage_hash;
   logic [7:0]            replay_line;
+  logic [INDEX_W-1:0]    heir;
+  logic                  heir_valid;
 
-  assign replay_candidate = entry_valid & (entry_ready | entry_drop);
+  assign replay_candidate = entry_valid & (entry_ready | entry_drop) & entry_head;
+  assign replay_queued = |(entry_valid & (entry_ready | entry_drop));
   assign stage_load = (!replay_valid | replay_pop) & (|replay_candidate);
   assign stage_slot = stage_load ? first_one(replay_candidate) : '0;
 
@@ -164,8 +181,10 @@ module rcc_bank_miss_queue
     stage_id = '0;
     stage_bytes = '0;
     stage_hash = '0;
+    heir = '0;
     for (int i = 0; i < MISS_DEPTH; i++) begin
       if (stage_slot[i]) begin
+        heir = heir | entry_next[i];
         stage_drop = stage_drop | entry_drop[i];
         stage_line = stage_line | entry_line[i];
         stage_id = stage_id | entry_id[i];
@@ -174,6 +193,18 @@ module rcc_bank_miss_queue
       end
     end
   end
+
+  // Entries of one transfer form a list in arrival order, and only its head
+  // may replay. An excess fragment replayed ahead of the last one would take
+  // the line to an underflow and the transfer would never complete.
+  logic [MISS_DEPTH-1:0] tail_slot;
+  logic                  tail_leaving;
+  logic                  append;
+
+  assign tail_slot = insert_match & entry_tail;
+  assign tail_leaving = |(tail_slot & stage_slot);
+  assign append = insert & group_found & !tail_leaving;
+  assign heir_valid = stage_load & !(|(stage_slot & entry_tail));
 
   logic replay_clk;
 
@@ -248,6 +279,8 @@ module rcc_bank_miss_queue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid <= '0;
+      entry_head <= '0;
+      entry_tail <= '0;
       entry_ready <= '0;
       entry_drop <= '0;
       entry_request <= '0;
@@ -258,6 +291,8 @@ module rcc_bank_miss_queue
       for (int i = 0; i < MISS_DEPTH; i++) begin
         if (insert_slot[i]) begin
           entry_valid[i] <= 1'b1;
+          entry_head[i] <= !append;
+          entry_tail[i] <= 1'b1;
           entry_ready[i] <= new_ready;
           entry_drop[i] <= new_drop;
           entry_request[i] <= !group_found;
@@ -265,6 +300,12 @@ module rcc_bank_miss_queue
         end else begin
           if (stage_slot[i]) begin
             entry_valid[i] <= 1'b0;
+          end
+          if (append && tail_slot[i]) begin
+            entry_tail[i] <= 1'b0;
+          end
+          if (heir_valid && heir == INDEX_W'(i)) begin
+            entry_head[i] <= 1'b1;
           end
           if (resolve_slot[i]) begin
             entry_ready[i] <= !resolve_drop;
@@ -275,6 +316,19 @@ module rcc_bank_miss_queue
             entry_request[i] <= 1'b0;
           end
         end
+      end
+    end
+  end
+
+  // list links, written when an entry of the same transfer arrives
+  logic [INDEX_W-1:0] insert_index;
+
+  assign insert_index = slot_index(free_slot);
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < MISS_DEPTH; i++) begin
+      if (append && tail_slot[i]) begin
+        entry_next[i] <= insert_index;
       end
     end
   end
