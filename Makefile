@@ -17,5 +17,5 @@ FORCE:
 help:
 	@echo "targets: test ci model bench early place signoff views clean"
 
--include flow/flow.mk
+-include $(wildcard flow/*.mk)
 -include $(wildcard tests/*.mk)

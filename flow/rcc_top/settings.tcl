@@ -1,0 +1,15 @@
+# floorplan
+set strip_north 20.0
+set strip_south 20.0
+set strip_east 40.0
+set channel 12.0
+set core_margin 1.08
+
+# routing and supply
+set top_routing_layer M7
+set supply_pin_layer M9
+
+# scan
+# The top's own chains use the last two scan ports, one for clk and one for clk_reg registers.
+set scan_ports {10 11}
+set register_clock_gate u_clock_gate_reg

@@ -1,0 +1,9 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+bank_placed_1,rcc_bank,placed,0.0,0.0,-16.2,0,,2883.1
+bank_placed_2,rcc_bank,placed,-3.0,-4.3,-16.2,0,,3479.8
+reqtab_placed_1,rcc_reqtab,placed,0.0,0.0,-16.7,0,,1920.7
+reqtab_placed_2,rcc_reqtab,placed,0.0,0.0,-16.3,0,,1920.1
+top_pdn_1,rcc_top,pdn (failed),,,,,,
+top_placed_1,rcc_top,placed,-266.1,-26961.8,-541.5,,,2674.9
+top_placed_2,rcc_top,placed,0.0,0.0,-2.1,43686,,2667.3
+top_placed_3,rcc_top,placed,0.0,0.0,-2.1,0,,2692.0
