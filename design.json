@@ -73,7 +73,8 @@
       "+test=reset",
       "+test=axil",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=model"
     ]
   },
   "spec": "doc/interface.rst",

@@ -67,7 +67,8 @@
       "+test=reset",
       "+test=axil",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=model"
     ]
   },
   "spec": "doc/plan.rst",

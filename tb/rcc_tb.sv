@@ -10,6 +10,7 @@ module rcc_tb;
   import rcc_pkg::REG_SPILLS;
   import rcc_pkg::BLOCK_ID;
   import rcc_pkg::id_hash;
+  import rcc_pkg::CPL_CREDITS;
 
   localparam int SLOTS = 1024;
   localparam int COUNTERS = 9;
@@ -440,6 +441,45 @@ module rcc_tb;
   int window_left;
   int window_fires;
   int rsp_stall_cycles;
+
+  // port events of the model run
+  typedef enum logic [2:0] {
+    PORT_REQUEST,
+    PORT_FRAGMENT,
+    PORT_COMPLETION,
+    PORT_CPL_SHOWN,
+    PORT_SPILL,
+    PORT_FILL_REQUEST,
+    PORT_FILL,
+    PORT_RSP_IDLE
+  } port_kind_t;
+
+  typedef struct {
+    longint       cycle;
+    port_kind_t   kind;
+    logic [127:0] data;
+  } port_event_t;
+
+  port_event_t port_log [$];
+  bit port_log_on;
+  longint request_seen [logic [31:0]];
+
+  // fragment rotation: one fragment per cycle, never two of one transfer in a row
+  bit rotation_on;
+  logic [31:0] rotation_ids [$];
+  int unsigned rotation_left [logic [31:0]];
+  logic [63:0] rotation_extra [$];
+  logic [31:0] rotation_last;
+  int rotation_next;
+  logic [95:0] planned_request [logic [31:0]];
+
+  // one set of the model run, with the replacement rule and locks
+  logic [31:0] case_way_id [4];
+  bit case_way_valid [4];
+  logic [2:0] case_bits;
+  logic [31:0] first_choices [$];
+  logic [31:0] second_choices [$];
+  logic [31:0] model_base [COUNTERS];
 
   function automatic void clear_expected_counters();
     for (int i = 0; i < COUNTERS; i++) begin
@@ -1195,6 +1235,9 @@ module rcc_tb;
     end
     if (cpl_valid_s && (!cpl_shown_last || cpl_fire_last)) begin
       sb_completion_shown(cpl_data_s);
+      if (port_log_on) begin
+        log_event(PORT_CPL_SHOWN, {64'h0, cpl_data_s});
+      end
     end
     if (spill_shown_last && !spill_fire_last && (!spill_valid_s || spill_data_s != spill_last_data)) begin
       fail("spill_valid or spill_data changed before spill_ready");
@@ -1220,6 +1263,9 @@ module rcc_tb;
     end
     if (trace && fill_fire) begin
       $display("trace %0d fill %h", cycle, fill_current.data);
+    end
+    if (port_log_on) begin
+      log_ports();
     end
     // a fragment taken at the edge of its own request counts as the earlier of the two
     if (req_fire && rsp_fire && req_data[31:0] == rsp_data[31:0]) begin
@@ -2777,6 +2823,1211 @@ module rcc_tb;
     check_counters("after the offset sweep");
   endtask
 
+  // model run: the counterexamples of the protocol models, replayed at the ports
+
+  function automatic void log_event(port_kind_t kind, logic [127:0] data);
+    port_event_t entry;
+    entry.cycle = cycle;
+    entry.kind = kind;
+    entry.data = data;
+    port_log.push_back(entry);
+  endfunction
+
+  function automatic void log_ports();
+    if (req_fire) begin
+      log_event(PORT_REQUEST, {32'h0, req_data});
+      request_seen[req_data[31:0]] = cycle;
+    end
+    if (rsp_fire) begin
+      log_event(PORT_FRAGMENT, {64'h0, rsp_data});
+    end
+    if (!rsp_valid) begin
+      log_event(PORT_RSP_IDLE, '0);
+    end
+    if (cpl_fire) begin
+      log_event(PORT_COMPLETION, {64'h0, cpl_data_s});
+    end
+    if (spill_fire) begin
+      log_event(spill_data_s[96] ? PORT_SPILL : PORT_FILL_REQUEST, spill_data_s);
+    end
+    if (fill_fire) begin
+      log_event(PORT_FILL, fill_current.data);
+    end
+  endfunction
+
+  function automatic int count_events(port_kind_t kind, logic [31:0] id, longint from);
+    int total;
+    total = 0;
+    foreach (port_log[i]) begin
+      if (port_log[i].kind == kind && port_log[i].data[31:0] == id && port_log[i].cycle >= from) begin
+        total++;
+      end
+    end
+    return total;
+  endfunction
+
+  function automatic longint first_event(port_kind_t kind, logic [31:0] id, longint from);
+    foreach (port_log[i]) begin
+      if (port_log[i].kind == kind && port_log[i].data[31:0] == id && port_log[i].cycle >= from) begin
+        return port_log[i].cycle;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic logic [127:0] first_data(port_kind_t kind, logic [31:0] id, longint from);
+    foreach (port_log[i]) begin
+      if (port_log[i].kind == kind && port_log[i].data[31:0] == id && port_log[i].cycle >= from) begin
+        return port_log[i].data;
+      end
+    end
+    return '1;
+  endfunction
+
+  function automatic bit fragment_at(longint at);
+    foreach (port_log[i]) begin
+      if (port_log[i].kind == PORT_FRAGMENT && port_log[i].cycle == at) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit listed(logic [31:0] id, logic [31:0] ids [$]);
+    foreach (ids[i]) begin
+      if (ids[i] == id) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void precondition_failed(string where, string message);
+    fail($sformatf("%s: precondition not reached, %s", where, message));
+  endfunction
+
+  // a fragment offered in every cycle of the window, and never two of one transfer in a row
+  function automatic int stream_held(string where, longint from, longint to);
+    logic [31:0] previous;
+    bit first;
+    int fires;
+    fires = 0;
+    first = 1'b1;
+    previous = '0;
+    foreach (port_log[i]) begin
+      if (port_log[i].cycle < from || port_log[i].cycle > to) begin
+        continue;
+      end
+      if (port_log[i].kind == PORT_RSP_IDLE) begin
+        precondition_failed(where, $sformatf("no fragment offered at cycle %0d, inside the stream %0d to %0d", port_log[i].cycle, from, to));
+      end
+      if (port_log[i].kind == PORT_FRAGMENT) begin
+        if (!first && port_log[i].data[31:0] == previous) begin
+          precondition_failed(where, $sformatf("two fragments of %h in a row at cycle %0d", previous, port_log[i].cycle));
+        end
+        previous = port_log[i].data[31:0];
+        first = 1'b0;
+        fires++;
+      end
+    end
+    if (cycle < to) begin
+      precondition_failed(where, $sformatf("stream window ends at cycle %0d, after the check at %0d", to, cycle));
+    end
+    return fires;
+  endfunction
+
+  // one set with the replacement rule, fed in the order the bench issues its operations
+  function automatic void case_set_clear();
+    for (int way = 0; way < 4; way++) begin
+      case_way_valid[way] = 1'b0;
+      case_way_id[way] = '0;
+    end
+    case_bits = 3'b000;
+  endfunction
+
+  function automatic void case_touch(int way);
+    logic [1:0] index;
+    index = 2'(way);
+    case_bits[0] = ~index[1];
+    if (index[1]) begin
+      case_bits[2] = ~index[0];
+    end else begin
+      case_bits[1] = ~index[0];
+    end
+  endfunction
+
+  function automatic int case_way_of(logic [31:0] id);
+    for (int way = 0; way < 4; way++) begin
+      if (case_way_valid[way] && case_way_id[way] == id) begin
+        return way;
+      end
+    end
+    return -1;
+  endfunction
+
+  // returns the victim, or 0 for an install into an invalid way
+  function automatic logic [31:0] case_install(logic [31:0] id, logic [31:0] locked [$]);
+    int way;
+    logic [3:0] lock;
+    logic pair;
+    logic odd;
+    logic [31:0] victim;
+    lock = '0;
+    foreach (locked[i]) begin
+      way = case_way_of(locked[i]);
+      if (way >= 0) begin
+        lock[way] = 1'b1;
+      end
+    end
+    victim = '0;
+    way = -1;
+    for (int candidate = 3; candidate >= 0; candidate--) begin
+      if (!case_way_valid[candidate]) begin
+        way = candidate;
+      end
+    end
+    if (way < 0) begin
+      pair = case_bits[0];
+      if (lock[{pair, 1'b0}] && lock[{pair, 1'b1}]) begin
+        pair = ~pair;
+      end
+      odd = pair ? case_bits[2] : case_bits[1];
+      if (lock[{pair, odd}]) begin
+        odd = ~odd;
+      end
+      way = int'({pair, odd});
+      victim = case_way_id[way];
+    end
+    case_way_id[way] = id;
+    case_way_valid[way] = 1'b1;
+    case_touch(way);
+    return victim;
+  endfunction
+
+  function automatic void case_free(logic [31:0] id);
+    int way;
+    way = case_way_of(id);
+    if (way >= 0) begin
+      case_way_valid[way] = 1'b0;
+    end
+  endfunction
+
+  // Victims of two installs in a row for every lock state and touch order of the streaming lines,
+  // because the ports show neither how long a hit holds its line nor where the bank puts the hits
+  // between the installs.
+  function automatic void case_choices(logic [31:0] first, logic [31:0] second, logic [31:0] streaming [$]);
+    logic [31:0] saved_id [4];
+    bit saved_valid [4];
+    logic [2:0] saved_bits;
+    logic [31:0] none [$];
+    logic [31:0] locked [$];
+    logic [31:0] victim;
+    int count;
+    int orders;
+    count = streaming.size();
+    orders = count == 0 ? 1 : count == 1 ? 2 : 5;
+    for (int way = 0; way < 4; way++) begin
+      saved_id[way] = case_way_id[way];
+      saved_valid[way] = case_way_valid[way];
+    end
+    saved_bits = case_bits;
+    first_choices.delete();
+    second_choices.delete();
+    for (int last = count > 0 ? 0 : -1; last < count; last++) begin
+      for (int order = 0; order < orders; order++) begin
+        for (int mask = 0; mask < (1 << count); mask++) begin
+          for (int way = 0; way < 4; way++) begin
+            case_way_id[way] = saved_id[way];
+            case_way_valid[way] = saved_valid[way];
+          end
+          case_bits = saved_bits;
+          if (last >= 0) begin
+            case_touch(case_way_of(streaming[last]));
+          end
+          victim = case_install(first, none);
+          if (!listed(victim, first_choices)) begin
+            first_choices.push_back(victim);
+          end
+          if (order == 1 || order == 3) begin
+            case_touch(case_way_of(streaming[0]));
+          end
+          if (order >= 2) begin
+            case_touch(case_way_of(streaming[count - 1]));
+          end
+          if (order == 4) begin
+            case_touch(case_way_of(streaming[0]));
+          end
+          locked.delete();
+          locked.push_back(first);
+          for (int i = 0; i < count; i++) begin
+            if (mask[i]) begin
+              locked.push_back(streaming[i]);
+            end
+          end
+          victim = case_install(second, locked);
+          if (!listed(victim, second_choices)) begin
+            second_choices.push_back(victim);
+          end
+        end
+      end
+    end
+    for (int way = 0; way < 4; way++) begin
+      case_way_id[way] = saved_id[way];
+      case_way_valid[way] = saved_valid[way];
+    end
+    case_bits = saved_bits;
+  endfunction
+
+  function automatic string ids_text(logic [31:0] ids [$]);
+    string text;
+    text = "";
+    foreach (ids[i]) begin
+      text = {text, $sformatf(" %h", ids[i])};
+    end
+    return text;
+  endfunction
+
+  // transfers with exact lengths and counts, issued when the case needs them
+  function automatic logic [31:0] new_transfer(logic [7:0] hash, int length, int count);
+    int slot;
+    logic [31:0] id;
+    slot = pick_free_slot();
+    if (slot < 0) begin
+      fail("no free slot for a transfer of the model run");
+      return '1;
+    end
+    slot_generation[slot] = slot_generation[slot] + 1;
+    id = make_id(slot, slot_generation[slot], hash);
+    plan_bytes[slot].delete();
+    slot_planned[slot] = 1'b1;
+    plan_id[slot] = id;
+    planned_request[id] = {8'(rand32()), 8'(rand32()), 16'(count), 32'(length), id};
+    return id;
+  endfunction
+
+  function automatic void issue(logic [31:0] id);
+    push_req(planned_request[id]);
+  endfunction
+
+  // the context line as the scoreboard holds it, exact for a line with no fragment in flight
+  function automatic logic [63:0] line_of(logic [31:0] id);
+    int slot;
+    slot = int'(id[9:0]);
+    return {slot_flags[slot], slot_queue[slot], 16'(slot_count[slot] - slot_applied[slot]), slot_remaining[slot]};
+  endfunction
+
+  function automatic logic [7:0] model_hash(int index);
+    return {6'(16 + index), 2'(index % 4)};
+  endfunction
+
+  // fragment rotation
+  function automatic void rotation_start();
+    rotation_ids.delete();
+    rotation_left.delete();
+    rotation_extra.delete();
+    rotation_last = '0;
+    rotation_next = -1;
+    rotation_on = 1'b1;
+  endfunction
+
+  function automatic void rotation_add(logic [31:0] id, int unsigned bytes);
+    rotation_ids.push_back(id);
+    rotation_left[id] = bytes;
+  endfunction
+
+  function automatic bit rotation_may_send(logic [31:0] id);
+    int slot;
+    slot = int'(id[9:0]);
+    return id != rotation_last && rotation_left[id] > 0 && slot_state[slot] == SLOT_OPEN && slot_id[slot] == id &&
+           pending_req[slot] == 0;
+  endfunction
+
+  function automatic bit rotation_busy();
+    if (rotation_extra.size() > 0) begin
+      return 1'b1;
+    end
+    foreach (rotation_ids[i]) begin
+      if (rotation_ids[i] != rotation_last && rotation_left[rotation_ids[i]] > 0) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void rotation_feed();
+    logic [31:0] id;
+    int count;
+    if (!rotation_on || rsp_queue.size() > 0) begin
+      return;
+    end
+    if (rotation_extra.size() > 0 && rotation_extra[0][31:0] != rotation_last) begin
+      id = rotation_extra[0][31:0];
+      push_rsp(id, rotation_extra[0][63:32]);
+      void'(rotation_extra.pop_front());
+      rotation_last = id;
+      return;
+    end
+    count = rotation_ids.size();
+    for (int attempt = 0; attempt < count; attempt++) begin
+      rotation_next = (rotation_next + 1) % count;
+      id = rotation_ids[rotation_next];
+      if (rotation_may_send(id)) begin
+        push_rsp(id, 32'd1);
+        rotation_left[id] = rotation_left[id] - 1;
+        rotation_last = id;
+        return;
+      end
+    end
+  endfunction
+
+  task automatic rotate(int cycles);
+    repeat (cycles) begin
+      rotation_feed();
+      step();
+    end
+  endtask
+
+  task automatic rotate_out(string where);
+    longint start;
+    start = cycle;
+    while (rotation_busy() || rsp_queue.size() > 0 || rsp_valid) begin
+      if (cycle - start > 2000) begin
+        fail($sformatf("%s: fragment rotation stuck, rsp_ready %b", where, rsp_ready_s));
+        break;
+      end
+      rotate(1);
+    end
+    rotation_on = 1'b0;
+  endtask
+
+  task automatic rotate_until_request(logic [31:0] id, string where, output longint at);
+    longint start;
+    start = cycle;
+    at = -1;
+    while (!request_seen.exists(id)) begin
+      if (cycle - start > 200) begin
+        precondition_failed(where, $sformatf("request %h never accepted", id));
+        return;
+      end
+      rotate(1);
+    end
+    at = request_seen[id];
+  endtask
+
+  // counters against a snapshot taken at the start of the case
+  function automatic string counter_name(int index);
+    case (index)
+      C_REQUESTS: return "REQUESTS";
+      C_FRAGMENTS: return "FRAGMENTS";
+      C_COMPLETIONS: return "COMPLETIONS";
+      C_STALE: return "STALE_FRAGMENTS";
+      C_MISSES: return "MISSES";
+      C_SPILLS: return "SPILLS";
+      C_FILLS: return "FILLS";
+      C_REQ_ERRORS: return "REQ_ERRORS";
+      default: return "BANK_ERRORS";
+    endcase
+  endfunction
+
+  task automatic model_snapshot();
+    logic [31:0] value;
+    logic [1:0] resp;
+    for (int i = 0; i < COUNTERS; i++) begin
+      reg_read(8'(REG_REQUESTS + 4 * i), value, resp);
+      model_base[i] = value;
+    end
+  endtask
+
+  task automatic expect_delta(string where, int index, int low, int high, output int delta);
+    logic [31:0] value;
+    logic [1:0] resp;
+    reg_read(8'(REG_REQUESTS + 4 * index), value, resp);
+    delta = int'(value - model_base[index]);
+    if (resp != 2'b00) begin
+      fail($sformatf("%s: %s read returned resp %0d", where, counter_name(index), resp));
+    end
+    if (delta < low || delta > high) begin
+      if (low == high) begin
+        fail($sformatf("%s: %s up by %0d, expected %0d", where, counter_name(index), delta, low));
+      end else begin
+        fail($sformatf("%s: %s up by %0d, expected %0d to %0d", where, counter_name(index), delta, low, high));
+      end
+    end
+  endtask
+
+  function automatic string id_list(logic [95:0] lines [$]);
+    string text;
+    text = "";
+    foreach (lines[i]) begin
+      text = {text, $sformatf(" %h line %h", lines[i][31:0], lines[i][95:32])};
+    end
+    return text;
+  endfunction
+
+  // every spill of the set since the start of the case, against the victims of the replacement rule
+  function automatic void check_spills(string where, logic [7:0] hash, longint from, logic [95:0] expected [$]);
+    logic [95:0] seen [$];
+    logic [95:0] wanted [$];
+    bit match;
+    foreach (port_log[i]) begin
+      if (port_log[i].kind == PORT_SPILL && id_hash(port_log[i].data[31:0]) == hash && port_log[i].cycle >= from) begin
+        seen.push_back(port_log[i].data[95:0]);
+      end
+    end
+    wanted = expected;
+    seen.sort();
+    wanted.sort();
+    match = seen.size() == wanted.size();
+    foreach (seen[i]) begin
+      if (match && seen[i] != wanted[i]) begin
+        match = 1'b0;
+      end
+    end
+    if (!match) begin
+      fail($sformatf("%s: spills%s, the replacement rule chooses%s", where, id_list(seen), id_list(wanted)));
+    end
+  endfunction
+
+  function automatic void expect_fill_requests(string where, logic [31:0] id, longint from, int low, int high);
+    int seen;
+    seen = count_events(PORT_FILL_REQUEST, id, from);
+    if (seen < low || seen > high) begin
+      fail($sformatf("%s: %0d fill requests for %h, expected %0d to %0d", where, seen, id, low, high));
+    end
+  endfunction
+
+  // four live lines installed into ways 0 to 3, then one quiet 1-byte fragment each
+  task automatic model_fill_set(logic [7:0] hash, int length, output logic [31:0] lines [4]);
+    logic [31:0] none [$];
+    case_set_clear();
+    for (int i = 0; i < 4; i++) begin
+      lines[i] = new_transfer(hash, length, length);
+      issue(lines[i]);
+      wait_queues();
+      step(QUIET_EDGES);
+      void'(case_install(lines[i], none));
+    end
+    for (int i = 0; i < 4; i++) begin
+      push_rsp(lines[i], 32'd1);
+      wait_queues();
+      step(QUIET_EDGES);
+      case_touch(case_way_of(lines[i]));
+    end
+  endtask
+
+  // remaining bytes of every live line, quietly, victims last with two fragments in a row for the first
+  task automatic model_finish(logic [31:0] lines [$], logic [31:0] victims [$]);
+    int slot;
+    int half;
+    foreach (lines[i]) begin
+      slot = int'(lines[i][9:0]);
+      if (slot_state[slot] == SLOT_OPEN && slot_id[slot] == lines[i] && !listed(lines[i], victims)) begin
+        push_rsp(lines[i], slot_remaining[slot]);
+        wait_queues();
+        step(QUIET_EDGES);
+      end
+    end
+    drain();
+    foreach (victims[i]) begin
+      slot = int'(victims[i][9:0]);
+      if (slot_state[slot] != SLOT_OPEN || slot_id[slot] != victims[i]) begin
+        continue;
+      end
+      if (i == 0 && slot_remaining[slot] > 1) begin
+        half = int'(slot_remaining[slot] / 2);
+        push_rsp(victims[i], 32'(half));
+        push_rsp(victims[i], slot_remaining[slot] - 32'(half));
+      end else begin
+        push_rsp(victims[i], slot_remaining[slot]);
+      end
+      wait_queues();
+      step(QUIET_EDGES);
+    end
+    drain();
+  endtask
+
+  // replay that misses after its transfer completed: an excess fragment queued behind one fill
+  task automatic model_replay(int index, int offset);
+    string where;
+    logic [7:0] hash;
+    logic [31:0] line_x;
+    logic [31:0] others [4];
+    logic [31:0] none [$];
+    logic [31:0] all_lines [$];
+    logic [31:0] spilled [$];
+    logic [95:0] victims [$];
+    logic [31:0] victim;
+    logic [127:0] completion;
+    longint start;
+    longint first_at;
+    longint excess_at;
+    longint request_at;
+    longint fill_at;
+    longint done_at;
+    int errors_before;
+    int misses;
+    int bank_errors;
+    int delta;
+    int slot;
+
+    hash = model_hash(index);
+    where = $sformatf("replay after completion, set %h, fill offset %0d", hash, offset);
+    errors_before = errors;
+    model_snapshot();
+    port_log.delete();
+    request_seen.delete();
+    start = cycle;
+    case_set_clear();
+
+    // X and four more lines with a first fragment each, so that the fourth open spills X
+    line_x = new_transfer(hash, 2, 3);
+    issue(line_x);
+    wait_queues();
+    step(QUIET_EDGES);
+    void'(case_install(line_x, none));
+    for (int i = 0; i < 4; i++) begin
+      others[i] = new_transfer(hash, 16, 4);
+      victim = case_install(others[i], none);
+      if (victim != 0) begin
+        victims.push_back({line_of(victim), victim});
+      end
+      issue(others[i]);
+      wait_queues();
+      step(QUIET_EDGES);
+      push_rsp(others[i], 32'd1);
+      wait_queues();
+      step(QUIET_EDGES);
+      case_touch(case_way_of(others[i]));
+    end
+    drain();
+    if (!memory_line.exists(line_x)) begin
+      precondition_failed(where, $sformatf("line %h was not spilled by the fourth open", line_x));
+    end
+
+    // both fragments of X in consecutive cycles, behind one held fill
+    fill_hold = 1'b1;
+    push_rsp(line_x, 32'd2);
+    push_rsp(line_x, 32'd1);
+    wait_queues();
+    while (!fill_requested.exists(line_x)) begin
+      if (cycle - start > 4000) begin
+        precondition_failed(where, $sformatf("no fill request for %h", line_x));
+        break;
+      end
+      step();
+    end
+    step(offset);
+    victim = case_install(line_x, none);
+    if (victim != 0) begin
+      victims.push_back({line_of(victim), victim});
+    end
+    release_fills();
+    slot = int'(line_x[9:0]);
+    while (slot_state[slot] != SLOT_RETIRE || slot_id[slot] != line_x) begin
+      if (cycle - start > 6000) begin
+        fail($sformatf("%s: no completion for %h after its fill", where, line_x));
+        break;
+      end
+      step();
+    end
+    done_at = cycle;
+    case_free(line_x);
+
+    // the bank takes fragments again
+    step(QUIET_EDGES);
+    if (!rsp_ready_s) begin
+      fail($sformatf("%s: rsp_ready low %0d cycles after the completion of %h", where, QUIET_EDGES, line_x));
+    end
+    for (int i = 0; i < 4; i++) begin
+      all_lines.push_back(others[i]);
+    end
+    foreach (victims[i]) begin
+      if (victims[i][31:0] != line_x) begin
+        spilled.push_back(victims[i][31:0]);
+      end
+    end
+    model_finish(all_lines, spilled);
+    if (!rsp_ready_s) begin
+      fail($sformatf("%s: rsp_ready low after the case", where));
+    end
+
+    // preconditions at the ports
+    first_at = first_event(PORT_FRAGMENT, line_x, start);
+    excess_at = first_event(PORT_FRAGMENT, line_x, first_at + 1);
+    request_at = first_event(PORT_FILL_REQUEST, line_x, start);
+    fill_at = first_event(PORT_FILL, line_x, start);
+    if (first_at < 0 || excess_at != first_at + 1) begin
+      precondition_failed(where, $sformatf("fragments of %h accepted at %0d and %0d, not in consecutive cycles", line_x, first_at, excess_at));
+    end
+    if (request_at <= excess_at || fill_at <= request_at) begin
+      precondition_failed(where, $sformatf("fill request at %0d and fill at %0d are not both after the excess fragment at %0d",
+                                           request_at, fill_at, excess_at));
+    end
+
+    // expectations
+    expect_fill_requests(where, line_x, start, 1, 1);
+    check_spills(where, hash, start, victims);
+    if (count_events(PORT_COMPLETION, line_x, start) != 1) begin
+      fail($sformatf("%s: %0d completions for %h", where, count_events(PORT_COMPLETION, line_x, start), line_x));
+    end
+    completion = first_data(PORT_COMPLETION, line_x, start);
+    if (completion[47:32] != 16'd2) begin
+      fail($sformatf("%s: completion of %h reports %0d fragments outstanding, expected 2", where, line_x, completion[47:32]));
+    end
+    expect_delta(where, C_BANK_ERRORS, 1, 1, bank_errors);
+    expect_delta(where, C_STALE, 0, 0, delta);
+    expect_delta(where, C_MISSES, 4, 4, misses);
+    expect_delta(where, C_SPILLS, 2, 2, delta);
+    expect_delta(where, C_FILLS, 2, 2, delta);
+    expect_delta(where, C_COMPLETIONS, 5, 5, delta);
+    $display("model %s: X %h spilled, fragments at %0d and %0d, fill request at %0d, fill at %0d, completion at %0d with %0d outstanding, MISSES +%0d, BANK_ERRORS +%0d, spills%s: %s",
+             where, line_x, first_at, excess_at, request_at, fill_at, done_at, completion[47:32], misses, bank_errors,
+             id_list(victims), errors == errors_before ? "ok" : "failed");
+  endtask
+
+  // The same, with the completing replay taking the bank's last completion entry, so that the
+  // excess replay waits for cpl_ready and cannot reuse the lookup of the replay before it.
+  task automatic model_replay_stalled(int index);
+    string where;
+    logic [7:0] hash;
+    logic [31:0] line_x;
+    logic [31:0] others [4];
+    logic [31:0] extra;
+    logic [31:0] none [$];
+    logic [31:0] all_lines [$];
+    logic [31:0] spilled [$];
+    logic [95:0] victims [$];
+    logic [31:0] victim;
+    logic [127:0] completion;
+    longint start;
+    longint release_at;
+    longint stall_at;
+    int errors_before;
+    int held;
+    int delta;
+    int misses;
+    int bank_errors;
+    int slot;
+
+    hash = model_hash(index);
+    where = $sformatf("replay after completion, set %h, completion entries used up", hash);
+    errors_before = errors;
+    model_snapshot();
+    port_log.delete();
+    request_seen.delete();
+    start = cycle;
+    case_set_clear();
+
+    line_x = new_transfer(hash, 2, 3);
+    issue(line_x);
+    wait_queues();
+    step(QUIET_EDGES);
+    void'(case_install(line_x, none));
+    for (int i = 0; i < 4; i++) begin
+      others[i] = new_transfer(hash, 16, 4);
+      victim = case_install(others[i], none);
+      if (victim != 0) begin
+        victims.push_back({line_of(victim), victim});
+      end
+      issue(others[i]);
+      wait_queues();
+      step(QUIET_EDGES);
+      push_rsp(others[i], 32'd1);
+      wait_queues();
+      step(QUIET_EDGES);
+      case_touch(case_way_of(others[i]));
+    end
+    drain();
+    if (!memory_line.exists(line_x)) begin
+      precondition_failed(where, $sformatf("line %h was not spilled by the fourth open", line_x));
+    end
+
+    fill_hold = 1'b1;
+    push_rsp(line_x, 32'd2);
+    push_rsp(line_x, 32'd1);
+    wait_queues();
+    while (!fill_requested.exists(line_x)) begin
+      if (cycle - start > 4000) begin
+        precondition_failed(where, $sformatf("no fill request for %h", line_x));
+        break;
+      end
+      step();
+    end
+
+    // completions of the set wait on cpl_ready until one entry of the bank is left
+    cpl_ready_mode = 0;
+    push_rsp(others[0], slot_remaining[int'(others[0][9:0])]);
+    wait_queues();
+    step(QUIET_EDGES);
+    case_free(others[0]);
+    held = 1;
+    while (held < CPL_CREDITS - 1) begin
+      extra = new_transfer(hash, 1, 1);
+      victim = case_install(extra, none);
+      if (victim != 0) begin
+        victims.push_back({line_of(victim), victim});
+      end
+      issue(extra);
+      wait_queues();
+      step(4);
+      push_rsp(extra, 32'd1);
+      wait_queues();
+      step(QUIET_EDGES);
+      case_free(extra);
+      held++;
+    end
+
+    // the fill: the first replay takes the last entry, the excess replay waits behind it
+    victim = case_install(line_x, none);
+    if (victim != 0) begin
+      victims.push_back({line_of(victim), victim});
+    end
+    release_at = cycle;
+    release_fills();
+    step(24);
+    for (int i = 0; i < 8; i++) begin
+      push_rsp(others[2], 32'd1);
+    end
+    stall_at = -1;
+    for (int i = 0; i < 60 && stall_at < 0; i++) begin
+      step();
+      if (rsp_valid && !rsp_ready_s) begin
+        stall_at = cycle;
+      end
+    end
+    if (stall_at < 0) begin
+      precondition_failed(where, "rsp_ready never fell with every completion entry of the bank held");
+    end
+    step(40);
+    cpl_ready_mode = 1;
+    drain();
+    slot = int'(line_x[9:0]);
+    if (slot_state[slot] != SLOT_RETIRE || slot_id[slot] != line_x) begin
+      fail($sformatf("%s: no completion for %h after cpl_ready rose", where, line_x));
+    end
+    case_free(line_x);
+    step(QUIET_EDGES);
+    if (!rsp_ready_s) begin
+      fail($sformatf("%s: rsp_ready low after the completions drained", where));
+    end
+    for (int i = 1; i < 4; i++) begin
+      all_lines.push_back(others[i]);
+    end
+    foreach (victims[i]) begin
+      if (victims[i][31:0] != line_x) begin
+        spilled.push_back(victims[i][31:0]);
+      end
+    end
+    model_finish(all_lines, spilled);
+
+    if (first_event(PORT_FILL, line_x, start) <= first_event(PORT_FRAGMENT, line_x, first_event(PORT_FRAGMENT, line_x, start) + 1)) begin
+      precondition_failed(where, "the fill of X was not accepted after both of its fragments");
+    end
+    expect_fill_requests(where, line_x, start, 1, 1);
+    check_spills(where, hash, start, victims);
+    completion = first_data(PORT_COMPLETION, line_x, start);
+    if (count_events(PORT_COMPLETION, line_x, start) != 1 || completion[47:32] != 16'd2) begin
+      fail($sformatf("%s: %0d completions for %h, the first with %0d fragments outstanding, expected one with 2", where,
+                     count_events(PORT_COMPLETION, line_x, start), line_x, completion[47:32]));
+    end
+    expect_delta(where, C_BANK_ERRORS, 1, 1, bank_errors);
+    expect_delta(where, C_STALE, 0, 0, delta);
+    misses = 2 + spilled.size() + (spilled.size() > 0 ? 1 : 0);
+    expect_delta(where, C_MISSES, misses, misses, misses);
+    expect_delta(where, C_SPILLS, victims.size(), victims.size(), delta);
+    expect_delta(where, C_FILLS, 1 + spilled.size(), 1 + spilled.size(), delta);
+    expect_delta(where, C_COMPLETIONS, 4 + CPL_CREDITS - 1, 4 + CPL_CREDITS - 1, delta);
+    $display("model %s: %0d completions held, fill at %0d, rsp_ready fell at %0d, X completed with %0d outstanding, MISSES +%0d, BANK_ERRORS +%0d, spills%s: %s",
+             where, held, first_event(PORT_FILL, line_x, start), stall_at, completion[47:32], misses, bank_errors, id_list(victims),
+             errors == errors_before ? "ok" : "failed");
+  endtask
+
+  // two evicting installs in consecutive slots, or a few idle cycles apart
+  task automatic model_installs(int index, int gap, bit early);
+    string where;
+    logic [7:0] hash;
+    logic [31:0] lines [4];
+    logic [63:0] idle_line [4];
+    logic [31:0] open_c;
+    logic [31:0] open_d;
+    logic [31:0] streaming [$];
+    logic [31:0] victim_c;
+    logic [31:0] victim_d;
+    logic [31:0] all_lines [$];
+    logic [31:0] spilled [$];
+    logic [95:0] seen [$];
+    logic [63:0] line;
+    longint start;
+    longint c_at;
+    longint d_at;
+    longint from;
+    longint fill_at;
+    int fires;
+    int errors_before;
+    int delta;
+    int misses;
+    int applied;
+    int accepted;
+    int way;
+
+    hash = model_hash(index);
+    where = $sformatf("two evicting installs, set %h, gap %0d, stream %s", hash, gap, early ? "before C" : "from D");
+    errors_before = errors;
+    model_snapshot();
+    port_log.delete();
+    request_seen.delete();
+    start = cycle;
+    model_fill_set(hash, 64, lines);
+    for (int i = 0; i < 4; i++) begin
+      idle_line[i] = line_of(lines[i]);
+    end
+    open_c = new_transfer(hash, 6, 6);
+    open_d = new_transfer(hash, 6, 6);
+
+    // C's victim is fixed by the bits, D's depends on the streaming lines when there are any
+    if (early) begin
+      streaming.push_back(lines[2]);
+      streaming.push_back(lines[3]);
+    end
+    case_choices(open_c, open_d, streaming);
+    if (first_choices.size() != 1 || first_choices[0] == 0) begin
+      fail($sformatf("%s: the case does not fix C's victim (%s)", where, ids_text(first_choices)));
+    end
+    victim_c = first_choices[0];
+    if (listed(32'h0, second_choices)) begin
+      fail($sformatf("%s: the case lets D take a free way", where));
+    end
+
+    // fills wait until the stream is over, so that a streaming victim cannot start a chain of evictions
+    fill_hold = 1'b1;
+    rotation_start();
+    if (early) begin
+      rotation_add(lines[2], 40);
+      rotation_add(lines[3], 40);
+      rotate(6);
+      issue(open_c);
+      if (gap == 0) begin
+        issue(open_d);
+      end
+      rotate_until_request(open_c, where, c_at);
+      if (gap > 0) begin
+        rotate(gap - 1);
+        issue(open_d);
+      end
+      rotate_until_request(open_d, where, d_at);
+      rotation_ids.delete();
+      rotation_add(open_c, 6);
+      rotation_add(open_d, 6);
+    end else begin
+      // the first fragment of the stream is taken at the edge of D's request
+      issue(open_c);
+      if (gap == 0) begin
+        issue(open_d);
+        step();
+      end else begin
+        while (!request_seen.exists(open_c) && cycle - start < 4000) begin
+          step();
+        end
+        step(gap - 1);
+        issue(open_d);
+      end
+      foreach (lines[i]) begin
+        if (lines[i] != victim_c && !listed(lines[i], second_choices)) begin
+          rotation_add(lines[i], 40);
+        end
+      end
+      rotation_add(open_c, 6);
+      rotation_add(open_d, 6);
+      rotate_until_request(open_d, where, d_at);
+      c_at = request_seen.exists(open_c) ? request_seen[open_c] : -1;
+    end
+    rotate(12);
+
+    // preconditions at the ports
+    if (d_at - c_at - 1 != 64'(gap)) begin
+      precondition_failed(where, $sformatf("requests of C and D accepted at %0d and %0d, not %0d idle cycles apart", c_at, d_at, gap));
+    end
+    from = early ? c_at - 4 : d_at;
+    fires = stream_held(where, from, d_at + 8);
+    if (!early) begin
+      foreach (port_log[i]) begin
+        if (port_log[i].kind == PORT_FRAGMENT && port_log[i].cycle < d_at && port_log[i].cycle > c_at - QUIET_EDGES) begin
+          precondition_failed(where, $sformatf("fragment at %0d, ahead of the stream that starts with D", port_log[i].cycle));
+        end
+      end
+      if (!fragment_at(d_at)) begin
+        precondition_failed(where, $sformatf("no fragment accepted at the edge of D's request at %0d", d_at));
+      end
+    end
+    foreach (port_log[i]) begin
+      if (port_log[i].kind == PORT_SPILL && id_hash(port_log[i].data[31:0]) == hash && port_log[i].cycle >= c_at) begin
+        seen.push_back(port_log[i].data[95:0]);
+      end
+    end
+    if (seen.size() != 2) begin
+      precondition_failed(where, $sformatf("%0d spills after the opens of C and D, expected 2:%s", seen.size(), id_list(seen)));
+    end
+    if (first_event(PORT_FRAGMENT, open_c, d_at + 1) < 0 || first_event(PORT_FRAGMENT, open_c, d_at + 1) > d_at + 12) begin
+      precondition_failed(where, $sformatf("no fragment of C within 12 cycles after D's request at %0d", d_at));
+    end
+
+    rotate_out(where);
+    drain();
+    release_fills();
+    drain();
+    fill_hold = 1'b0;
+
+    // victims: C's exactly, D's among the lines the rule allows, each line as it stood
+    victim_d = '0;
+    foreach (seen[i]) begin
+      if (seen[i][31:0] == victim_c) begin
+        way = case_way_of(victim_c);
+        if (seen[i][95:32] != idle_line[way]) begin
+          fail($sformatf("%s: spilled line %h of C's victim %h, expected %h", where, seen[i][95:32], victim_c, idle_line[way]));
+        end
+      end else if (victim_d == 0) begin
+        victim_d = seen[i][31:0];
+        line = seen[i][95:32];
+        if (!listed(victim_d, second_choices)) begin
+          fail($sformatf("%s: D evicted %h, the replacement rule allows%s", where, victim_d, ids_text(second_choices)));
+        end
+        way = case_way_of(victim_d);
+        if (way < 0) begin
+          fail($sformatf("%s: D evicted %h, which is not a line of the set", where, victim_d));
+        end else if (!listed(victim_d, streaming) && line != idle_line[way]) begin
+          fail($sformatf("%s: spilled line %h of %h, expected %h", where, line, victim_d, idle_line[way]));
+        end else if (line[63:48] != idle_line[way][63:48] || line[31:0] != 32'(line[47:32]) || line[31:0] > idle_line[way][31:0] ||
+                     line[31:0] == 0) begin
+          fail($sformatf("%s: spilled line %h of streaming line %h does not follow its fragments", where, line, victim_d));
+        end
+      end
+    end
+    if (count_events(PORT_SPILL, victim_c, start) != 1) begin
+      fail($sformatf("%s: C's victim %h spilled %0d times, expected once", where, victim_c, count_events(PORT_SPILL, victim_c, start)));
+    end
+    spilled.push_back(victim_c);
+    if (victim_d != 0) begin
+      spilled.push_back(victim_d);
+    end
+
+    foreach (lines[i]) begin
+      all_lines.push_back(lines[i]);
+    end
+    model_finish(all_lines, spilled);
+    if (!rsp_ready_s) begin
+      fail($sformatf("%s: rsp_ready low after the case", where));
+    end
+
+    // every fragment of a victim taken after its eviction and before its fill is a miss
+    misses = 0;
+    foreach (seen[i]) begin
+      applied = 64 - int'(seen[i][79:64]);
+      fill_at = first_event(PORT_FILL, seen[i][31:0], start);
+      accepted = 0;
+      foreach (port_log[j]) begin
+        if (port_log[j].kind == PORT_FRAGMENT && port_log[j].data[31:0] == seen[i][31:0] && port_log[j].cycle < fill_at) begin
+          accepted++;
+        end
+      end
+      misses += accepted - applied;
+    end
+
+    // expectations
+    foreach (lines[i]) begin
+      expect_fill_requests(where, lines[i], start, listed(lines[i], spilled) ? 1 : 0, listed(lines[i], spilled) ? 1 : 0);
+    end
+    expect_fill_requests(where, open_c, start, 0, 0);
+    expect_fill_requests(where, open_d, start, 0, 0);
+    expect_delta(where, C_BANK_ERRORS, 0, 0, delta);
+    expect_delta(where, C_STALE, 0, 0, delta);
+    expect_delta(where, C_MISSES, misses, misses, delta);
+    expect_delta(where, C_SPILLS, 2, 2, delta);
+    expect_delta(where, C_FILLS, 2, 2, delta);
+    expect_delta(where, C_COMPLETIONS, 6, 6, delta);
+    $display("model %s: opens at %0d and %0d, %0d fragments from %0d to %0d, C evicted %h, D evicted %h (rule allows%s), MISSES +%0d: %s",
+             where, c_at, d_at, fires, from, d_at + 8, victim_c, victim_d, ids_text(second_choices), misses,
+             errors == errors_before ? "ok" : "failed");
+  endtask
+
+  // open into the way that a completed line freed, while the tag write register may still name that line
+  task automatic model_freed_way(int index, int delay, bit early);
+    string where;
+    logic [7:0] hash;
+    logic [31:0] lines [4];
+    logic [31:0] open_c;
+    logic [31:0] open_d;
+    logic [31:0] streaming [$];
+    logic [31:0] victim_c;
+    logic [31:0] victim_d;
+    logic [31:0] all_lines [$];
+    logic [31:0] spilled [$];
+    logic [95:0] victims [$];
+    longint start;
+    longint c_at;
+    longint shown_at;
+    longint d_at;
+    longint excess_at;
+    longint from;
+    longint to;
+    int fires;
+    int errors_before;
+    int delta;
+    int c_fills;
+    int misses;
+    int bank_errors;
+
+    hash = model_hash(index);
+    where = $sformatf("open into a freed way, set %h, delay %0d, stream %s", hash, delay, early ? "before C" : "after C");
+    errors_before = errors;
+    model_snapshot();
+    port_log.delete();
+    request_seen.delete();
+    start = cycle;
+    model_fill_set(hash, 64, lines);
+    open_c = new_transfer(hash, 1, 1);
+    open_d = new_transfer(hash, 6, 6);
+    if (early) begin
+      streaming.push_back(lines[2]);
+      streaming.push_back(lines[3]);
+    end
+    victim_c = case_install(open_c, streaming);
+    victims.push_back({line_of(victim_c), victim_c});
+    spilled.push_back(victim_c);
+
+    // C's slot stays outstanding while its completion waits on cpl_ready
+    cpl_ready_mode = 0;
+    rotation_start();
+    rotation_add(lines[2], 40);
+    rotation_add(lines[3], 40);
+    if (early) begin
+      rotate(6);
+      issue(open_c);
+    end else begin
+      issue(open_c);
+      step();
+    end
+    rotate_until_request(open_c, where, c_at);
+    rotate(1);
+    rotation_extra.push_back({32'd1, open_c});
+    while (!(cpl_valid_s && cpl_data_s[31:0] == open_c)) begin
+      if (cycle - c_at > 200) begin
+        precondition_failed(where, $sformatf("completion of %h never offered", open_c));
+        break;
+      end
+      rotate(1);
+    end
+    shown_at = cycle;
+    case_free(open_c);
+    rotate(delay);
+    victim_d = case_install(open_d, streaming);
+    if (victim_d != 0) begin
+      victims.push_back({line_of(victim_d), victim_d});
+      spilled.push_back(victim_d);
+    end
+    issue(open_d);
+    rotate_until_request(open_d, where, d_at);
+    rotation_extra.push_back({32'd1, open_c});
+    rotation_add(open_d, 6);
+    while (rotation_left[open_d] > 0 || rotation_extra.size() > 0) begin
+      if (cycle - d_at > 400) begin
+        fail($sformatf("%s: fragments of D not sent", where));
+        break;
+      end
+      rotate(1);
+    end
+    rotate(8);
+    rotation_on = 1'b0;
+    wait_queues();
+
+    // the excess fragment is a bank error once it has waited past the slot check
+    excess_at = first_event(PORT_FRAGMENT, open_c, first_event(PORT_FRAGMENT, open_c, c_at) + 1);
+    while (cycle < excess_at + BEYOND_CHECK_EDGES + 8) begin
+      step();
+    end
+    cpl_ready_mode = 1;
+    drain();
+
+    // preconditions at the ports
+    from = early ? c_at - 4 : c_at + 1;
+    to = d_at + 8 > excess_at + 4 ? d_at + 8 : excess_at + 4;
+    fires = stream_held(where, from, to);
+    if (!early && first_event(PORT_FRAGMENT, lines[2], c_at) != c_at + 1 && first_event(PORT_FRAGMENT, lines[3], c_at) != c_at + 1) begin
+      precondition_failed(where, $sformatf("stream does not start in the cycle after C's request at %0d", c_at));
+    end
+    if (count_events(PORT_SPILL, victim_c, c_at) != 1) begin
+      precondition_failed(where, $sformatf("no spill of %h after C's open", victim_c));
+    end
+    if (first_event(PORT_CPL_SHOWN, open_c, c_at) < 0 || first_event(PORT_CPL_SHOWN, open_c, c_at) >= d_at) begin
+      precondition_failed(where, $sformatf("completion of C not offered before D's request at %0d", d_at));
+    end
+    if (excess_at < 0 || first_event(PORT_COMPLETION, open_c, c_at) <= excess_at) begin
+      precondition_failed(where, $sformatf("excess fragment of C at %0d not accepted while C's completion waited", excess_at));
+    end
+    if (count_events(PORT_FRAGMENT, open_d, d_at) != 6) begin
+      precondition_failed(where, $sformatf("%0d of D's 6 fragments accepted", count_events(PORT_FRAGMENT, open_d, d_at)));
+    end
+
+    foreach (lines[i]) begin
+      all_lines.push_back(lines[i]);
+    end
+    model_finish(all_lines, spilled);
+    if (!rsp_ready_s) begin
+      fail($sformatf("%s: rsp_ready low after the case", where));
+    end
+
+    // expectations
+    c_fills = count_events(PORT_FILL_REQUEST, open_c, start);
+    check_spills(where, hash, start, victims);
+    expect_fill_requests(where, open_c, start, 0, 1);
+    expect_fill_requests(where, open_d, start, 0, 0);
+    foreach (lines[i]) begin
+      expect_fill_requests(where, lines[i], start, listed(lines[i], spilled) ? 1 : 0, listed(lines[i], spilled) ? 1 : 0);
+    end
+    if (count_events(PORT_COMPLETION, open_c, start) != 1 || count_events(PORT_COMPLETION, open_d, start) != 1) begin
+      fail($sformatf("%s: %0d completions for C and %0d for D", where, count_events(PORT_COMPLETION, open_c, start),
+                     count_events(PORT_COMPLETION, open_d, start)));
+    end
+    expect_delta(where, C_BANK_ERRORS, 1, 1, bank_errors);
+    expect_delta(where, C_STALE, 0, 0, delta);
+    expect_delta(where, C_MISSES, 2 + c_fills, 2 + c_fills, misses);
+    expect_delta(where, C_SPILLS, 1, 1, delta);
+    expect_delta(where, C_FILLS, 1 + c_fills, 1 + c_fills, delta);
+    expect_delta(where, C_COMPLETIONS, 6, 6, delta);
+    $display("model %s: C at %0d offered its completion at %0d, D at %0d, excess at %0d, %0d fragments from %0d to %0d, %0d fill requests for C, MISSES +%0d, BANK_ERRORS +%0d, spills%s: %s",
+             where, c_at, shown_at, d_at, excess_at, fires, from, to, c_fills, misses, bank_errors, id_list(victims),
+             errors == errors_before ? "ok" : "failed");
+  endtask
+
+  task automatic test_model();
+    int offsets [8];
+    int delays [3];
+    int index;
+    offsets = '{0, 1, 2, 3, 5, 8, 14, 70};
+    delays = '{0, 2, 5};
+    index = 0;
+    port_log_on = 1'b1;
+    foreach (offsets[i]) begin
+      model_replay(index, offsets[i]);
+      index++;
+    end
+    model_replay_stalled(index);
+    index++;
+    for (int gap = 0; gap < 4; gap++) begin
+      for (int early = 1; early >= 0; early--) begin
+        model_installs(index, gap, 1'(early));
+        index++;
+      end
+    end
+    foreach (delays[i]) begin
+      for (int early = 1; early >= 0; early--) begin
+        model_freed_way(index, delays[i], 1'(early));
+        index++;
+      end
+    end
+    port_log_on = 1'b0;
+    check_counters("model cases");
+  endtask
+
   // main sequence
   logic [31:0] power_up_id;
   int power_up_read;
@@ -2820,6 +4071,8 @@ module rcc_tb;
     victims_checked = 0;
     fill_hold = 1'b0;
     fill_hold_keep = 1'b0;
+    port_log_on = 1'b0;
+    rotation_on = 1'b0;
     write_tickets = 0;
     read_tickets = 0;
     write_busy = 1'b0;
@@ -2920,6 +4173,7 @@ module rcc_tb;
       "reset": test_reset();
       "axil": test_axil();
       "random": test_random();
+      "model": test_model();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_traffic();
