@@ -4,13 +4,23 @@ Design review
 
 The plan was read against the requirements, and each suspected fault was
 worked through as a concrete case, cycle by cycle or number by number, before
-it was recorded. Findings 1 to 13 come from the first reading, findings 14 to
-17 from a second reading of the revised plan. Every fix below is in the
-specification (``doc/plan.rst``) or in the interface specification.
+it was recorded. Findings 1 to 13 come from the first reading and findings 14
+to 17 from a second reading of the revised plan. Findings 18 to 20 are the
+counterexamples of the Murphi models, which the protocol model checks
+document describes. Every fix is in the specification (``doc/plan.rst``) or in
+the interface specification, and the fix column says where the RTL builds it
+differently.
 
 A serious finding loses or corrupts a transfer, hangs a port, or misses a
 limit of the specification. A moderate one costs throughput, area or margin,
 or holds a hazard that a later step would have exposed.
+
+Testbench runs are named by their plusarg. All of them except ``+test=model``
+passed in ``signoff run signoff/rcc_top.toml --only
+lock,design,bench,mutants,coverage``, together with the coverage and mutant
+checks. ``+test=model`` holds the port-level cases of the three counterexamples
+(23 variants) and was added after that run. ``make model`` runs the Murphi
+models, and its three runs pass.
 
 .. list-table::
    :header-rows: 1
@@ -22,87 +32,78 @@ or holds a hazard that a later step would have exposed.
      - fix
      - covered by
    * - 1
-     - A miss queue of 16 fills at edge k while a spilled line's fragments
-       arrive one per cycle. Ready takes two registered boundaries to reach
-       the sender, so four or five fragments reach the tag compare with no
-       free entry and are dropped, and the transfer never completes.
+     - A miss queue of 16 fills while a spilled line's fragments arrive one
+       per cycle. Ready takes two registered boundaries to reach the sender,
+       so four or five fragments reach the tag compare with no free entry and
+       are dropped, and the transfer never completes.
      - serious
      - Every boundary valid/ready runs on credits with a receiver buffer of
-       four. A bank takes a command only while the miss queue has an entry
-       for it and for every command between its input buffer and the queue.
-     - ``bench test=missq``, a long fill while fragments of the line keep
-       coming, every fragment counted, and a mutant on the take condition
-       caught (not yet run)
+       four. A bank takes a fragment only while the miss queue has an entry
+       for it and for every fragment in E4 and E5.
+     - ``+test=missq`` (a long fill while fragments of the line keep coming,
+       every fragment counted), sign-off mutants
    * - 2
      - An open into a full set must read the victim's tag, which is the only
        copy of its ID, and write its own. One lookup slot cannot do both, and
        writing first loses the victim's spill and fill.
      - serious
-     - An install reads the set in its own slot. The new tag waits in a
-       one-entry write register until the tag port is free, and lookups
-       compare against it. A fragment for the same transfer as the lookup
-       before it reuses that lookup.
-     - ``bench test=opens``, opens into full sets while fragments
-       stream, including an open followed at once by a fragment of its
-       transfer, and the Murphi pipeline model (not yet run)
+     - An install into a full set reads only its victim's way and leaves its
+       tag in a one-entry write register, which lookups compare against. A
+       fragment whose transfer is that of the lookup or install just before
+       it reuses that result.
+     - ``+test=opens`` (opens into a full set while a line streams, each
+       followed by its own fragment), ``make model``
    * - 3
      - Opens waited behind fragments in one command slot. A fragment of T
        passed the slot check and reached the bank before T's open, missed,
-       and requested a fill for a line that was never spilled. T never
-       completes.
+       and requested a fill for a line that was never spilled.
      - serious
-     - Opens have their own channel. A slot becomes valid for the slot check
-       only when its open has left the request table, and a fragment of a
-       stored but unopened slot is held. Banks take opens first.
-     - ``bench test=reqfrag``, a request and its first fragment in
-       consecutive cycles with the open channel out of credit, and the Murphi
-       line model (not yet run)
+     - Opens have their own channel. A fragment whose slot has an open
+       waiting in the request table's open queue is held. Banks take opens
+       first.
+     - ``+test=reqfrag`` (requests into one bank, each followed in the next
+       cycle by its first fragment), ``make model``
    * - 4
      - The fill for V writes its tag at edge i, and a fragment of V that read
        the tags at i-1 misses at i. It either waits for a fill that has
-       already landed, locking V and a queue entry for good, or requests a
-       second fill that installs a second V line.
+       already landed or requests a second fill that installs a second V line.
      - serious
      - A fill stays pending until its last replay has left, and a miss of a
        pending transfer joins its replays, including a miss decided at the
        install edge.
-     - ``bench test=fillrace``, a fill returned while fragments of its
-       transfer stream, at offsets of 0 to 3 cycles, and the Murphi pipeline
-       model (not yet run)
+     - ``+test=fillrace`` (the fill at offsets of -4 to 10 cycles against a
+       stream of the line's fragments), ``make model``
    * - 5
      - With one command per cycle shared by all banks, 1 KiB gets give 17
        commands per 16 fragments, so fragments get 94% of cycles (385 Gb/s)
        against the 97.7% that 400 Gb/s needs.
      - moderate
-     - The open channel (finding 3) and the tag write register (finding 2)
-       make an open cost one slot in its own bank only, 64 of 65 cycles
-       (98.5%) in the one-line case.
-     - ``bench test=workload``, FIGURE mixed_one_line_throughput_pct, with
-       FIGURE mixed_throughput_pct against a minimum of 97.7 (not yet run)
+     - The open channel (3) and the tag write register (2) make an open cost
+       one slot in its own bank only.
+     - ``+test=workload``, FIGURE mixed_one_line_throughput_pct 98.4, FIGURE
+       mixed_throughput_pct 98.4 against 97.7
    * - 6
      - An AXI4-Lite master on the other phase of the 400 MHz clock drives
-       inputs that the block captures with 0 ps of margin, and samples the
-       block's outputs 1.25 ns late. A core reset released on the other parity moved the phase of
-       ``clk_reg`` under a running master.
+       inputs that the block captures with 0 ps of margin, and samples its
+       outputs 1.25 ns late. A core reset released on the other parity moved
+       the phase of ``clk_reg`` under a running master.
      - serious
-     - The phase register drives the output ``clk_reg_phase``, and the master
-       advances only on the edges that it marks. The phase register stops
-       only under ``rst_n``, and the master stops with it.
-     - ``bench test=reset``, a core reset alone with a register read in
-       flight, completed after release, and ``bench test=axil`` (not yet
-       run), and the integration notes
+     - The phase register drives ``clk_reg_phase``, and the master advances
+       only on the edges that it marks. The phase register stops only under
+       ``rst_n``, and the master stops with it.
+     - ``+test=reset`` (a core reset with a register read in flight),
+       ``+test=axil``
    * - 7
-     - ``rst_n`` reset the register domain at the core rate. An accepted AR
-       or AW lost its response while ``axil_aresetn`` stayed high, and the
-       master waited forever.
+     - ``rst_n`` reset the register domain at the core rate. An accepted AR or
+       AW lost its response while ``axil_aresetn`` stayed high, and the master
+       waited forever.
      - serious
      - ``rst_n`` stops ``clk_reg`` and leaves the register domain's state.
        ``axil_aresetn`` alone resets the register domain, and at power-up
        ``rst_n`` is released first.
-     - ``bench test=reset``, each reset alone in mid-traffic, both together,
-       an access in the first cycle after each, each cycle of a transfer
-       between ``clk`` and ``clk_reg``, a random start state, with the
-       AXI4-Lite handshakes checked (not yet run)
+     - ``+test=reset`` (each reset alone in mid-traffic, both at their
+       minimum lengths, ``rst_n`` in each cycle of a register access, power-up
+       from random inputs), the AXI4-Lite checker in every run
    * - 8
      - The partition's reset register delays its reset by one cycle, so a
        ``req_ready`` computed before reset stays high in the first reset
@@ -110,30 +111,29 @@ or holds a hazard that a later step would have exposed.
      - moderate
      - Each port's ready and valid registers take their reset one stage
        earlier than the logic behind them.
-     - a testbench assertion on every port that no handshake completes while
-       the logic behind it is in reset, in ``bench test=reset`` and every
-       other run (not yet run)
+     - the reset checker of the testbench in every run, ``+test=reset``
    * - 9
      - A boundary split of 30%, 40% and 30% left nothing for 40 ps of
        uncertainty and 5% derate on about 440 ps of unshared clock path. A
-       request table to bank path that met every budget had about -130 ps
-       of slack.
+       request table to bank path that met every budget had about -130 ps of
+       slack.
      - serious
-     - Outputs 25% (312 ps), top 40% (500 ps), inputs 20% (250 ps), with
-       15% (188 ps) held back, of which 114 ps are used.
-     - the flat timing script at SS in func, reporting the request table to
-       bank, bank to merger and fill to bank paths against their split (not
-       yet run)
+     - Outputs 25% (312 ps), top 40% (500 ps), inputs 20% (250 ps), with 15%
+       (188 ps) held back, of which 114 ps are used. The partition
+       constraints carry the split.
+     - placement timing at SS with ideal clocks (``runs/runs.csv``: bank
+       -3.0 ps, request table and top 0 ps). Flat timing not yet run.
    * - 10
      - The request table region reaches about 2.4 W/mm². With bumps 60 um
        apart, point bumps give about 4% and pads about 2.8%, over the top's
        share.
      - serious
      - One VDD and one VSS bump in every 40 x 40 um tile, each a 16 um pad
-       entered as source points on the M9 straps under it, about 1.3% at the
+       entered as source points on the M9 straps under it, about 1.2% at the
        top. The 3% is split as 0.5% inside each partition and 2.5% at the
-       top.
-     - the sign-off IR check at every level with those sources (not yet run)
+       top. The top grid has M7 straps between M6 and M8
+       (``runs/top_pdn_1.rst``).
+     - IR drop not yet run
    * - 11
      - ``fill_data`` arrives 680 ps after the clock, and the 155 ps left
        cannot hash, steer and carry 128 bits 250 to 365 um to the west banks.
@@ -141,74 +141,97 @@ or holds a hazard that a later step would have exposed.
      - moderate
      - ``fill_*`` is registered in the east strip, the hash is computed
        there, and ``fill_ready`` comes from a register.
-     - flat timing at SS from the fill ports to every bank (not yet run)
+     - top placement timing at SS with ideal clocks, slack +3.3 ps
+       (top_placed_3). Flat timing not yet run.
    * - 12
-     - The top's 8% of cell area is about 115 um². Its SRAM inputs and scan
+     - The top's 8% of cell area was about 115 um². Its SRAM inputs and scan
        take about 6%, and one hold buffer on each of about 460 boundary bits
        adds 2.4%.
      - moderate
      - A partition output holds its value at least 70 ps after its mean
        clock arrival at FF, so the top adds no hold buffers between
-       partitions. The top's SRAMs may be clocked up to 30 ps early.
-     - the hold-buffer share script at every level and flat hold at FF (not
-       yet run)
+       partitions. The top's SRAMs may be clocked up to 30 ps early. At
+       placement the top's allowance is 8% of 2,692 um², 215 um².
+     - hold-buffer share and flat hold at FF not yet run
    * - 13
-     - Fragments X1, Y1, X2 in one bank. X2 reads the line SRAM at X1's
-       write edge and gets the old word, while the update register already
-       holds Y1, so X keeps one fragment's bytes too many. X, Y, Z, X fails
-       the same way with the write at E8.
+     - Fragments X1, Y1, X2 in one bank. X2 reads the line SRAM at X1's write
+       edge and gets the old word, while the update register already holds
+       Y1, so X keeps one fragment's bytes too many. X, Y, Z, X fails the same
+       way with the write at E8.
      - serious
      - The line SRAM is written at E7 from the update register, and a
        write-data register keeps that value and its line index one more cycle
-       as the second forwarding source. A fragment three or more behind reads
-       the SRAM after the write.
-     - ``bench test=collide``, X, Y, X and X, Y, Z, X and X, X, Y, X in one
-       bank with the completions checked, and the Murphi pipeline model (not
-       yet run)
+       as the second forwarding source.
+     - ``+test=collide`` (X, Y, X and X, Y, Z, X and X, X, Y, X in every bank,
+       with and without ``cpl_ready``), ``make model``
    * - 14
-     - An open waits in the bank for a free way or a spill credit
-       (``spill_ready`` low, no buffer credit, or four locked ways). Hits
-       need no credit and nothing stops fragments, so a fragment of the same
-       transfer overtakes the open, misses and requests a fill for a line
-       that was never spilled.
+     - An open waits in the bank for a free way or a spill credit. Hits need
+       no credit, so a fragment of the same transfer overtakes the open,
+       misses and requests a fill for a line that was never spilled.
      - serious
-     - While the open at the head of its buffer cannot proceed, the bank
-       takes no fragment. This is decided from flip-flop state before the
-       lookup.
-     - ``bench test=opens``, an open into a full set held by ``spill_ready``
-       low with its first fragment behind it and hits of other lines
-       streaming, and the Murphi pipeline model (not yet run)
+     - The bank takes no fragment while any open waits in its open buffer.
+     - ``+test=opens`` (four locked ways, and ``spill_ready`` low until an
+       open waits for a buffer credit), ``make model``
    * - 15
      - With the completion credits used up, the bank took A (line L), B (last
        fragment of M) and C (line L) back to back. Stalling B at the
        completion output would leave C to forward a stale write-data
-       register, losing either B's completion or A's update.
+       register.
      - serious
-     - A command is taken only after reserving a completion credit, which is
-       given back if it does not complete, so nothing stalls between the
-       lookup and the line write.
-     - ``bench test=reqfrag``, that sequence with ``cpl_ready`` held low
-       until every credit is used, then released, and ``bench test=collide``
-       with ``cpl_ready`` random (not yet run)
+     - A fragment or replay is selected only after reserving a completion
+       entry, which is given back if it does not complete. Opens and fills
+       never complete and reserve none.
+     - ``+test=reqfrag`` (banks held by ``cpl_ready`` low),
+       ``+test=collide`` (``cpl_ready`` random)
    * - 16
      - Fills requested before a core reset are returned after it. The get
        engine issues the transfer again, and the stale fill installs a second
-       line for it, so its fragments split between two lines.
+       line for it.
      - serious
-     - The memory side must not return, after ``rst_n`` rises, a fill
-       requested before it. A bank discards any fill for an ID without a
-       pending request and counts it in ``BANK_ERRORS``, and a fill with
-       present = 0 drops the queued fragments.
-     - ``bench test=reset``, an unexpected fill in the first cycle after a
-       core reset, and ``bench test=errors``, a fill with present = 0, with
-       ``BANK_ERRORS`` and the dropped fragments checked (not yet run)
+     - The memory side must not return such a fill. A bank discards any fill
+       for an ID without a pending request and counts it in ``BANK_ERRORS``,
+       and a fill with present = 0 drops the queued fragments.
+     - ``+test=reset`` (an unexpected fill in the first cycle after a core
+       reset), ``+test=errors`` (fills nobody asked for, present = 0)
    * - 17
-     - Hits alternate between two lines of one bank, so no fragment reuses a
-       lookup and the tag port is never free. Each open needs one tag-port
-       cycle to read its set and one to write its tag, 64 of 66 cycles
-       (97.0%), under 400 Gb/s.
+     - Hits alternate between two lines of one bank, so the tag port is never
+       free. An open that needs one tag cycle to read its set and one to write
+       its tag gives 64 of 66 cycles (97.0%).
      - moderate
-     - An open into a set with an invalid way writes its tag in its own slot
-       without reading the set, which gives 64 of 65 cycles (98.5%).
-     - ``bench test=workload``, FIGURE mixed_two_line_throughput_pct, with
-       FIGURE mixed_throughput_pct against a minimum of 97.7 (not yet run)
+     - An install into a set with an invalid way writes its tag in its own
+       slot without reading the set, and one into a full set reads only its
+       victim's way.
+     - ``+test=workload``, FIGURE mixed_two_line_throughput_pct 98.9
+   * - 18
+     - An excess fragment of X queues behind X's fill with the last one. The
+       first replay completes X and frees its line, the excess replay misses,
+       joins its own replays and misses forever, and replays keep the bank
+       from taking any fragment.
+     - serious
+     - A replay that misses is dropped and counted in ``BANK_ERRORS``.
+       Replays of one transfer leave in arrival order.
+     - ``+test=model`` (at eight fill offsets, and with the last completion
+       entry in use), ``make model`` (line_protocol)
+   * - 19
+     - Opens C and D evict A and B in consecutive slots while fragments keep
+       the tag port busy. C's tag was not yet in the write register when D
+       was selected, D's tag overwrote it, and C's lookups compared against
+       A's old tag.
+     - serious
+     - An install loads the write register at the edge at which it enters the
+       tag stage, so the next install sees it occupied. An install whose
+       victim way is held by the register for another set leaves its slot
+       empty while the register drains.
+     - ``+test=model`` (0 to 3 idle cycles between C and D),
+       ``make model`` (bank_pipeline_installs)
+   * - 20
+     - C evicts A and leaves its tag in the write register. C completes and
+       frees its way, and D installs into that way while the register still
+       names C. C's excess fragment hits D's line, and D's fragments later
+       miss, so D never completes.
+     - serious
+     - The models apply the register rule to every install. The RTL instead
+       clears the register when an install into an invalid way writes the
+       set and way that it names.
+     - ``+test=model`` (three delays of D), ``make model``
+       (bank_pipeline_installs)

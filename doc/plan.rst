@@ -10,10 +10,10 @@ when the last byte has landed. The NIC carries two copies of the block, one for
 each network port.
 
 The block is built in the ASAP7 PDK at 800 MHz (1.25 ns). Its top level holds
-five hardened partition instances, one request table and four banks, and
-about 118,000 placed cells with 34 SRAMs. What is seen at the ports and
-registers is specified in the interface specification (``doc/interface.rst``).
-This document describes how the block is built.
+five hardened partition instances, one request table and four banks, with 34
+SRAMs and about 117,600 standard cells at placement. What is seen at the ports
+and registers is specified in the interface specification
+(``doc/interface.rst``). This document describes how the block is built.
 
 A request enters the request table, which stores it and sends an open command
 to the bank that the hash of the transfer ID selects. Each response fragment
@@ -36,45 +36,42 @@ Design and units
      - instances
      - contents
      - SRAMs
-     - cells (estimate)
    * - top
      - rcc_top
      - 1
-     - port buffers, steering of the open and fragment channels, fill input
-       register with hash, completion merger, spill/fill buffer, register
-       block, clock divider, reset register
+     - reset register, register-clock gate and phase register, completion
+       merger with a buffer per bank, fill input register with hash and fill
+       credits, spill staging and spill/fill buffer, event counters, AXI4-Lite
+       slave and register file, port buffers on the ports that do not go
+       straight to a partition
      - 2 x fakeregfile_64x64
-     - 12,000
    * - request table
      - rcc_reqtab
      - u_reqtab
-     - request path, response path, slot state bits, request store, slot
-       check, hash, open and fragment channel outputs
+     - request path with its open queue, response path, slot valid bits,
+       request store, slot check, hash, open and fragment channel outputs with
+       their credit counters
      - 8 x fakeregfile_128x64
-     - 18,000
    * - bank
      - rcc_bank
      - u_bank0, u_bank1, u_bank2, u_bank3
-     - open, fragment and fill input buffers, tag lookup with its write
-       register, line update with forwarding, miss queue, spill and fill
-       control, completion output
+     - open, fragment and fill input buffers, lookup with the tag write
+       register, line valid bits and replacement state, line update with
+       forwarding, miss queue, spill and fill-request channel, completion
+       output
      - 4 x fakeram7_64x28, 2 x fakeregfile_128x64
-     - 22,000
 
-The unique logic is 22,000 + 18,000 + 12,000 = 52,000 cells, and the placed
-total is 4 x 22,000 + 18,000 + 12,000 = 118,000 cells. The SRAM count is
-8 + 4 x 6 + 2 = 34.
-
-The bank is hardened once and placed four times. Its instances take no
-parameter override and are written out by name, without a generate loop. The
-only sizing parameter is ``MISS_DEPTH`` in ``rcc_pkg`` (planned 16, accepted
-range 8 to 24). It is set after the first synthesis to bring the bank nearest
-to its estimate. Hit throughput does not depend on it, and miss tolerance
-scales with it.
+The SRAM count is 8 + 4 x 6 + 2 = 34. The bank is hardened once and placed four
+times. Its instances take no parameter override and are written out by name,
+without a generate loop, so a bank does not know its own number. The only
+sizing parameter is ``MISS_DEPTH`` in ``rcc_pkg``, which is 23 (accepted range
+8 to 24). Hit throughput does not depend on it, and miss tolerance scales with
+it. The Size section gives the cell counts.
 
 Every SRAM and clock gate is reached through a wrapper (``rcc_sram_2p_128x64``,
-``rcc_sram_2p_64x64``, ``rcc_sram_1p_64x28``, ``rcc_clock_gate``). The design has
-no synchronizer because nothing in it is asynchronous.
+``rcc_sram_2p_64x64``, ``rcc_sram_1p_64x28``, ``rcc_clock_gate``). The clock
+gate is the kit's ICGx1 cell. The design has no synchronizer because nothing
+in it is asynchronous.
 
 Memories
 ========
@@ -91,17 +88,17 @@ Memories
      - fakeregfile_128x64
      - 8.36 x 33.6
      - 8 in rcc_reqtab
-     - 1,024 slots of 64 bits, slot = ID[9:0], macro = slot[9:7]
+     - 1,024 slots, slot = ID[9:0], macro = slot[9:7], word = slot[6:0]
    * - tags
      - fakeram7_64x28
      - 14.63 x 6.0
      - 4 per bank, one per way
-     - 64 sets, ID[31:8] and 4 spare bits
+     - 64 sets, word = {2 spare bits, hash[1:0], ID[31:8]}
    * - context lines
      - fakeregfile_128x64
      - 8.36 x 33.6
      - 2 per bank
-     - 256 lines of 64 bits, line index = {way, set}
+     - 256 lines, line = {way, set}, macro = set[0], word = {way, set[5:1]}
    * - spill/fill buffer
      - fakeregfile_64x64
      - 8.36 x 28.0
@@ -110,19 +107,22 @@ Memories
 
 Sizes are those of the kit's LEF views. Every macro has its signal pins on
 its left edge on M4, its supply pins as M4 stripes across it, and obstructions
-on M1 to M4. The fakeregfile macros have a write port and a read port with
-separate clocks, and a read at the write edge returns the old word. The
-fakeram7_64x28 macro has a single port.
+on M1 to M4. The fakeregfile macros have a write port and a read port, and a
+read at the write edge returns the old word. The fakeram7_64x28 macro has a
+single port.
 
-Slot state bits, line valid bits, replacement state and line locks are
-flip-flops. A slot or line is freed without an SRAM cycle, and reset clears
-all of them in one edge. No SRAM content needs a reset.
+A request-store word holds the generation ID[31:10] and the length. Only the
+generation is read back. Slot valid bits, line valid bits, replacement state,
+miss queue entries and every credit counter are flip-flops. A slot or line is
+freed without an SRAM cycle, reset clears all of them in one edge, and no SRAM
+content needs a reset.
 
 The macros have a typical Liberty view only (0.218 ns clock to output, 0.050 ns
 setup and hold). Every timing figure that depends on them is an estimate.
-Sign-off derates a cell or macro that has only a typical view by 10%. The kit
-has no simulation model for fakeram7_64x28, and its fakeregfile models have
-other ports than the LEF, so ``sim/`` holds models with the LEF's pins.
+The constraints derate a cell or macro that has only a typical view by 10%
+instead of 5%. The kit has no simulation model for fakeram7_64x28, and its
+fakeregfile models have other ports than the LEF, so ``sim/`` holds models with
+the LEF's pins.
 
 Transfer ID, hash and lines
 ===========================
@@ -132,24 +132,55 @@ outstanding transfers, so ID[9:0] is the request slot and ID[31:10] is
 compared as the slot's generation.
 
 The hash h is the 8-bit XOR of the four bytes of the ID (``id_hash`` in
-``rcc_pkg``). h[1:0] selects the bank and h[7:2] the set. Because ID[7:0]
-follows from h and ID[31:8], the tag stores ID[31:8] (24 bits) and leaves 4
-bits of the 28-bit word spare. The hash is computed once in the request table
-for opens and fragments, and once in the east strip for fills, and travels
-with the command, so a bank never computes it.
+``rcc_pkg``). h[1:0] selects the bank and h[7:2] the set. The tag compare
+uses ID[31:8]. The tag word also keeps h[1:0], because ID[7:0] of a victim is
+rebuilt from h and ID[31:8] and the bank cannot supply its own number. The
+hash is computed once in the request table for opens and fragments, and once
+in the top's fill input for fills, and travels with the command.
 
 A context line holds bytes remaining (bits 31:0), fragments outstanding
 (47:32), completion queue (55:48) and flags (63:56), as the interface
 specification gives it.
 
-Response path and latency
-=========================
+Request and response paths
+==========================
 
-Edges are counted from E0, the edge at which the response handshake
-completes. A partition boundary is registered on both sides, and the top
-places no register between two partitions.
+Edges are counted from the handshake edge of the port, R0 for a request and
+E0 for a fragment. A partition boundary is registered on both sides, and the
+top places no register between two partitions.
 
-.. list-table::
+.. list-table:: Request path
+   :header-rows: 1
+
+   * - edge
+     - level
+     - register
+   * - R0
+     - rcc_reqtab
+     - request input register
+   * - R1
+     - rcc_reqtab
+     - check register: request with its hash, slot valid bit, zero-length flag
+   * - R2
+     - rcc_reqtab
+     - store write and slot valid bit set, open channel output register or
+       open queue
+   * - R3
+     - rcc_bank
+     - open input buffer
+
+Between R1 and R2 a request is accepted, or rejected and counted in
+``REQ_ERRORS`` when its length is 0 or its slot is valid. A request for the
+slot of the request accepted just before it is also rejected, because that
+slot's valid bit is set only at R2, after the later request's lookup. An
+accepted open goes straight to the channel output register when the open
+queue is empty and its bank has a credit. Otherwise it enters the open queue,
+four entries in order, and leaves when the bank of the open at the head has a
+credit. ``req_ready`` is a register. It is raised only when the queue could
+take the requests in R0 and R1 and one more arriving now, even if no open left
+it, so the request pipeline never stops.
+
+.. list-table:: Response path
    :header-rows: 1
 
    * - edge
@@ -157,53 +188,102 @@ places no register between two partitions.
      - register
    * - E0
      - rcc_reqtab
-     - response input register
+     - response input register, with a skid register behind it
    * - E1
      - rcc_reqtab
-     - request-store read address (SRAM read 1)
+     - request-store read (SRAM read 1), check register with the hash and the
+       predecoded slot
    * - E2
      - rcc_reqtab
-     - fragment channel output register, after slot check and hash
+     - fragment channel output register, after the slot check
    * - E3
      - rcc_bank
      - fragment input buffer
    * - E4
      - rcc_bank
-     - tag read address (SRAM read 2)
+     - lookup register, tag read (SRAM read 2)
    * - E5
      - rcc_bank
-     - line read address from the tag compare (SRAM read 3)
+     - result register after the tag compare, line read (SRAM read 3)
    * - E6
      - rcc_bank
      - update register after forwarding, subtraction and zero test
    * - E7
      - rcc_bank
-     - line write and completion output register
+     - line write, write-data register, completion output register
    * - E8
      - rcc_top
-     - merger output register, ``cpl_valid``
+     - head register of the bank's completion buffer, ``cpl_valid``
+
+The skid register lets ``rsp_ready`` come from a register. The slot check
+passes when the slot's valid bit is set and the stored generation equals
+ID[31:10]. A fragment that fails it is dropped and counted in
+``STALE_FRAGMENTS``. A fragment whose slot has an open waiting in the open
+queue is held in the check stage until that open has left, and so is a
+fragment whose bank has no fragment credit.
 
 ``cpl_valid`` rises 8 edges after the handshake of the completing fragment,
 against the specification's bound of 14. The path holds three boundary
-crossings (response port to request table, request table to bank, bank to
-merger) and three SRAM reads. The margin of 6 cycles is kept for contention
-in the merger and the input buffers, and is not spent on repeater registers.
+crossings (response port to request table, request table to bank, bank to top)
+and three SRAM reads. The margin of 6 cycles is
+kept for contention in the merger and the input buffers, and is not spent on
+repeater registers.
 
-The request path reaches the bank one edge earlier than the response path.
-The request input register (R0) is followed by the request-store write and
-the open channel output register (R1), and by the bank's open input buffer
-(R2). A slot becomes valid for the slot check at the edge at which its open
-leaves the request table. A fragment that finds its slot stored but not yet
-opened is held at E2 until the open has left, so no fragment leaves the
-request table ahead of its own open. A fragment accepted at the same edge as
-its request reads the store at the write edge (E1 = R1). It takes the
-generation from the store's write register, because the SRAM then returns
-the old word.
+Both paths reach the bank three edges after their handshake. A fragment
+accepted in the cycle after its request (E0 = R0 + 1) is checked while the
+slot valid bit is already set at R2. It reads the store at the write edge and
+gets the old word, so it takes the generation from the store's write register
+instead. Its open is then either in the channel output register, one edge
+ahead of the fragment, or in the open queue, which holds the fragment. No
+fragment leaves the request table ahead of its own open. A fragment accepted at
+the same edge as its request is checked before the slot valid bit is set, and
+is dropped as stale, as the interface specification requires.
 
-Both channels have the same registered latency, and a bank takes a waiting
-open ahead of a fragment, so the order holds inside the bank too. The one
-exception, an open that cannot proceed in the bank, is covered under Miss,
-spill and fill.
+A bank takes opens ahead of fragments, so the order holds inside the bank too.
+The one exception, an open that cannot proceed in the bank, is covered under
+Miss, spill and fill.
+
+Bank pipeline
+=============
+
+A bank selects one command per cycle from its input buffers and the replay
+register of the miss queue, in this order: a replay, a fill, an open, a
+fragment. A fragment is taken only while no open waits in the open buffer, no
+replay is ready in the miss queue, a completion entry is free, and the miss
+queue has room for it and for the fragments already in E4 and E5. Fills and
+replays are exempt from the miss queue rule, because neither enters the queue.
+
+The tag memory is four single-port macros, one per way. A lookup reads the
+set in all four and compares against the four tags, the line valid bits and
+the one-entry tag write register, which stands in for the macro word of its
+way. A fragment or replay whose transfer is that of the lookup or install
+selected in the slot just before reuses that result and reads no tag. A
+fragment that hits never writes a tag.
+
+An install (an open, or a fill with present = 1) into a set with an invalid
+way takes the lowest-numbered invalid way, writes its tag into that way's
+macro in its own slot and sets the line valid bit at E4. An install into a
+full set reads only its victim's way, whose tag is the victim's only copy of
+its ID, and puts its own tag into the tag write register at the same edge.
+The victim line is read at E5 with the forwarding below and leaves on the
+spill channel at E6. The register drains into its way at any edge at which
+that way's macro is idle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tag write register holds
+     - an install into a full set
+   * - nothing, or another way
+     - loads the register, and the old entry drains at the same edge
+   * - its victim's way, in the same set
+     - takes the victim's tag from the register and loads it again
+   * - its victim's way, in another set
+     - leaves its slot empty, and the register drains at that edge
+
+An install into an invalid way of the set and way that the register names
+clears the register, because the line it named has completed and its tag must
+not reach the new line.
 
 Forwarding
 ==========
@@ -227,19 +307,19 @@ write edge returns the old word.
      - line SRAM, read after the write
 
 A stream that hits one line then runs at one fragment per cycle, and the
-sequences X, Y, X and X, Y, Z, X in one bank lose no update.
+sequences X, Y, X and X, Y, Z, X in one bank lose no update. An install writes
+its line value through the same registers.
 
-The tag SRAM has a single port. A lookup compares against the four tags read,
-the line valid bits and the one-entry tag write register. A fragment for the
-same transfer as the lookup just before it reuses that lookup and leaves the
-tag port free. A fragment that hits never writes a tag.
+A fragment is applied when it hits and its byte count does not exceed bytes
+remaining. A fragment that exceeds it, or that finds its line at zero, is
+dropped and counted in ``BANK_ERRORS``. A fragment that brings bytes remaining
+to zero completes the line, and its valid bit is cleared at E7.
 
 Throughput
 ==========
 
-A bank takes one command per cycle from its input buffers, a waiting open
-ahead of a fragment. At 800 MHz, one 64-byte fragment per cycle carries
-64 x 8 x 0.8 = 409.6 Gb/s. 400 Gb/s needs 400 / 409.6 = 97.7% of cycles.
+At 800 MHz, one 64-byte fragment per cycle carries 64 x 8 x 0.8 = 409.6 Gb/s.
+400 Gb/s needs 400 / 409.6 = 97.7% of cycles.
 
 One line, no requests
    Every fragment hits one line. Each fragment after the first reuses the
@@ -249,22 +329,23 @@ One line, no requests
 One line, one request per 16 fragments
    Requests arrive on their own port and spread over the four banks by hash,
    so one open in four goes to the bank with the busy line. Over 64 fragments
-   that bank takes one open, and each open takes one pipeline slot there.
-   Fragments keep 64 of 65 cycles, 98.5% or 409.6 x 64 / 65 = 403 Gb/s. An
-   open into a full set defers its tag write, and the write drains in the
-   second fragment after the open, which reuses the lookup before it.
+   that bank takes one open, and each open takes one slot there. Fragments
+   keep 64 of 65 cycles, 98.5% or 409.6 x 64 / 65 = 403 Gb/s. An open into a
+   full set leaves its tag in the write register, which drains at the next
+   fragment that reuses the lookup before it.
 
 Two lines alternating, one request per 16 fragments
    Fragments hit lines X and Y of one bank in turn. No fragment can reuse the
-   lookup before it, so every fragment slot reads the tags and the tag port is
-   never free. An open that read its set and deferred its tag write would then
-   need a second slot for the write, and fragments would keep 64 of 66 cycles
-   (97.0%, 397 Gb/s). To avoid this, an open into a set with an invalid way
-   writes its tag in its own slot without reading the set, because the valid
-   bits are flip-flops and name the free way. The open again costs one slot,
-   and fragments keep 64 of 65 cycles (98.5%). The figure holds while every
-   new transfer's set has an invalid way. An open into a full set in this
-   stream still costs two slots.
+   lookup before it, so every fragment reads all four tag macros. An open into
+   a set with an invalid way writes its tag in its own slot, and an open into a
+   full set reads only its victim's way, so either costs one slot, and
+   fragments keep 64 of 65 cycles (98.5%). An open into a full set costs a
+   second, empty slot only when a later install's victim way is the way that
+   the register still holds in another set.
+
+The workload run measures each case (Sign-off). The share of opens that falls
+into the streaming bank depends on the IDs that the run draws, so the measured
+figures differ slightly from 64 of 65.
 
 Credits and buffer depths
 =========================
@@ -278,8 +359,8 @@ already in flight.
 The round trip of a command channel is four cycles. The sender loads its
 output register at edge s, the receiver's buffer captures the command at s+1
 and frees the entry at s+2 at the earliest, the sender's credit input register
-captures the pulse at s+3, and the credit is spent again at s+4. Four entries
-sustain one command per cycle.
+captures the pulse at s+3, and the credit counter lets the sender spend it in
+the same cycle, at s+4. Four entries sustain one command per cycle.
 
 .. list-table::
    :header-rows: 1
@@ -295,41 +376,63 @@ sustain one command per cycle.
    * - FILL_CREDITS
      - 4
      - fill buffer in each bank
-     - fill steering in the top
+     - fill input in the top, one counter per bank
    * - CPL_CREDITS
      - 8
-     - completion entries of each bank in the top's merger
-     - bank, reserved at the lookup
+     - completion buffer of each bank in the top (head register and 7
+       entries)
+     - bank, reserved at selection by fragments and replays
    * - SPILL_CREDITS
      - 4
-     - staging entries of each bank in the top
+     - staging buffer of each bank in the top (4 entries)
      - bank
    * - BUFFER_CREDITS
      - 16
      - entries of each bank in the 64-entry spill/fill buffer
      - bank, returned on ``buffer_credit`` when an entry leaves on ``spill_*``
 
-A bank reserves a completion entry when it takes a command into its lookup
-(E4), and gives it back at E7 if the command does not complete. For a
-completing command ``cpl_valid`` rises at E8, the handshake completes at E9
-with ``cpl_ready`` high, the merger loads the credit pulse at E9, the bank
-captures it at E10 and spends it again at E11. That loop is 7 cycles, so 8
-entries keep one command per cycle.
+The open queue of the request table (four entries) is not a credit buffer. It
+holds accepted opens that wait for a credit of their bank.
+
+A bank reserves a completion entry when it selects a fragment or a replay
+that is not a drop (E4), and gives it back at E6 if the command does not
+complete. Opens and
+fills never complete and reserve none. For a completing command ``cpl_valid``
+rises at E8 and the handshake completes at E9 at the earliest. The top sends
+the credit pulse at E9, the bank captures it at E10 and adds it to its counter
+at E11, and the next command selected at E12 can use it. That loop is 8
+cycles, so 8 entries keep one completing command per cycle.
 
 The spill/fill buffer has 64 entries of 128 bits in two 64x64 macros, and each
-bank owns 64 / 4 = 16 of them. ``MISS_DEPTH`` is 16 entries per bank.
+bank owns 64 / 4 = 16 of them. Each bank has a staging buffer of four entries
+in the top, from which one entry per cycle enters the spill/fill buffer in
+round robin. The bank's number rides in spare bits of the upper half word, so
+that its buffer credit returns to it when the entry leaves on ``spill_*``.
+
+The merger has one completion buffer per bank. Completions already waiting
+take turns in round robin, and a new arrival goes next, by fixed priority,
+only when none waits. ``cpl_data`` is the head register of the selected buffer
+through a 4-to-1 multiplexer. One cycle after each ``cpl_*`` handshake the
+merger sends the slot to the request table, which frees it two edges later.
 
 Partition interfaces
 ====================
 
 Every partition output comes from a register, and every partition input goes
-into a register before any logic. The top adds wires, buffers and the steering
-of completions and fills, and no register between two partitions.
+into a register before any logic, with two exceptions as built. A bank's input
+buffers take their entries straight from the port, and the valid bit also
+drives the buffer's write pointer, count and entry clock gates (7 cells in
+bank_placed_2). The request table's ``event_request`` register is fed by
+``req_valid`` through logic (3 cells in reqtab_placed_1). The top adds wires,
+buffers and the steering of completions and fills, and no register between two
+partitions. ``open_data`` and ``frag_data`` are each one bus to all four banks,
+with one valid and one credit per bank.
 
 The top registers ``rst_n`` once (``rst_sync``) and feeds it to every
 partition's ``rst_n`` pin. A partition registers that pin again for its
 logic. A partition's valid, ready and credit output registers take the pin's
-value directly, one stage earlier than the logic behind them.
+value directly, one stage earlier than the logic behind them, so they are low
+in every cycle in which that logic is in reset.
 
 rcc_reqtab
 ----------
@@ -356,11 +459,11 @@ rcc_reqtab
    * - req_valid, req_data, req_ready
      - 1, 96, 1
      - in, in, out
-     - the top port, through port buffers only
+     - the top port, wired straight to the partition
    * - rsp_valid, rsp_data, rsp_ready
      - 1, 64, 1
      - in, in, out
-     - the top port, through port buffers only
+     - the top port, wired straight to the partition
    * - open_valid, open_data, open_credit
      - 4, 104, 4
      - out, out, in
@@ -435,53 +538,69 @@ Channel widths follow from ``rcc_pkg``. An open is 8 + 32 + 32 + 16 + 8 + 8 =
 1 + 64 + 32 = 97.
 
 Spill/fill buffer credits
-   Each bank owns 16 of the 64 entries of the top's spill/fill buffer. A spill
-   or a fill request costs one entry. A fill request is sent only while the
-   bank also holds a second entry, reserved for the victim that the fill's
-   install may spill. The install uses that entry or gives it back. A fill is
+   A spill or a fill request costs one of the bank's 16 buffer entries. A fill
+   request is sent only while the bank also holds a second entry, reserved for
+   the victim that the fill's install may spill. An install into a full set
+   uses that entry, and any other outcome of the fill gives it back. An open
+   into a full set takes a buffer credit and a staging credit when it is
+   selected, and a fill into a full set takes a staging credit. A fill is
    therefore always installed without waiting on ``spill_ready``.
 
 Completion credits
-   A bank takes a command or replay into its lookup only after reserving one
-   of its 8 completion entries in the merger, and gives the reservation back
-   when the command does not complete. Nothing stalls between the lookup and
-   the line write.
+   A bank selects a fragment or replay only after reserving one of its 8
+   completion entries in the top, and gives the reservation back when the
+   command does not complete. Nothing stalls between the lookup and the line
+   write.
 
 Miss, spill and fill
 ====================
 
-A fragment that misses enters the bank's miss queue, and the bank sends a fill
-request unless one is already pending for that transfer. An open that finds
-its set full evicts the least recently used unlocked line. The victim's tag
-comes from the open's own read of the set, and its line is read in the open's
-pipeline slot. Victim lines and fill requests leave the bank on one channel,
-in order, to the spill/fill buffer, which drives ``spill_*``. A fill request
-therefore never passes the spill of the same line.
+A fragment that misses enters the bank's miss queue at E6, and the bank sends
+a fill request unless one is already pending for that transfer. An open that
+finds its set full evicts a victim chosen by the replacement rule of the
+interface specification. The victim's line is read in the open's slot, and
+victim lines and fill requests leave the bank on one channel, in order, to the
+spill/fill buffer, which drives ``spill_*``. A fill request therefore never
+passes the spill of the same line.
 
 Fill data return on ``fill_*`` into an input register in the east strip,
-where the top computes the hash and steers the fill to its bank on fill
+where the top computes the hash and sends the fill to its bank on fill
 credits. ``fill_ready`` comes from a register and is raised only when a fill
 taken now can leave in the next cycle, whatever its bank. The bank installs the
 line and replays the queued fragments ahead of new input.
+
+The miss queue has ``MISS_DEPTH`` entries of ID, byte count and hash. The
+entries of one transfer form a list in arrival order, and only the head of a
+list may replay. Lists of different transfers are independent, so a replay
+waits only for its own transfer's fill. A strict first-in first-out queue
+would deadlock when its head waits for a fill whose set is locked by the
+replays queued behind it. A fill resolves every waiting entry of its transfer
+at once, either to replay on the installed line or, when present = 0, to be
+dropped. One replay at a time is staged in the replay register.
+
+Fill requests leave one at a time, in a cycle without a victim spill, with two
+free buffer entries and a staging credit. The next request is taken from the
+lowest-numbered queue entry that still needs one, which is not always the
+oldest.
 
 .. list-table::
    :header-rows: 1
 
    * - rule
      - reason
-   * - A bank takes a command from its input buffers only while the miss queue
-       has a free entry for that command and for every command already taken
-       that has not passed the tag compare.
+   * - A bank takes a fragment only while the miss queue has a free entry for
+       it and for every fragment in E4 and E5.
      - A fragment that misses always finds an entry, and a full queue stops
-       the input before anything is lost.
-   * - While the open at the head of its buffer cannot proceed (four locked
-       ways, no spill credit, or no buffer credit for its victim), the bank
-       takes no fragment. This is decided from flip-flop state before the
-       lookup.
-     - Hits need no credit, so without this rule a fragment could overtake
-       its own open, miss and request a fill for a line that was never
-       spilled.
-   * - A bank takes a command or replay only after reserving a completion
+       the input before anything is lost. Fills and replays are exempt,
+       because a fill held by a full queue would never drain it.
+   * - While an open waits in its buffer, the bank takes no fragment.
+     - An open that cannot proceed (four locked ways, no spill credit, or no
+       buffer credit for its victim) would otherwise let a fragment of its
+       transfer overtake it, miss and request a fill for a line that was
+       never spilled.
+   * - No new fragment is taken while a replay is ready.
+     - A fragment must not pass earlier fragments of its own transfer.
+   * - A bank selects a fragment or replay only after reserving a completion
        entry.
      - A command never stalls between lookup and line write, so the
        forwarding registers never go stale.
@@ -489,38 +608,58 @@ line and replays the queued fragments ahead of new input.
        the victim that the fill may displace.
      - An arriving fill can always be installed, so ``fill_ready`` never waits
        on ``spill_ready``.
-   * - A line with an update in the pipeline or fragments in the miss queue
-       is locked and never chosen as a victim.
+   * - A line is locked, and never chosen as a victim, while a command in E4
+       to E6 uses it or a ready replay of its transfer is queued.
      - No update is lost, and replays cannot miss again.
-   * - An open whose set has four locked ways waits. Fills and replays go
-       ahead of it.
+   * - An install into a full set waits one slot when the lookup in E4 is in
+       its set.
+     - The lookup's hit way is not known yet, and the install must not evict
+       the line that the lookup hits.
+   * - An install chooses its way when it is selected, from the valid bits,
+       the pseudo-LRU bits with the touch of an install still in E4, and the
+       locks.
+     - Two installs into one set in consecutive slots choose different ways.
+   * - An install whose set has four locked ways waits. Opens and fragments
+       go on behind a waiting fill, and fills and replays go ahead of a
+       waiting open.
      - Replays drain and unlock the set.
    * - A fill stays pending until its last replay has left. A miss of a
        pending transfer joins its replays, including a miss decided at the
-       install edge.
+       edge at which the fill is taken.
      - A lookup made one cycle before the install never requests a second
        fill or installs a second line.
-   * - An open into a set with an invalid way writes its tag in its own slot
-       without reading the set. Any other install reads the set in its slot
-       and leaves its tag in the write register.
-     - An open costs one tag-port cycle, which keeps a two-line stream above
-       97.7%.
-   * - An install that finds the tag write register occupied first writes
-       that entry, in a slot of its own.
-     - The register has one entry, and a stream without a free tag-port cycle
-       would otherwise hold it forever.
+   * - A fill is taken one cycle after it reaches the head of the fill
+       buffer, once the miss queue has matched its ID.
+     - The match of the fill's ID over the ``MISS_DEPTH`` entries is
+       registered before the selection uses it.
+   * - A replay that misses is dropped and counted in ``BANK_ERRORS``.
+     - The replay of an excess fragment can miss only after its own transfer
+       has completed. Joining its own replays would repeat forever and stop
+       the bank.
    * - A fill for an ID without a pending fill request is discarded and
-       counted in ``BANK_ERRORS``. A fill with present = 0 drops the queued
-       fragments, each counted in ``BANK_ERRORS``.
+       counted in ``BANK_ERRORS``. A fill with present = 0 turns the queued
+       fragments into drops, each counted in ``BANK_ERRORS``. Both take a
+       selection slot.
      - A fill requested before a core reset can never install a second line
        for a transfer issued again after it.
 
-The line protocol (open, fragment, fill request, spill, fill, completion,
-retire) is model-checked in Murphi before the bank's RTL is written, at one
-bank with one set of two ways, a miss queue of two and a buffer of two. A
-second Murphi model steps the bank pipeline cycle by cycle with its forwarding
-registers, its deferred tag write and the install-edge miss. ``make model``
-runs both.
+A completed line's valid bit is cleared at E7. A later fragment of the
+transfer that still finds the line (by reusing the lookup of the completing
+fragment, or by looking up before E7) sees bytes remaining at zero and is
+dropped. One that looks up later misses, and its fill request returns with
+present = 0. Both count in ``BANK_ERRORS``. The context memory forgets a line
+that it returns with present = 1, as the interface specification states, or an
+excess fragment would bring a stale line back.
+
+The line protocol and the bank pipeline are model-checked in Murphi
+(``model/``, ``make model``). The protocol model checks document gives the
+models, what they leave out, their results and the rule changes that their
+counterexamples brought, all of which the rules above contain. Three decisions
+of the models are built differently, and the models have not been brought in
+line with them. The models reserve a completion entry for every command, opens
+and fills included, and return it at E5 for a miss. The models let fills with
+present = 0 and fills without a pending request skip the lookup slot. The
+models send the fill request of the oldest waiting transfer first.
 
 Clocks, resets and modes
 ========================
@@ -537,8 +676,8 @@ Clocks, resets and modes
      - 1.25 ns
      - every partition register and SRAM, top core logic
    * - clk_reg
-     - ``rcc_clock_gate`` output in rcc_top, enabled in alternate ``clk``
-       cycles by a phase register
+     - ``rcc_clock_gate`` output in rcc_top (``u_clock_gate_reg``), enabled
+       in alternate ``clk`` cycles by a phase register
      - 2.5 ns
      - AXI4-Lite slave, register file
 
@@ -589,16 +728,37 @@ of margin.
 
 ``test_mode`` holds every clock gate open, the divider's included. Every level
 has full scan with ports ``scan_en``, ``test_mode``, ``scan_in`` and
-``scan_out``. Each partition instance has two chains brought to top ports of
-their own, and the top has two, one of them for the ``clk_reg`` registers,
-which gives 5 x 2 + 2 = 12 chains. No chain crosses a level.
+``scan_out``. The RTL drives ``scan_out`` low, and the flow swaps the flops for
+scan flops and stitches the chains. Each partition instance has two chains
+brought to top ports of their own, and the top has two, one of them for the
+``clk_reg`` registers, which gives 5 x 2 + 2 = 12 chains. No chain crosses a
+level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - flops per chain
+   * - rcc_bank
+     - scan_in[1:0]
+     - 2,272 and 2,273
+   * - rcc_reqtab
+     - scan_in[1:0]
+     - 1,092 and 1,093
+   * - rcc_top
+     - scan_in[11:10]
+     - 4,352 (``clk``) and 122 (``clk_reg``)
 
 Floorplan
 =========
 
-The outline follows from the cell estimates, 0.12 um² a cell, the
-macro sizes, and the utilization targets, which count cells and macros
-together.
+Each partition keeps the height that the top is built around and takes its
+width from its synthesized cell area, with scan flops in place of plain ones,
+grown by 12% for repair, hold buffers and the clock tree. The utilization
+targets count cells and macros together. ``flow/scripts/floorplan.tcl``
+computes the outline, and the figures below are those of the current build
+(bank_placed_2, reqtab_placed_2, top_placed_3).
 
 .. list-table::
    :header-rows: 1
@@ -606,94 +766,116 @@ together.
    * - block
      - cells (um²)
      - macros (um²)
-     - sum (um²)
      - utilization
-     - area (um²)
-     - outline (um)
+     - core area (um²)
+     - core outline (um)
    * - rcc_bank
-     - 22,000 x 0.12 = 2,640
-     - 4 x 87.8 + 2 x 280.9 = 913
-     - 3,553
+     - 3,455.2 x 1.12 = 3,869.8
+     - 4 x 87.8 + 2 x 280.9 = 912.9
      - 54%
-     - 3,553 / 0.54 = 6,580
-     - 150 x 44
+     - 4,782.7 / 0.54 = 8,857
+     - 201.3 x 44.0
    * - rcc_reqtab
-     - 18,000 x 0.12 = 2,160
-     - 8 x 280.9 = 2,247
-     - 4,407
+     - 1,894.1 x 1.12 = 2,121.4
+     - 8 x 280.9 = 2,247.2
      - 52%
-     - 4,407 / 0.52 = 8,475
-     - 58.5 x 145
-   * - rcc_top logic
-     - 12,000 x 0.12 = 1,440
-     - 2 x 234.1 = 468
-     - 1,908
+     - 4,368.6 / 0.52 = 8,401
+     - 59.4 x 142.0
+   * - rcc_top
+     - 2,529.9
+     - 2 x 234.1 = 468.2
      -
      -
-     - strips and channels
+     - 544.5 x 144.5
 
-The bank reaches 3,553 / 6,600 = 53.8% and the request table 4,407 / 8,483 =
-52.0%. The request table spans the full core height. The banks form a 2x2 block of
-44 + 12 + 44 = 100 um, and a strip of 22.5 um above and below brings the
-height to 145 um. The width is 58.5 + 12 + 150 + 12 + 150 + 12 = 394.5 um
-across the request table, the banks and their channels, and the east strip
-takes 40.5 um, for a core of 435 x 145 um (63,075 um²). The ratio is 3.0. The
-outline is redone from the areas of the first synthesis.
+Widths are rounded up to the 0.216 um site and heights to the 0.27 um row, and
+every level has a margin of 1.08 um around its core. The bank's core is 44.01
+um tall (163 rows) and its die 46.17 um. At the first synthesis, with
+``MISS_DEPTH`` = 16, the same rule gave a bank of 173.0 x 44.0 um
+(bank_placed_1). The request table spans the top's full core height less one
+row, 2 x (44.01 + 2.16) + 12 + 2 x 20 - 2.16 - 0.27 = 141.9 um before
+rounding, because the top places macros on a 48 nm grid that can lift it by
+up to 0.048 um.
+
+The top's outline follows from the partitions' views. Its core is
+20 + 2 x 46.17 + 12 + 20 = 144.34 um tall, rounded to 144.45 um, and
+61.56 + 3 x 12 + 2 x 203.47 + 40 = 544.50 um wide, rounded to 544.54 um. The
+die is 546.7 x 146.6 um (80,150 um²), 3.7 times as wide as tall. The ratio
+was 3.0 with the estimated 150 um banks and grows with the bank's width.
 
 .. list-table::
    :header-rows: 1
 
    * - block
-     - place
+     - place (um, lower left)
      - orientation
      - pins
    * - u_reqtab
-     - west edge, full core height, 58.5 um wide
+     - (1.08, 1.25), west edge, full core height, 61.56 x 144.18
      - R0
-     - req and rsp on the west edge, open and fragment channels at the
-       north-east (banks 2 and 3) and south-east (banks 0 and 1) corners,
-       clock pin at the middle of the east edge
+     - req and rsp on the west edge, open channel at the north end and
+       fragment channel at the south end of the east edge, clock pin at the
+       middle of the east edge with the other signals within 18 um of it
    * - u_bank2, u_bank3
-     - upper row, 150 x 44 um each
+     - (74.64, 79.11) and (290.11, 79.11), upper row, 203.47 x 46.17 each
      - R0
      - signal pins on the north edge, inputs in the west half and outputs in
        the east half, clock pin at the middle of the south edge
    * - u_bank0, u_bank1
-     - lower row
+     - (74.64, 21.06) and (290.11, 21.06), lower row
      - MX
      - the same pins, facing south, clock pin facing north
    * - north strip
-     - above the upper row, 22.5 um
+     - above the upper row, 20.25 um
      -
-     - routing and steering for banks 2 and 3, register block at its east
-       end, AXI4-Lite pins and ``clk_reg_phase``
+     - routing and steering for banks 2 and 3, register block toward the east
+       end, AXI4-Lite pins, ``axil_aresetn`` and ``clk_reg_phase`` on the
+       north edge above bank 3
    * - south strip
-     - below the lower row, 22.5 um
+     - below the lower row, 19.98 um
      -
      - routing and steering for banks 0 and 1, ``clk``, ``rst_n``, scan and
-       test pins at the middle of the south edge
+       test pins within 15 um of the middle of the south edge
    * - east strip
-     - east edge, full height, 40.5 um
+     - east of the banks, full height, 52.0 um including the channel to the
+       banks
      -
-     - merger, fill input register, spill/fill buffer with its two macros
-       stacked against the east edge (R0, pins facing west), cpl pins on the
-       east edge, spill and fill pins on the north edge above it
+     - merger, fill input register, spill staging and spill/fill buffer with
+       its two macros stacked against the east edge at (537.26, 45.36) and
+       (537.26, 73.39), R0 with pins facing west, cpl pins on the east edge,
+       spill and fill pins on the north edge above the strip
 
-Channels between partitions are 12 um wide, the specification's limit. The
-channel between the bank rows carries the top clock tree, whose root lies
-where it crosses the channel between the bank columns, with the reset and
-configuration wires. No bus crosses it.
+The channels between the request table and the banks and between the bank
+columns are 12.0 um wide, the specification's limit, and the channel between
+the bank rows is 11.88 um, because the rows are placed on the 0.27 um row
+grid. The channel between the bank rows carries the top clock tree, whose
+root lies where it crosses the channel between the bank columns, with the
+reset and configuration wires. No bus crosses it. The open bus leaves the
+request table at the north end of its east edge and the fragment bus at the
+south end, so each bus must also reach the far row of banks.
 
 Inside the request table the eight request-store macros stand in two columns
-of four, 4 x 33.6 + 3 x 2 = 140.4 um tall with their 2 um halos. The columns
-face each other across the slot check and hash logic, the west column in MY
-and the east column in R0. Inside a bank the tag macros sit west of the line
-macros along the edge away from the signal pins. Every macro's pins face the
-logic that drives it, with room in front of the pin edge for about five hold
-buffers on each input.
+of four that abut, 4 x 33.6 = 134.4 um tall. The west column (MY, pins facing
+east) starts at x = 17.42 um and the east column (R0, pins facing west) at
+x = 35.78 um, so the two face a shared 10 um channel in the middle of the
+partition, between the input registers on the west and the slot check and
+channel registers on the east.
 
-Top pins on the west and east edges are on M4 and M6, and those on the north
-and south edges on M5 and M7. Partition pins follow the same rule up to M6.
+Inside a bank the six macros sit along the south edge, the edge away from the
+signal pins, from x = 1.08 to 102.3 um, tags west of lines. They are placed in
+pairs, the west macro of a pair in MY and the east one in R0, so that each pair
+faces a shared channel (6 um between tags, 10 um between lines) and the backs
+of neighbouring pairs abut across a 2 um gap without rows. The east half of
+the bank holds logic only.
+
+Every macro's pin side has a soft keep-out of half its channel (3 um for tags,
+5 um for the line and request-store macros, 5 um in front of the top's buffer
+macros), which keeps the global placer out and leaves room for about five
+hold buffers on each input. Rows are cut 1 um around every macro.
+
+Pins are on M4 on the west and east edges and on M5 on the north and south
+edges, at every level. Partition supply pins are on M6 and top supply pins on
+M9.
 
 .. list-table::
    :header-rows: 1
@@ -715,6 +897,12 @@ and south edges on M5 and M7. Partition pins follow the same rule up to M6.
      - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``,
        ``scan_out``
      - 28
+
+The request and response ports and the partitions' scan pins are wired
+straight to partition pins, 172 ports in all (top_placed_2). They get no port
+buffer in the top, because the partition buffers the pin inside and a buffer
+in the top could only be placed east of the request table. The other ports
+get a buffer in the top.
 
 North strip
 -----------
@@ -747,33 +935,63 @@ that crosses it is counted below, with valids and credits.
      - 484
 
 The strip is planned for about 550 signals, which leaves room for the scan
-and test nets of banks 2 and 3 and for changes after synthesis. The outer
-2.5 um of the strip is kept for the edge pins and the bank's pin keep-out. In
-the other 20 um, M2 at a 36 nm pitch gives 555 tracks, M4 at 48 nm gives 416 and
-M6 at 64 nm gives 312, or 1,283. The M2 follow-pin rails take one track in
-7.5 (74 tracks), and the strip's M6 straps with their spacing take about 90.
-The global router's 25% layer adjustment leaves (1,283 - 74 - 90) x 0.75 =
-839, about 840 tracks, so 550 signals use 65% of them. The south strip carries
-the mirror image for banks 0 and 1.
+and test nets of banks 2 and 3. The outer 2.5 um of the 20 um strip is kept
+for the edge pins and the bank's pin keep-out. In the other 17.5 um, M2 at the
+router's 39 nm pitch gives 448 tracks, M4 at 48 nm gives 364 and M6 at 64 nm
+gives 273, or 1,085. The M2 follow-pin rails take one track in seven (64
+tracks), and the strip's M6 straps, three pairs at a 5.4 um pitch with their
+spacing, take about 40. The global router's 25% layer adjustment leaves
+(1,085 - 64 - 40) x 0.75 = 736 tracks, so 550 signals use 75% of them. The
+south strip carries the mirror image for banks 0 and 1. The global route of
+the placed top (top_placed_3) shows no overflow, with M2 at 29%, M4 at 33% and
+M6 at 30% of their resources over the whole top.
 
 Power grid and IR drop
 ======================
 
 Partitions route signals on M1 to M6 and carry their grid up to M6 straps,
-which are their supply pins. The partition grid has M1 and M2 follow-pin
-rails and M5 and M6 straps. SRAM supply pins on M4 are reached by M5 straps
-over each macro. A 128x64 macro at 2.0 mW over 280.9 um² draws about
-7.1 W/mm², the densest spot of any level.
+which are their supply pins (``flow/rcc_bank/pdn.tcl``,
+``flow/rcc_reqtab/pdn.tcl``).
 
-The top routes signals on M1 to M7 and crosses partitions on M7 alone. Its
-grid is an M8 and M9 mesh over the die, joined to the partitions' M6 pins and
-to M5 and M6 straps in top regions. The straps of each net run at an 8 um
-pitch on M8 and M9, so every pad lies over at least two straps of its own
-net.
+.. list-table::
+   :header-rows: 1
 
-IR drop is fed at modelled bumps, one VDD and one VSS in every 40 x 40 um
-tile, which gives 11 x 4 = 44 tiles over the 435 x 145 um outline. Each bump
-is a 16 um pad on M9, entered as source points on the M9 straps under it.
+   * - layer
+     - partition grid
+     - top grid
+   * - M1, M2
+     - follow-pin rails, 0.018 um at a 0.54 um pitch
+     - the same, in the strips and channels
+   * - M5
+     - straps 0.12 um at a 5.4 um pitch, and at 2.4 um over each macro
+     - the same, in the strips and channels and over the buffer macros
+   * - M6
+     - straps 0.288 um at a 5.4 um pitch, to the outline, supply pins
+     - straps 0.288 um at a 5.4 um pitch, in the strips and channels
+   * - M7
+     -
+     - straps 0.544 um at a 10 um pitch over the die, joined to the
+       partitions' M6 pins
+   * - M8, M9
+     -
+     - straps 1.6 um at a 10 um pitch over the die, supply pins on M9
+
+SRAM supply pins on M4 are reached by the M5 straps over each macro. The top's
+M6 to M7 vias use a 78 nm cut pitch and its M8 to M9 vias 114 nm, because the
+grid generator's own via arrays break the kit's via spacing rules there. The
+M7 straps were added after the first top grid (top_pdn_1), in which the M8
+mesh was joined straight to the partitions' M6 pins. The grid generator joins
+a grid to the layer above only through straps that cross it, so every strip
+and channel was left with unconnected M6 straps. The top routes signals on M1
+to M7 and crosses the partitions on M7 alone, where it shares the layer with
+these straps. A 128x64 macro at 2.0 mW over 280.9 um² draws about 7.1 W/mm²,
+the densest spot of any level.
+
+IR drop is to be fed at modelled bumps, one VDD and one VSS in every 40 x 40 um
+tile, which gives 14 x 4 = 56 tiles over the 546.7 x 146.6 um outline. Each
+bump is a 16 um pad on M9, entered as source points on the M9 straps under it.
+With straps at a 10 um pitch, every pad lies over at least one strap of its
+own net, and over two at most positions.
 
 .. list-table::
    :header-rows: 1
@@ -785,50 +1003,56 @@ is a 16 um pad on M9, entered as source points on the M9 straps under it.
      - density
    * - rcc_reqtab
      - 8 x 2.0 = 16.0 mW
-     - 18,000 x 0.23 uW = 4.1 mW
-     - 20.1 mW
-     - 20.1 mW / 8,483 um² = 2.4 W/mm²
+     - 14,557 x 0.23 uW = 3.3 mW
+     - 19.3 mW
+     - 19.3 mW / 8,436 um² = 2.3 W/mm²
    * - rcc_bank, each
      - 2 x 2.0 + 4 x 0.6 = 6.4 mW
-     - 22,000 x 0.23 uW = 5.1 mW
-     - 11.5 mW
-     - 11.5 mW / 6,600 um² = 1.7 W/mm²
+     - 21,758 x 0.23 uW = 5.0 mW
+     - 11.4 mW
+     - 11.4 mW / 8,860 um² = 1.3 W/mm²
    * - rcc_top
      - 2 x 1.2 = 2.4 mW
-     - 12,000 x 0.23 uW = 2.8 mW
-     - 5.2 mW
+     - 16,039 x 0.23 uW = 3.7 mW
+     - 6.1 mW
      -
    * - block
      - 44.0 mW
-     - 27.1 mW
-     - 71.1 mW, 113 mA at 0.63 V
+     - 27.0 mW
+     - 71.0 mW, 113 mA at 0.63 V
      -
 
 The macro powers are the specification's estimates. The logic is taken at
-0.23 uW a cell until the workload run gives activity.
+0.23 uW a cell, with the placed cell counts, until the workload run gives
+activity. The areas are the partitions' core outlines.
 
 The 3% limit per rail is shared as 0.5% inside each partition, fed at its M6
 pins, and 2.5% at the top, because the drops of the two levels add. At 0.63 V
 that is 3.2 mV and 15.8 mV. The request table is the worst region. A tile
-there draws 1,600 um² x 2.4 W/mm² = 3.8 mW, or 6.0 mA through each bump, so
+there draws 1,600 um² x 2.3 W/mm² = 3.7 mW, or 5.8 mA through each bump, so
 the top grid must keep the resistance from a pad to the farthest point of its
-tile under 15.8 mV / 6.0 mA = 2.6 ohm on each rail. A pad model at a 60 um
-pitch was estimated at about 2.8% there. The current per bump scales with the
-tile area, so the 40 um pitch gives about 2.8% x (40 / 60)² = 1.3%, against
-the top's 2.5%.
+tile under 15.8 mV / 5.8 mA = 2.7 ohm on each rail. A pad model at a 60 um
+pitch was estimated at about 2.8% there for 2.4 W/mm². The current per bump
+scales with the tile area and the density, so the 40 um pitch gives about
+2.8% x (40 / 60)² x 2.3 / 2.4 = 1.2%, against the top's 2.5%. No IR-drop
+analysis has been run yet.
 
 LVT is the base flavor and gives the flops and clock buffers. SLVT is used on
-critical paths and stays under 25% of cells at each level.
+critical paths and stays under 25% of cells at each level. At placement the
+SLVT share is 19.2% in the bank, 18.5% in the request table and 1.9% in the
+top.
 
 Clock and boundary budgets
 ==========================
 
 The clock enters at the middle of the south edge and runs up the channel
 between the bank columns to the root, where that channel crosses the one
-between the bank rows. The four bank clock pins face that channel at the same
-distance from the root, mirror images across the two channels, so the tree to
-them is symmetric. The request table's clock pin, at the middle of its east
-edge, is farther away and is balanced with buffers.
+between the bank rows. The four bank clock pins face the row channel. The
+banks of one row are translated copies, so their clock pins lie 108.7 um and
+106.8 um from the root in x, and the tree takes up the difference. The
+request table's clock pin, at the middle of its east edge, is about 220 um
+west of the root and is balanced with buffers. No clock tree has been built
+yet, and every figure in this section is a budget.
 
 .. list-table::
    :header-rows: 1
@@ -880,24 +1104,28 @@ absorbs all differences between instances.
 The last share covers 40 ps of setup uncertainty, 5% derate on both clock
 paths from the root (at most 565 - 125 = 440 ps each, with about 125 ps from
 the port to the root), or 2 x 22 = 44 ps, and up to 30 ps between the mean
-arrivals of two partitions. That is 114 ps, and 74 ps remain.
+arrivals of two partitions. That is 114 ps, and 74 ps remain. The partition
+constraints set the output and input shares as external delays from the mean
+clock arrival.
 
 Boundary hold is closed inside the partitions, so the top adds no hold buffers
 between them. A partition output holds its value for at least 70 ps after its
-mean clock arrival at FF, and a partition input tolerates data that change
-0 ps after its own mean arrival. The largest difference between two levels'
-mean arrivals is that between a bank, at 320 - 7.5 + 200 = 512.5 ps, and a
-top merger register at 560 ps, about 50 ps. With the 10 ps hold uncertainty
-that is 60 ps, under the 70 ps. The request table against a top register at
-560 ps gives 560 - 505 = 55 ps, and 65 ps with the uncertainty. The
-arrivals above are SS figures, and the differences shrink at FF, which leaves
-room for the clock derate there.
+mean clock arrival at FF (an output delay of -60 ps with the 10 ps hold
+uncertainty), and a partition input tolerates data that change 0 ps after its
+own mean arrival. The largest difference between two levels' mean arrivals is
+that between a bank, at 320 - 7.5 + 200 = 512.5 ps, and a top merger register
+at 560 ps, about 50 ps. With the 10 ps hold uncertainty that is 60 ps, under
+the 70 ps. The request table against a top register at 560 ps gives
+560 - 505 = 55 ps, and 65 ps with the uncertainty. The arrivals above are SS
+figures, and the differences shrink at FF, which leaves room for the clock
+derate there.
 
-The top's hold-buffer allowance is 8% of 12,000 x 0.12 = 1,440 um², about
-115 um², and the inputs of its SRAMs and its scan paths take the greater part.
-Its SRAMs may be clocked up to 30 ps ahead of the registers that drive them,
-within the top's +/- 40 ps, to cut their hold buffers. The banks' allowance is
-8% of 2,640 = 211 um² and the request table's 8% of 2,160 = 173 um².
+The hold-buffer allowance is 8% of each level's placed cell area: 8% of
+2,692.0 = 215 um² in the top, 8% of 3,479.8 = 278 um² in each bank and 8% of
+1,920.1 = 154 um² in the request table. The inputs of the top's SRAMs and its
+scan paths take the greater part of the top's share. Its SRAMs may be clocked
+up to 30 ps ahead of the registers that drive them, within the top's +/- 40 ps,
+to cut their hold buffers.
 
 Sign-off
 ========
@@ -920,8 +1148,11 @@ Sign-off
 
 Each configuration includes ``signoff/NAME.limits.toml``, which holds the
 specification's limits and is not edited. Partitions run first, then the top.
-The partitions are tested where they stand by the top's testbench. The
-workload run prints these figures.
+The partitions are tested where they stand by the top's testbench
+(``tb/rcc_tb.sv``), whose runs are ``+test=workload``, ``+test=missq``,
+``+test=opens``, ``+test=reqfrag``, ``+test=fillrace``, ``+test=collide``,
+``+test=errors``, ``+test=reset``, ``+test=axil``, ``+test=random`` (seeds 1
+and 2) and ``+test=model``. The workload run prints these figures.
 
 .. list-table::
    :header-rows: 1
@@ -929,25 +1160,36 @@ workload run prints these figures.
    * - figure
      - measured
      - limit
+     - result
    * - FIGURE hit_throughput_pct
      - fragments accepted per 100 cycles over 1,000 cycles in which every
        fragment hits one line, no request arrives and ``cpl_ready`` is high
      - 100, minimum
+     - 100
    * - FIGURE mixed_one_line_throughput_pct
      - the same count over 1,000 cycles in which every fragment hits one line
        and one request arrives per 16 fragments
      - reported
+     - 98.4
    * - FIGURE mixed_two_line_throughput_pct
      - the same, with fragments alternating between two lines of one bank and
        every new transfer's set holding an invalid way
      - reported
+     - 98.9
    * - FIGURE mixed_throughput_pct
      - the smaller of the two mixed figures
      - 97.7, minimum
+     - 98.4
    * - FIGURE rsp_to_cpl_cycles
      - the largest count of ``clk`` edges from a completing fragment's
        response handshake to ``cpl_valid``, without contention
      - 14, maximum
+     - 8
+
+The results are those of ``signoff run signoff/rcc_top.toml --only
+lock,design,bench,mutants,coverage``, in which the bench, coverage and mutant
+checks passed with every run but ``+test=model``, which was not yet part of
+it.
 
 The project's own scripts measure the targets that the sign-off command does
 not.
@@ -982,6 +1224,41 @@ not.
 The per-instance clock-arrival table is written by the same script that
 measures skew and insertion.
 
+Every level has been placed so far, timed at SS in func with ideal clocks,
+scan flops, clock gates, OCV derates and 40 ps of setup uncertainty
+(``runs/runs.csv``). No clock tree, routing or extraction has run, so flat
+timing, insertion, skew, the hold-buffer share and IR drop are not yet
+measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - WNS / TNS (ps)
+     - hold at FF, ideal clocks (ps)
+     - utilization
+     - global-route overflow
+   * - bank_placed_2
+     - -3.0 / -4.3
+     - -16.2
+     - 49.6%
+     - 0
+   * - reqtab_placed_2
+     - 0 / 0
+     - -16.3
+     - 49.4%
+     - 0
+   * - top_placed_3
+     - 0 / 0 (slack +3.3)
+     - -2.1
+     -
+     - 0
+
+The bank misses setup by 3.0 ps on one path, 36 cells deep, from the open
+buffer's read pointer through the miss queue and the lookup back into the
+miss queue's line registers (bank_placed_2). The partitions sit below their
+utilization targets until the clock tree and hold buffers are added.
+
 Size
 ====
 
@@ -990,31 +1267,74 @@ Size
 
    * - level
      - cells (estimate)
-     - area (um²)
-     - first synthesis
-   * - rcc_bank, each
+     - cells (synthesis)
+     - cells (placed)
+     - cell area placed (um²)
+     - source
+   * - rcc_bank, each, ``MISS_DEPTH`` = 23
      - 22,000
-     - 6,600
-     - not yet measured
-   * - rcc_bank miss queue, MISS_DEPTH = 16
-     - about 3,500
+     - 21,685
+     - 21,758
+     - 3,479.8
+     - ``build/rcc_bank/synth_stat.txt``, bank_placed_2
+   * - rcc_bank, ``MISS_DEPTH`` = 16
+     - 22,000
+     - 18,104
+     - 18,378
+     - 2,883.1
+     - bank_placed_1
+   * - rcc_bank miss queue, 23 entries
+     - about 3,500 for 16 entries
+     - 10,272
      -
-     - not yet measured
+     -
+     - ``build/rcc_bank/synth_stat.txt``
    * - rcc_reqtab
      - 18,000
-     - 8,483
-     - not yet measured
+     - 14,312
+     - 14,557
+     - 1,920.1
+     - ``build/rcc_reqtab/synth_stat.txt``, reqtab_placed_2
    * - rcc_top
      - 12,000
+     - 14,955
+     - 16,039
+     - 2,692.0
+     - ``build/rcc_top/synth_stat.txt``, top_placed_3
+   * - unique logic
+     - 52,000
+     - 50,952
+     - 52,354
      -
-     - not yet measured
+     -
    * - placed total
      - 118,000
-     - 63,075
-     - not yet measured
+     - 116,007
+     - 117,628
+     -
+     -
 
-The miss queue is the unit that moves the bank's size most. An entry holds a
-72-bit fragment with its enable and read-select logic, about 3 x 72 = 216
-cells, so 16 entries come to about 3,500 cells. The accepted range of 8 to 24
-entries moves the bank by about 1,700 cells either way, between 20,300 and
-23,700.
+Cell counts are standard cells. The synthesis reports count the memories and
+partitions as cells too, so they give 21,691 for the bank (with 6 memories),
+14,320 for the request table (with 8) and 14,962 for the top (with 2 memories
+and the 5 partition instances). The synthesis is that of the flow
+(OpenROAD-flow-scripts, ``make bank-place`` and its equivalents). Placed
+counts include the port buffers and the repair of placement. The totals count
+the bank four times.
+
+``MISS_DEPTH`` was set from the first synthesis, which gave the bank 18,110
+cells (with its memories) at 16 entries. The generic Yosys count grew by 654
+cells an entry, which put 23 entries nearest the 22,000-cell estimate. The
+flow's synthesis at 23 entries gives 21,691, 309 under the estimate, so the
+flow's synthesis grows by (21,691 - 18,110) / 7 = 512 cells an entry. The
+accepted range of 8 to 24 entries then spans about 16 x 512 = 8,200 cells, a
+bank of about 14,000 to 22,200 cells. The miss queue holds 10,272 of the
+bank's cells at 23 entries, about 450 an entry, far above the planned 216,
+because every entry is compared with the fill at the buffer head and with each
+miss, and carries the list links and state of its transfer.
+
+The request table comes out 20% under its estimate, because its store is in
+SRAMs and its logic is smaller than estimated. The top comes out 25% over its
+estimate. Most of its 4,474 flip-flops are the completion buffers
+(4 x 8 x 64 = 2,048 bits) and the spill staging buffers (4 x 4 x 97 = 1,552
+bits). No level is padded toward its estimate.
