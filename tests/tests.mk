@@ -7,7 +7,7 @@ test: ci
 ci: bench-signoff bank-place early check-floorplan
 
 bench-signoff:
-	signoff run signoff/rcc_top.toml -j $(SIGNOFF_J) --only lock,design,bench --out $(BUILD)/signoff/ci-bench
+	signoff run signoff/rcc_top.toml -j $(SIGNOFF_J) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-bench
 
 early: early-bank early-reqtab early-top
 
