@@ -1,0 +1,4 @@
+create_clock -name clk -period 1250 [get_ports clk]
+
+# clock tree slew, in ps
+set_max_transition 60 -clock_path [get_clocks clk]
