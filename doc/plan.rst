@@ -411,8 +411,11 @@ that its buffer credit returns to it when the entry leaves on ``spill_*``.
 
 The merger has one completion buffer per bank. Completions already waiting
 take turns in round robin, and a new arrival goes next, by fixed priority,
-only when none waits. ``cpl_data`` is the head register of the selected buffer
-through a 4-to-1 multiplexer. One cycle after each ``cpl_*`` handshake the
+only when none waits. ``cpl_valid`` and ``cpl_data`` are output registers
+with no logic after them. The data register loads the next waiting buffer head,
+or an arrival straight from a bank when none waits, so a lone completion still
+reaches ``cpl_valid`` at E8. A completion leaves its buffer when it is loaded
+into the output register. One cycle after each ``cpl_*`` handshake the
 merger sends the slot to the request table, which frees it two edges later.
 
 Partition interfaces

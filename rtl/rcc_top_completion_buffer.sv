@@ -15,6 +15,7 @@ module rcc_top_completion_buffer
   localparam int COUNT_W = $clog2(QUEUE_DEPTH) + 1;
 
   logic               head_valid;
+  logic               head_kept;
   logic               head_clk;
   logic               load_queue;
   logic               load_input;
@@ -22,12 +23,13 @@ module rcc_top_completion_buffer
   logic               queue_empty;
   logic [CPL_W-1:0]   queue_head;
 
-  // The oldest completion sits in a head register of its own, so the output multiplexer
-  // starts at registers. A completion that arrives with the head free goes straight there.
+  // The oldest completion sits in a head register of its own, so the merger's next-data
+  // selection starts at registers. A completion that arrives with the head free goes straight there.
   assign queue_empty = queue_count == '0;
   assign load_queue = pop && !queue_empty;
   assign load_input = push && (!head_valid || (pop && queue_empty));
-  assign waiting = head_valid && (!pop || !queue_empty);
+  assign head_kept = head_valid && (!pop || !queue_empty);
+  assign waiting = head_valid;
 
   rcc_top_fifo #(
     .WIDTH(CPL_W),
@@ -47,7 +49,7 @@ module rcc_top_completion_buffer
     if (!reset_n) begin
       head_valid <= 1'b0;
     end else begin
-      head_valid <= waiting || load_input;
+      head_valid <= head_kept || load_input;
     end
   end
 
