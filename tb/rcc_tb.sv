@@ -437,6 +437,8 @@ module rcc_tb;
   logic [31:0] stream_ids [2];
   bit stream_toggle;
   bit stream_requests;
+  bit stream_banks_in_turn;
+  int stream_bank_next;
   int stream_fires;
   int window_left;
   int window_fires;
@@ -1014,17 +1016,12 @@ module rcc_tb;
     rsp_queue.push_back({bytes, id});
   endfunction
 
-  // plan a transfer and queue its request, its fragments follow from the plan
-  function automatic logic [31:0] create_transfer(logic [7:0] hash, int length, int pieces, int skew);
-    int slot;
+  // plan a transfer in a free slot and queue its request, its fragments follow from the plan
+  function automatic logic [31:0] plan_transfer(int slot, logic [7:0] hash, int length, int pieces, int skew);
     logic [31:0] id;
     int left;
     int piece;
     logic [15:0] count;
-    slot = pick_free_slot();
-    if (slot < 0) begin
-      return 32'hFFFF_FFFF;
-    end
     slot_generation[slot] = slot_generation[slot] + 1;
     id = make_id(slot, slot_generation[slot], hash);
     if (pieces > length) begin
@@ -1047,6 +1044,15 @@ module rcc_tb;
     plan_id[slot] = id;
     active_slots.push_back(slot);
     return id;
+  endfunction
+
+  function automatic logic [31:0] create_transfer(logic [7:0] hash, int length, int pieces, int skew);
+    int slot;
+    slot = pick_free_slot();
+    if (slot < 0) begin
+      return 32'hFFFF_FFFF;
+    end
+    return plan_transfer(slot, hash, length, pieces, skew);
   endfunction
 
   function automatic void retire_active(int slot);
@@ -1341,6 +1347,7 @@ module rcc_tb;
 
   task automatic drive_rsp(bit fresh);
     logic [31:0] id;
+    logic [7:0] hash;
     if (!fresh && rsp_valid && !rsp_fire) begin
       return;
     end
@@ -1363,7 +1370,13 @@ module rcc_tb;
       end
       if (stream_requests && stream_fires > 0 && stream_fires % 16 == 0) begin
         stream_fires = 0;
-        void'(create_transfer(8'(rand32()), 64 + int'(below(960)), 1 + int'(below(4)), 0));
+        if (stream_banks_in_turn) begin
+          hash = {6'(rand32()), 2'(stream_bank_next)};
+          stream_bank_next++;
+          void'(create_transfer(hash, 64 + int'(below(960)), 1 + int'(below(4)), 0));
+        end else begin
+          void'(create_transfer(8'(rand32()), 64 + int'(below(960)), 1 + int'(below(4)), 0));
+        end
       end
     end
   endtask
@@ -2042,6 +2055,18 @@ module rcc_tb;
     end
   endtask
 
+  task automatic wait_slot(int slot, string where);
+    longint start;
+    start = cycle;
+    while (!slot_free(slot)) begin
+      if (cycle - start > 4000) begin
+        fail($sformatf("%s: slot %0d not free 4000 cycles after it was wanted (state %0d)", where, slot, slot_state[slot]));
+        return;
+      end
+      step();
+    end
+  endtask
+
   function automatic void send_plan(int slot);
     while (plan_bytes[slot].size() > 0) begin
       push_planned_fragment(slot);
@@ -2131,6 +2156,55 @@ module rcc_tb;
       fail($sformatf("response to completion took %0d edges, the bound is 14", latency_max));
     end
 
+    // the mixed windows again with every way of the stream's bank valid, so that each open
+    // into that bank evicts, and with the requests spread over the banks in turn
+    stream_banks_in_turn = 1'b1;
+    for (int bank = 0; bank < 4; bank++) begin
+      stream_ids[0] = create_transfer({6'h11, 2'(bank)}, 32'h4000_0000, 1, 0);
+      stream_ids[1] = create_transfer({6'h2C, 2'(bank)}, 32'h4000_0000, 1, 0);
+      for (int set_index = 0; set_index < 64; set_index++) begin
+        for (int way = 0; way < (set_index == 'h11 || set_index == 'h2C ? 3 : 4); way++) begin
+          void'(create_transfer({6'(set_index), 2'(bank)}, 64, 1, 0));
+        end
+      end
+      wait_queues();
+      step(QUIET_EDGES);
+      // two lines first, because the second line can be evicted once only the first one streams
+      stream_toggle = 1'b0;
+      stream_fires = 0;
+      stream_requests = 1'b1;
+      stream_mode = 2;
+      step(64);
+      measure_window(two_line_fires);
+      stream_mode = 1;
+      step(64);
+      measure_window(one_line_fires);
+      stream_requests = 1'b0;
+      stream_mode = 0;
+      wait_queues();
+      step(20);
+      $display("bank %0d with every way valid: one line %0d, two lines %0d of 1000 fragments accepted",
+               bank, one_line_fires, two_line_fires);
+      if (one_line_fires < 977) begin
+        fail($sformatf("mixed throughput on one line under 97.7%% with every way of bank %0d valid (%0d of 1000)",
+                       bank, one_line_fires));
+      end
+      if (two_line_fires < 977) begin
+        fail($sformatf("mixed throughput on two lines under 97.7%% with every way of bank %0d valid (%0d of 1000)",
+                       bank, two_line_fires));
+      end
+      for (int i = 0; i < 2; i++) begin
+        slot = int'(stream_ids[i][9:0]);
+        plan_bytes[slot].delete();
+        plan_bytes[slot].push_back(int'(slot_remaining[slot]));
+        retire_active(slot);
+        send_plan(slot);
+      end
+      finish_traffic();
+    end
+    stream_banks_in_turn = 1'b0;
+    check_counters("after the windows with a full bank");
+
     // realistic mix: hot sets force spills, misses and fills, with counter reads alongside
     hot_count = 12;
     for (int i = 0; i < hot_count; i++) begin
@@ -2164,6 +2238,7 @@ module rcc_tb;
     logic [31:0] hits [4];
     int slot;
     int pieces;
+    int spilled [4][$];
 
     // one bank: a long fill while fragments of the line keep coming
     pieces = 3 * MISS_DEPTH_LIMIT;
@@ -2230,6 +2305,40 @@ module rcc_tb;
     traffic_burst = 12;
     run_traffic(6000);
     check_counters("hot sets");
+
+    // every bank evicting on opens and on fills while it sends fill requests, so that the
+    // spill staging of each bank runs short
+    hot_count = 0;
+    fill_latency_min = 4;
+    fill_latency_max = 16;
+    for (int round_index = 0; round_index < 4; round_index++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        spilled[bank].delete();
+        for (int i = 0; i < 12; i++) begin
+          void'(create_transfer({6'(8 * round_index + bank), 2'(bank)}, 64, 2, 0));
+        end
+      end
+      drain();
+      foreach (active_slots[i]) begin
+        if (memory_line.exists(plan_id[active_slots[i]])) begin
+          spilled[int'(id_hash(plan_id[active_slots[i]]) % 4)].push_back(active_slots[i]);
+        end
+      end
+
+      // a new open and a fragment of a spilled line for each bank in turn
+      for (int i = 0; i < 8; i++) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          if (i >= spilled[bank].size()) begin
+            fail($sformatf("only %0d lines of bank %0d spilled by twelve opens into one set", spilled[bank].size(), bank));
+            continue;
+          end
+          void'(create_transfer({6'(8 * round_index + bank), 2'(bank)}, 64, 2, 0));
+          push_planned_fragment(spilled[bank][i]);
+        end
+      end
+      finish_traffic();
+    end
+    check_counters("spill staging");
   endtask
 
   task automatic test_opens();
@@ -2319,6 +2428,20 @@ module rcc_tb;
     spill_ready_mode = 1;
     finish_traffic();
     check_counters("spill credit");
+
+    // a request to another bank and its first fragment, accepted while opens of the stalled bank still wait
+    for (int extra = 0; extra < 8; extra++) begin
+      spill_ready_mode = 0;
+      for (int i = 0; i < 22 + extra; i++) begin
+        void'(create_transfer(hash, 32, 2, 0));
+      end
+      late = create_transfer({6'(below(64)), 2'd2}, 48, 3, 0);
+      push_planned_fragment(int'(late[9:0]));
+      step(200);
+      spill_ready_mode = 1;
+      finish_traffic();
+    end
+    check_counters("opens behind a stalled bank");
   endtask
 
   task automatic test_reqfrag();
@@ -2546,6 +2669,24 @@ module rcc_tb;
       drain();
     end
     check_counters("fragments beyond the length");
+
+    // every slot twice, the second request of a slot after the completion of the first
+    for (int pass = 0; pass < 2; pass++) begin
+      for (slot = 0; slot < SLOTS; slot++) begin
+        // a transfer whose line the memory dropped stays outstanding
+        if (slot_poisoned[slot] && (slot_state[slot] == SLOT_OPEN || slot_state[slot] == SLOT_DONE)) begin
+          continue;
+        end
+        wait_slot(slot, "slot sweep");
+        id = plan_transfer(slot, 8'(rand32()), 8 + int'(below(56)), 1, 0);
+        send_plan(slot);
+        while (req_queue.size() > 2) begin
+          step();
+        end
+      end
+    end
+    finish_traffic();
+    check_counters("every slot reused");
   endtask
 
   task automatic test_axil();
@@ -4062,6 +4203,8 @@ module rcc_tb;
     traffic_requests = 1'b0;
     traffic_fragments = 1'b0;
     stream_mode = 0;
+    stream_banks_in_turn = 1'b0;
+    stream_bank_next = 0;
     window_left = 0;
     junk_in_reset = 1'b1;
     power_up_hold = 1'b1;
