@@ -372,7 +372,10 @@ again:
   the tag SRAM (no command taken, or a fragment that reuses the previous
   lookup).
 - A fragment or replay reuses the previous lookup when the command taken in
-  the previous slot has the same transfer ID, whatever its kind.
+  the previous slot has the same transfer ID, whatever its kind. The RTL also
+  reuses the lookup of two slots before, which the models leave out, so that
+  rule has not been model-checked; the bench covers it (``+test=workload``,
+  full-bank windows, and every other run).
 - Every command reserves a completion entry when it is taken (opens and fills
   included). A miss returns it at E5, and a command that does not complete
   returns it at E6.

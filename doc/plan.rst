@@ -257,8 +257,10 @@ The tag memory is four single-port macros, one per way. A lookup reads the
 set in all four and compares against the four tags, the line valid bits and
 the one-entry tag write register, which stands in for the macro word of its
 way. A fragment or replay whose transfer is that of the lookup or install
-selected in the slot just before reuses that result and reads no tag. A
-fragment that hits never writes a tag.
+selected in the slot just before reuses that result and reads no tag. Failing
+that, it reuses the lookup or install of two slots before when that was of the
+same transfer and no install, eviction or completion has touched that set or
+line since. A fragment that hits never writes a tag.
 
 An install (an open, or a fill with present = 1) into a set with an invalid
 way takes the lowest-numbered invalid way, writes its tag into that way's
@@ -336,12 +338,15 @@ One line, one request per 16 fragments
 
 Two lines alternating, one request per 16 fragments
    Fragments hit lines X and Y of one bank in turn. No fragment can reuse the
-   lookup before it, so every fragment reads all four tag macros. An open into
-   a set with an invalid way writes its tag in its own slot, and an open into a
-   full set reads only its victim's way, so either costs one slot, and
-   fragments keep 64 of 65 cycles (98.5%). An open into a full set costs a
-   second, empty slot only when a later install's victim way is the way that
-   the register still holds in another set.
+   lookup just before it, but each reuses the lookup of two slots before, so
+   after the first X and Y the tag macros are free and the tag write register
+   drains. An open into a set with an invalid way writes its tag in its own
+   slot, and an open into a full set reads only its victim's way, so either
+   costs one slot, and fragments keep 64 of 65 cycles (98.5%). Without the
+   two-slot reuse every fragment read all four macros, the register never
+   drained, and in a full bank, where every set's replacement bits point at
+   the same way, each open cost a second, empty slot behind the register
+   (97.2 to 97.6% in the workload run's full-bank windows).
 
 The workload run measures each case (Sign-off). The share of opens that falls
 into the streaming bank depends on the IDs that the run draws, so the measured

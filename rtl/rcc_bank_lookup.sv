@@ -131,6 +131,9 @@ module rcc_bank_lookup
   logic                s4_valid;
   logic [2:0]          s4_kind;
   logic                s4_reuse;
+  logic                s4_kept;
+  logic                s4_kept_hit;
+  logic [1:0]          s4_kept_way;
   logic                s4_full;
   logic                s4_bypass;
   logic                s4_reserved;
@@ -241,6 +244,8 @@ module rcc_bank_lookup
   logic open_twr_block;
   logic frag_ok;
   logic frag_same;
+  logic frag_kept;
+  logic kept_stale;
   logic replay_same;
   logic s4_keeps_line;
 
@@ -263,6 +268,30 @@ module rcc_bank_lookup
   assign s4_keeps_line = s4_lookup | s4_install;
   assign frag_same = s4_keeps_line & (s4_id == frag_id);
   assign replay_same = s4_keeps_line & (s4_id == replay_id);
+
+  // A fragment two behind a lookup of its own transfer reuses that lookup
+  // too, so that two alternating lines leave the tag macros idle for the
+  // write register to drain. It reads the tags again when an install into
+  // that set or a completion of that line came after the kept lookup.
+  logic       done_valid;
+  logic [7:0] done_line;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_valid <= 1'b0;
+    end else begin
+      done_valid <= upd_complete;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    done_line <= upd_line;
+  end
+
+  assign kept_stale = (s4_install & (s4_set == s5_line[5:0]))
+                    | (upd_complete & (upd_line == s5_line))
+                    | (done_valid & (done_line == s5_line));
+  assign frag_kept = (s5_lookup | s5_install) & (s5_id == frag_id) & !kept_stale;
 
   // selection: replays, fills, opens, fragments
   logic take_replay;
@@ -295,6 +324,7 @@ module rcc_bank_lookup
   logic              sel_full;
   logic              sel_bypass;
   logic              sel_reuse;
+  logic              sel_kept;
   logic              sel_read_all;
   logic              sel_reserved;
   logic [1:0]        sel_way;
@@ -339,7 +369,8 @@ module rcc_bank_lookup
   assign sel_full = sel_install & !cand_has_free[sel_cand];
   assign sel_bypass = sel_full & cand_bypass[sel_cand];
   assign sel_way = cand_has_free[sel_cand] ? cand_free_way[sel_cand] : cand_victim[sel_cand];
-  assign sel_reuse = (take_frag & frag_same) | (take_replay & !replay_drop & replay_same);
+  assign sel_kept = take_frag & !frag_same & frag_kept;
+  assign sel_reuse = (take_frag & (frag_same | frag_kept)) | (take_replay & !replay_drop & replay_same);
   assign sel_reserved = take_frag | (take_replay & !replay_drop);
   assign sel_read_all = sel_reserved & !sel_reuse;
   assign sel_tag = {2'b00, sel_hash[1:0], sel_id[ID_W-1:8]};
@@ -420,6 +451,9 @@ module rcc_bank_lookup
   always_ff @(posedge s4_clk) begin
     s4_kind <= sel_kind;
     s4_reuse <= sel_reuse;
+    s4_kept <= sel_kept;
+    s4_kept_hit <= s5_hit;
+    s4_kept_way <= s5_line[7:6];
     s4_full <= sel_full;
     s4_bypass <= sel_bypass;
     s4_reserved <= sel_reserved;
@@ -457,8 +491,13 @@ module rcc_bank_lookup
     end
   end
 
-  assign lookup_hit = s4_reuse ? s5_hit : |way_hit;
-  assign lookup_way = s4_reuse ? s5_line[7:6] : encode(way_hit[3:1]);
+  logic       reuse_hit;
+  logic [1:0] reuse_way;
+
+  assign reuse_hit = s4_kept ? s4_kept_hit : s5_hit;
+  assign reuse_way = s4_kept ? s4_kept_way : s5_line[7:6];
+  assign lookup_hit = s4_reuse ? reuse_hit : |way_hit;
+  assign lookup_way = s4_reuse ? reuse_way : encode(way_hit[3:1]);
 
   // the low ID byte follows from the hash, whose bank bits the tag keeps
   assign victim_tag = s4_bypass ? s4_bypass_tag : tag_read[s4_way][25:0];
