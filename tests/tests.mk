@@ -22,3 +22,22 @@ early-top: $(BUILD)/rcc_top/synth.v
 
 model:
 	$(MAKE) -C model
+
+# whole sign-off of every level from a clean checkout, partitions first, then the project's own checks;
+# run with make -k to see every failure
+.PHONY: signoff signoff-bank signoff-reqtab signoff-top views
+
+signoff: signoff-bank signoff-reqtab signoff-top own-checks fourstate check-floorplan-all
+
+signoff-bank: bank-final bank-views
+	signoff run signoff/rcc_bank.toml -j $(SIGNOFF_J) --out $(BUILD)/signoff/rcc_bank
+
+signoff-reqtab: reqtab-final reqtab-views
+	signoff run signoff/rcc_reqtab.toml -j $(SIGNOFF_J) --out $(BUILD)/signoff/rcc_reqtab
+
+signoff-top: signoff-bank signoff-reqtab top-final
+	signoff run signoff/rcc_top.toml -j $(SIGNOFF_J) --out $(BUILD)/signoff/rcc_top
+
+own-checks: signoff-top
+
+views: bank-views reqtab-views top-final
