@@ -28,6 +28,11 @@ model = ["sim/fakeram7_64x28.sv"]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
 
+# the bench runs the whole top, so the top's memory needs its model too
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.sv"]
+
 # partition budgets from the boundary split: an input reaches its register within 20% of the period and an
 # output its pin within 25%, and an output holds 70 ps past the mean clock arrival with the hold uncertainty
 [[timing.port]]

@@ -24,6 +24,15 @@ reason = "the scan flops are swapped in after synthesis and the chains are stitc
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
 
+# the bench runs the whole top, so the other levels' memories need their models too
+[[macro]]
+name = "fakeram7_64x28"
+model = ["sim/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.sv"]
+
 # partition budgets from the boundary split: an input reaches its register within 20% of the period and an
 # output its pin within 25%, and an output holds 70 ps past the mean clock arrival with the hold uncertainty
 [[timing.port]]
