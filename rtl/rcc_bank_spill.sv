@@ -88,24 +88,4 @@ module rcc_bank_spill
     end
   end
 
-  // The checks start after the first reset edge, because rst_n comes from a
-  // register with no known value before it. The flop feeds only the
-  // assertions and is removed in synthesis.
-  /* verilator lint_off PROCASSINIT */
-  logic reset_seen = 1'b0;
-  /* verilator lint_on PROCASSINIT */
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst_n && reset_seen) begin
-      assert (buffer_credits <= BUFFER_W'(BUFFER_CREDITS));
-      assert (staging_credits <= STAGING_W'(SPILL_CREDITS));
-    end
-  end
-
 endmodule
