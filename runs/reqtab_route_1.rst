@@ -108,4 +108,19 @@ drop (0.36%), clocks (slew 43 ps), port skew (15 ps) and slack in both modes pas
   maximum after reset). The RTL bench passes, so the netlist's behaviour from a random start state differs
   from the RTL's.
 
-Memory paths are estimates, since the memories have a typical view only.
+Second run
+----------
+
+The global-route stage now repairs slew with a margin of 20% (``repair_design -slew_margin 20
+-cap_margin 10``), and the level was rebuilt from ``cts.odb``. Global route read setup +0.6 ps and hold
++10.0 ps, detailed routing ended with no marker, and the final database reads setup +5.4 ps at SS and hold
++2.4 ps at FF, with a spread of 54.6 ps at SS and 30.8 ps at FF around mean insertions of 205.1 and 123.0 ps.
+
+The second whole sign-off run ended ``SIGNOFF PASS`` with 27 checks passed (setup +2.9 ps, hold +4.7 ps,
+electrical clean). ``test=reset`` passed this time from every seed with the same synthesized netlist, so
+the earlier failure is intermittent and stays open for the bench.
+
+Memory paths are estimates, since the memories have a typical view only. The views in
+``build/rcc_reqtab/views`` were written from this database, one corner a session, from a copy of the
+constraints without ``set_driving_cell``. Their own hold slack at FF reads +4.9 ps against +2.4 ps with the
+input drivers.

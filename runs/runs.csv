@@ -7,3 +7,9 @@ top_pdn_1,rcc_top,pdn (failed),,,,,,
 top_placed_1,rcc_top,placed,-266.1,-26961.8,-541.5,,,2674.9
 top_placed_2,rcc_top,placed,0.0,0.0,-2.1,43686,,2667.3
 top_placed_3,rcc_top,placed,0.0,0.0,-2.1,0,,2692.0
+reqtab_route_1,rcc_reqtab,final,0.0,0.0,2.1,0,0,2131.7
+reqtab_route_2,rcc_reqtab,final,0.0,0.0,2.4,0,0,2135.0
+bank_route_1,rcc_bank,final,-143.6,-38949.7,0.2,0,0,4151.6
+top_cts_1,rcc_top,cts,-9.3,-76.1,10.0,,,3384.0
+top_groute_1,rcc_top,groute (stopped),,,,166606,,
+top_cts_2,rcc_top,cts,-9.3,-76.1,-16.9,,,3367.4

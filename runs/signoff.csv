@@ -1,19 +1,36 @@
 name,figure,value
+rcc_bank,bench_cycles,38151
+rcc_bank,bench_hit_throughput_pct,100
+rcc_bank,bench_mixed_one_line_throughput_pct,98.4
+rcc_bank,bench_mixed_throughput_pct,98.4
+rcc_bank,bench_mixed_two_line_throughput_pct,98.9
+rcc_bank,bench_rsp_to_cpl_cycles,8
+rcc_bank,cell_area_um2,4151.63
+rcc_bank,core_area_um2,8859.74
+rcc_bank,die_area_um2,9394.3
+rcc_bank,excepted_endpoints,0
+rcc_bank,exceptions,2
+rcc_bank,hold_slack_ns,0.002415
+rcc_bank,period_ns,1.25
+rcc_bank,setup_slack_ns,-0.143557
+rcc_bank,synth_cells,21685
+rcc_bank,timed_endpoints,19198
+rcc_bank,wire_length_um,205429
 rcc_reqtab,bench_cycles,38151
 rcc_reqtab,bench_hit_throughput_pct,100
 rcc_reqtab,bench_mixed_one_line_throughput_pct,98.4
 rcc_reqtab,bench_mixed_throughput_pct,98.4
 rcc_reqtab,bench_mixed_two_line_throughput_pct,98.9
 rcc_reqtab,bench_rsp_to_cpl_cycles,8
-rcc_reqtab,cell_area_um2,2131.65
+rcc_reqtab,cell_area_um2,2135.02
 rcc_reqtab,core_area_um2,8435.99
 rcc_reqtab,die_area_um2,8875.72
 rcc_reqtab,excepted_endpoints,0
 rcc_reqtab,exceptions,2
-rcc_reqtab,hold_slack_ns,0.003706
+rcc_reqtab,hold_slack_ns,0.004667
 rcc_reqtab,period_ns,1.25
-rcc_reqtab,power_mw,55.8263
-rcc_reqtab,setup_slack_ns,0.004459
+rcc_reqtab,power_mw,55.8237
+rcc_reqtab,setup_slack_ns,0.002907
 rcc_reqtab,synth_cells,14312
 rcc_reqtab,timed_endpoints,10274
-rcc_reqtab,wire_length_um,158355
+rcc_reqtab,wire_length_um,158400

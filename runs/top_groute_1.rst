@@ -21,15 +21,32 @@ A port wired to a partition pin is the partition's to buffer and to hold, since 
 from its own mean clock arrival. The tree stage now adds every net between a port and a partition pin,
 through repeaters, to the nets between partitions that repair leaves alone.
 
+The tree stage run again with the fix (top_cts_2) kept 583 nets from repair instead of 383, added no cell
+on any of them, and left the hold at those pins to the partitions' budgets (worst -17.1 ps at SS and
+-29.9 ps at FF with both corners loaded, on ``rsp_valid`` into the request table). Its hold cells fell from
+3,818 to 3,655.
+
+A global route of top_cts_2 with two iterations still overflowed, now over the banks on the vertical
+layers (M3 85,184, M5 40,680), and so did the placed top of top_placed_3 with the same two iterations
+(127,406). The placed top had needed 20 extra iterations to reach zero, so the overflow left after two
+is the router's starting point rather than a fault of the tree. The full global route of top_cts_2 was
+started again with its fifty iterations.
+
 .. list-table::
    :header-rows: 1
 
    * - figure
      - top_cts_1
-     - after the fix
+     - top_cts_2
    * - nets kept from repair
      - 383
-     - see top_cts_2
-   * - global-route overflow (two iterations)
+     - 583
+   * - hold cells (share of cell area)
+     - 3,818 (11.5%)
+     - 3,655 (11.1%)
+   * - global-route overflow after two iterations
      - 166,606
-     - see top_groute_2
+     - 127,969
+   * - overflow on gcells without capacity, nets of port pins
+     - 162
+     - 0

@@ -646,42 +646,75 @@ save_design cts_tree
 
 # nets between partitions
 # Boundary hold is closed inside the partitions, so a net on a path from one partition's output to another's
-# input is kept from repair. Such paths hold only repeaters.
+# input is kept from repair. So is a net between a port and a partition pin, which the partition buffers
+# inside: a top buffer there could only stand beyond the partition and route back across it. Such paths
+# hold only repeaters.
+proc repeater_path {net} {
+  global partitions
+  set path [list $net]
+  set front [list $net]
+  set ends {}
+  while {[llength $front]} {
+    set next {}
+    foreach current $front {
+      if {[llength [$current getBTerms]] && $current ne $net} {
+        lappend ends port
+      }
+      foreach load [$current getITerms] {
+        if {![$load isInputSignal]} continue
+        set master [[$load getInst] getMaster]
+        if {[$master getName] in $partitions} {
+          lappend ends partition
+        } elseif {[regexp {^(BUF|INV)x} [$master getName]]} {
+          set output [[[$load getInst] findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend next $output
+            lappend path $output
+          }
+        } else {
+          lappend ends logic
+        }
+      }
+    }
+    set front $next
+  }
+  return [list $path $ends]
+}
 set boundary_nets {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $partitions} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {![$iterm isOutputSignal] || $net eq "NULL"} continue
-    set path [list $net]
-    set front [list $net]
-    set reaches 0
-    while {[llength $front]} {
-      set next {}
-      foreach current $front {
-        foreach load [$current getITerms] {
-          if {![$load isInputSignal]} continue
-          set master [[$load getInst] getMaster]
-          if {[$master getName] in $partitions} {
-            set reaches 1
-          } elseif {[regexp {^(BUF|INV)x} [$master getName]]} {
-            set output [[[$load getInst] findITerm Y] getNet]
-            if {$output ne "NULL"} {
-              lappend next $output
-              lappend path $output
-            }
-          }
-        }
-      }
-      set front $next
-    }
-    if {$reaches} {
+    lassign [repeater_path $net] path ends
+    if {"partition" in $ends || "port" in $ends} {
       lappend boundary_nets {*}$path
     }
   }
 }
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || $net eq $clock_net || [$bterm getIoType] ne "INPUT" || [$net getSigType] in {POWER GROUND}} continue
+  lassign [repeater_path $net] path ends
+  if {"partition" in $ends && "logic" ni $ends} {
+    lappend boundary_nets {*}$path
+  }
+}
+set boundary_nets [lsort -unique $boundary_nets]
 foreach net $boundary_nets {
   $net setDoNotTouch 1
+}
+proc boundary_input_pins {nets} {
+  global partitions
+  set names {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] in $partitions} {
+        lappend names [iterm_name $iterm]
+      }
+    }
+  }
+  return [get_pins $names]
 }
 puts "result cts boundary_nets [llength $boundary_nets]"
 
@@ -700,6 +733,9 @@ proc report_boundary_hold {stage} {
     set path [lindex [find_timing_paths -path_delay min -corner $corner -through $outputs -to $inputs -group_path_count 1] 0]
     set slack [expr {$path eq "" ? "none" : [format %.1f [get_property $path slack]]}]
     puts "result $stage $corner boundary_hold_slack_ps $slack"
+    set path [lindex [find_timing_paths -path_delay min -corner $corner -from [all_inputs] -to $inputs -group_path_count 1] 0]
+    set slack [expr {$path eq "" ? "none" : [format %.1f [get_property $path slack]]}]
+    puts "result $stage $corner port_to_partition_hold_slack_ps $slack"
   }
 }
 
@@ -725,10 +761,14 @@ unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 # misses seen here are up to 250 ps larger than they are.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_reg]
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk]
+# Partition pins on the boundary nets are left out in the same way, since their nets take no cell.
+set boundary_pins [boundary_input_pins $boundary_nets]
+set_false_path -hold -to $boundary_pins
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 repair_hold_endpoints 10 -placement
 unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks clk_reg]
 unset_path_exceptions -hold -from [get_clocks clk_reg] -to [get_clocks clk]
+unset_path_exceptions -hold -to $boundary_pins
 set_dont_use {HB*xp67_ASAP7*}
 
 detailed_placement

@@ -17,10 +17,12 @@ foreach net [$block getNets] {
   }
 }
 puts "result groute boundary_nets [llength $boundary_nets]"
-set boundary_pins {}
+set boundary_names {}
 foreach net $boundary_nets {
   foreach iterm [$net getITerms] {
-    dict set boundary_pins [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] 1
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      lappend boundary_names [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
   }
 }
 
@@ -47,34 +49,14 @@ unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 # is, so those paths are left out here and judged with the fast corner alone.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_reg]
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk]
+# Partition pins on the boundary nets are left out in the same way, since their nets take no cell.
+set_false_path -hold -to [get_pins $boundary_names]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 
-# Endpoints that repair_timing leaves get a delay cell in front, except at a partition pin between two
-# partitions.
-# Path ends die at the next timing update, so only their endpoints' names are kept.
-set endpoints {}
-foreach corner $corners {
-  foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 5000 -endpoint_path_count 1 -slack_max 10] {
-    set endpoint [get_property $path endpoint]
-    if {![get_property $endpoint is_port]} {
-      dict set endpoints [get_full_name $endpoint] 1
-    }
-  }
-}
-set count 0
-foreach name [dict keys $endpoints] {
-  if {[dict exists $boundary_pins $name]} continue
-  set load [sta::find_pin $name]
-  set setup [get_property $load slack_max]
-  if {$setup ne "INF" && $setup < 60} continue
-  insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins $load -buffer_name hold_endpoint_groute_$count \
-    -net_name hold_endpoint_groute_net_$count
-  incr count
-}
-estimate_parasitics -global_routing
+repair_hold_endpoints 10 -global_routing
 unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks clk_reg]
 unset_path_exceptions -hold -from [get_clocks clk_reg] -to [get_clocks clk]
-puts "result groute hold_endpoint_cells $count"
+unset_path_exceptions -hold -to [get_pins $boundary_names]
 set_dont_use {HB*xp67_ASAP7*}
 
 # A long delay cell on an input with little setup budget breaks setup at the slow corner, so setup is
