@@ -8,29 +8,35 @@ four instances of one bank partition (`u_bank0` to `u_bank3`) and a top, with 34
 
 ![rcc_top placed](runs/rcc_top_placed.png)
 
-The design is **not signed off**. Every level is synthesized at full size and placed on its floorplan; the
-clock trees, routing, GDS and the whole sign-off run are in progress (see Open items).
+The design is **not signed off**. The request table passes its whole sign-off (SIGNOFF PASS). The bank is
+routed but fails sign-off, its netlist being older than the latest RTL, and the top has its clock tree but
+is not routed yet. The misses are listed in signoff/pending.
 
 ## Targets and results
 
+Figures from the runs named; commits as in `git log` for those runs (bench figures from commit f965a76,
+layout figures from runs/runs.csv). SRAM paths rest on the kit's typical-only views and are estimates.
+
 | target | specification | measured | from |
 |---|---|---|---|
-| hit throughput | 100% | 100% | bench `+test=workload`, signoff run of commit 047f6aa |
-| mixed throughput, one request per 16 fragments | at least 97.7% | 98.4% (one line), 98.9% (two lines) | same |
+| hit throughput | 100% | 100% | `signoff run signoff/rcc_top.toml --only lock,design,bench,mutants,coverage`, workload run |
+| mixed throughput, one request per 16 fragments | at least 97.7% | 98.4% one line, 98.9% two lines; 98.3 to 98.5% with every way of a bank valid | same |
 | response to completion | at most 14 cycles | 8 | same |
-| bench, coverage, mutants | all pass | pass (line and branch coverage over 90%, 6 mutants survive within the bar) | same |
-| placed cells | about 118,000 | 117,628 (bank 21,758 x 4, request table 14,557, top 16,039) | runs/runs.csv: bank_placed_2, reqtab_placed_2, top_placed_3 |
-| setup at SS, placed, ideal clocks | WNS 0 | bank -3.0 ps, request table 0, top 0 | same |
-| utilization | 54% bank, 52% request table | 49.6%, 49.4% placed (room left for tree and hold buffers) | same |
-| channels between partitions | at most 12 um | 12.0 um, 11.88 um between the bank rows | doc/plan.rst, Floorplan |
-| SLVT share | at most 25% | 19.2%, 18.5%, 1.9% placed | same runs |
-| MISS_DEPTH | 8 to 24, nearest the 22,000-cell bank | 23 (21,691 cells synthesized) | doc/plan.rst, Size |
-| setup and hold, both modes, SS and FF, flat, extracted | met | not yet measured | |
-| insertion delay, skew, bank clock-pin spread | 595/714 ps, 80/100 ps, 15 ps | not yet measured | |
-| hold buffers | under 8% a level | not yet measured | |
-| static IR drop | 3% (0.5% a partition, 2.5% top) | not yet measured | |
-
-Figures on SRAM paths rest on the kit's typical-only SRAM views and are estimates.
+| bench, coverage, mutants at the top | pass | pass; 2 survivors change only timing or order that the specification leaves free | same |
+| cells | about 118,000 placed | 117,628 placed (bank 21,758 x 4, request table 14,557, top 16,039) | bank_placed_2, reqtab_placed_2, top_placed_3 |
+| MISS_DEPTH | 8 to 24, bank nearest 22,000 cells | 23 (21,691 cells synthesized) | doc/plan.rst, Size |
+| request table, whole sign-off | SIGNOFF PASS | PASS: setup +2.9 ps SS, hold +4.7 ps FF, both modes | build/signoff/rcc_reqtab, reqtab_route_2 |
+| bank, whole sign-off | SIGNOFF PASS | FAIL: setup -143.6 ps at SS, 35 slew pins, netlist older than the RTL | bank_route_1 |
+| top, whole sign-off and flat timing | SIGNOFF PASS, flat timing met | not run (clock tree built, routing stopped on overflow) | top_cts_2, top_groute_1 |
+| partition insertion and spread | about 200 ps, spread 60 (limit 80) ps | request table 205 ps, 54.6 ps; bank 236 ps, 87.3 ps | reqtab_route_2, bank_route_1 |
+| top clock pins | banks 320 ps within 15 ps, request table 320 +/- 15 ps | banks 320.0 to 323.3 ps, request table 321.9 ps at SS, on the bank's tree-stage views | top_cts_1 |
+| insertion delay, flat | 595 ps core, 714 ps divided | about 575 ps (latest bank register), 516 ps (clk_reg) estimated from views; flat not run | top_cts_1 |
+| hold buffers | under 8% of cell area a level | request table 4.5%, bank 7.48%, top 11.5% at its tree stage | runs records above |
+| utilization | 54% bank, 52% request table | placed 49.6%, 49.4%; routed 57.6%, 53.0% | sign-off figures |
+| channels between partitions | at most 12 um | 12.0 um, 11.88 um between the bank rows | `make utilization` on the placed top |
+| SLVT share | at most 25% | request table 16.9%, bank 22.0%, top 1.9% | routed partitions, placed top |
+| static IR drop | 0.5% a partition, 2.5% top | request table 0.37%; bank and top not computed | build/signoff/rcc_reqtab |
+| routing layers | partitions M1-M6, top M1-M7 | held by the flow and by `tests/check_floorplan.py` | check-floorplan-all |
 
 ## Layout of the repository
 
@@ -74,5 +80,12 @@ what changed.
 
 ## Open items
 
-See signoff/pending for the items that the last sign-off runs left open and doc/design_review.rst for the
-review findings and their tests.
+signoff/pending lists every miss with its figure and cause. In short: the bank needs its input-buffer
+clock-gate enables registered and a pipeline cut on its read-pointer to miss-queue path, then a rebuild from
+synthesis; its memory clock buffer must be fed by arrival; the bank bench's mutant score (73%) needs better
+bank-level checks; the top needs routing, its cpl_ready to gate-enable paths (-9.3 ps) and its scan hold
+cells fixed; flat timing, the clock-arrival table and the top's scan shift have not run. The ECO stage
+(flow/scripts/eco.tcl) crashed in its one trial and is not used. RTL is not frozen yet.
+
+doc/design_review.rst lists the review findings and the test of each, and doc/model.rst the model-checking
+results.
