@@ -235,3 +235,15 @@ models, and its three runs pass.
        set and way that it names.
      - ``+test=model`` (three delays of D), ``make model``
        (bank_pipeline_installs)
+   * - 21
+     - In a full bank every set's replacement bits point at one way, so each
+       open evicts and leaves its tag in the write register. Two alternating
+       lines reuse no lookup, every fragment reads all four tag macros, the
+       register never drains, and the next open waits behind it: 97.2 to
+       97.6% against 97.7%.
+     - serious
+     - A fragment also reuses the lookup of two slots before, unless an
+       install, eviction or completion touched that set or line since, so the
+       macros are free and the register drains. 98.3 to 98.5% in all four
+       banks. The Murphi models do not include this reuse.
+     - ``+test=workload`` (full-bank windows in every bank)
