@@ -13,3 +13,4 @@ bank_route_1,rcc_bank,final,-143.6,-38949.7,0.2,0,0,4151.6
 top_cts_1,rcc_top,cts,-9.3,-76.1,10.0,,,3384.0
 top_groute_1,rcc_top,groute (stopped),,,,166606,,
 top_cts_2,rcc_top,cts,-9.3,-76.1,-16.9,,,3367.4
+bank_placed_3,rcc_bank,placed,-3.2,-14.6,-15.9,0,,3569.1
