@@ -23,8 +23,8 @@ layout figures from runs/runs.csv). SRAM paths rest on the kit's typical-only vi
 | mixed throughput, one request per 16 fragments | at least 97.7% | 98.4% one line, 98.9% two lines; 98.3 to 98.5% with every way of a bank valid | same |
 | response to completion | at most 14 cycles | 8 | same |
 | bench, coverage, mutants at the top | pass | pass; 2 survivors change only timing or order that the specification leaves free | same |
-| cells | about 118,000 placed | 117,628 placed (bank 21,758 x 4, request table 14,557, top 16,039) | bank_placed_2, reqtab_placed_2, top_placed_3 |
-| MISS_DEPTH | 8 to 24, bank nearest 22,000 cells | 23 (21,691 cells synthesized) | doc/plan.rst, Size |
+| cells | about 118,000 placed | 120,920 placed with the current bank (22,581 x 4, request table 14,557, top 16,039) | bank_placed_3, reqtab_placed_2, top_placed_3 |
+| MISS_DEPTH | 8 to 24, bank nearest 22,000 cells | 23: 21,691 cells synthesized when chosen, 22,489 with the current RTL | doc/plan.rst, Size; bank_placed_3 |
 | request table, whole sign-off | SIGNOFF PASS | PASS: setup +2.9 ps SS, hold +4.7 ps FF, both modes | build/signoff/rcc_reqtab, reqtab_route_2 |
 | bank, whole sign-off | SIGNOFF PASS | FAIL: setup -143.6 ps at SS, 35 slew pins, netlist older than the RTL | bank_route_1 |
 | top, whole sign-off and flat timing | SIGNOFF PASS, flat timing met | not run (clock tree built, routing stopped on overflow) | top_cts_2, top_groute_1 |
