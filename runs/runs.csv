@@ -14,3 +14,4 @@ top_cts_1,rcc_top,cts,-9.3,-76.1,10.0,,,3384.0
 top_groute_1,rcc_top,groute (stopped),,,,166606,,
 top_cts_2,rcc_top,cts,-9.3,-76.1,-16.9,,,3367.4
 bank_placed_3,rcc_bank,placed,-3.2,-14.6,-15.9,0,,3569.1
+top_groute_2,rcc_top,groute (stopped),-1742.6,-151685.2,-1255.1,0,,

@@ -2,7 +2,6 @@ source flow/scripts/open.tcl
 source flow/scripts/backend.tcl
 open_design placed
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
 
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
@@ -130,7 +129,6 @@ if {[llength $banks] != 4 || $reqtab eq ""} {
 }
 set lower_top 0
 set upper_bottom 1e9
-set west_edge 1e9
 set east_edge 0
 foreach bank $banks {
   set box [$bank getBBox]
@@ -141,7 +139,6 @@ foreach bank $banks {
     set upper_bottom [expr {min($upper_bottom, [um [$box yMin]])}]
     set upper_top [um [$box yMax]]
   }
-  set west_edge [expr {min($west_edge, [um [$box xMin]])}]
   set east_edge [expr {max($east_edge, [um [$box xMax]])}]
 }
 set columns [lsort -real -index 1 [lmap bank $banks {list $bank [um [[$bank getBBox] xMin]]}]]

@@ -27,11 +27,11 @@ layout figures from runs/runs.csv). SRAM paths rest on the kit's typical-only vi
 | MISS_DEPTH | 8 to 24, bank nearest 22,000 cells | 23: 21,691 cells synthesized when chosen, 22,489 with the current RTL | doc/plan.rst, Size; bank_placed_3 |
 | request table, whole sign-off | SIGNOFF PASS | PASS: setup +2.9 ps SS, hold +4.7 ps FF, both modes | build/signoff/rcc_reqtab, reqtab_route_2 |
 | bank, whole sign-off | SIGNOFF PASS | FAIL: setup -143.6 ps at SS, 35 slew pins, netlist older than the RTL | bank_route_1 |
-| top, whole sign-off and flat timing | SIGNOFF PASS, flat timing met | not run (clock tree built, routing stopped on overflow) | top_cts_2, top_groute_1 |
+| top, whole sign-off and flat timing | SIGNOFF PASS, flat timing met | not run: clock tree built (setup -9.3 ps at SS), global route without overflow stopped on -1.7 ns timing | top_cts_2, top_groute_2 |
 | partition insertion and spread | about 200 ps, spread 60 (limit 80) ps | request table 205 ps, 54.6 ps; bank 236 ps, 87.3 ps | reqtab_route_2, bank_route_1 |
 | top clock pins | banks 320 ps within 15 ps, request table 320 +/- 15 ps | banks 320.0 to 323.3 ps, request table 321.9 ps at SS, on the bank's tree-stage views | top_cts_1 |
-| insertion delay, flat | 595 ps core, 714 ps divided | about 575 ps (latest bank register), 516 ps (clk_reg) estimated from views; flat not run | top_cts_1 |
-| hold buffers | under 8% of cell area a level | request table 4.5%, bank 7.48%, top 11.5% at its tree stage | runs records above |
+| insertion delay, flat | 595 ps core, 714 ps divided | about 615 ps at the latest bank register with the bank's final view, 516 ps (clk_reg); estimates, flat not run | top_cts_2 |
+| hold buffers | under 8% of cell area a level | request table 4.5%, bank 7.48%, top 11.1% at its tree stage | runs records above |
 | utilization | 54% bank, 52% request table | placed 49.6%, 49.4%; routed 57.6%, 53.0% | sign-off figures |
 | channels between partitions | at most 12 um | 12.0 um, 11.88 um between the bank rows | `make utilization` on the placed top |
 | SLVT share | at most 25% | request table 16.9%, bank 22.0%, top 1.9% | routed partitions, placed top |
