@@ -1,4 +1,3 @@
-// simulation model of the kit's integrated clock gate, for the project's own simulations
 module ICGx1_ASAP7_75t_L (
   input  logic CLK,
   input  logic ENA,

@@ -1,4 +1,3 @@
-// behavioural model with the pins of the kit's LEF; the read port holds its word during a write
 module fakeram7_64x28 (
   input  logic        clk,
   input  logic        ce_in,
@@ -14,6 +13,7 @@ module fakeram7_64x28 (
     if (ce_in && we_in) begin
       mem[addr_in] <= wd_in;
     end
+    // the read port holds its word during a write
     if (ce_in && !we_in) begin
       rd_out <= mem[addr_in];
     end

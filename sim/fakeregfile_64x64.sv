@@ -1,4 +1,3 @@
-// behavioural model with the pins of the kit's LEF; a read at the write edge returns the old word
 module fakeregfile_64x64 (
   input  logic        rclk,
   input  logic        ren_in,
@@ -19,6 +18,7 @@ module fakeregfile_64x64 (
     end
   end
 
+  // a read at the write edge returns the old word
   always_ff @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= mem[raddr_in];
