@@ -15,26 +15,36 @@ module rcc_bank_input_buffer #(
 );
 
   localparam int POINTER_W = $clog2(DEPTH);
+  localparam int COUNT_W = POINTER_W + 1;
 
   logic [POINTER_W-1:0] write_pointer;
   logic [POINTER_W-1:0] read_pointer;
-  logic [POINTER_W:0]   count;
-  logic [WIDTH-1:0]     entry [DEPTH];
+  logic [POINTER_W-1:0] next_pointer;
+  logic [COUNT_W-1:0]   count;
+  logic [COUNT_W-1:0]   count_next;
+  logic                 full;
   logic                 accept;
+  logic [WIDTH-1:0]     entry [DEPTH];
+  logic [WIDTH-1:0]     after_pop;
+  logic [WIDTH-1:0]     after_hold;
 
   assign accept = in_valid & rst_n;
+  assign full = count == COUNT_W'(DEPTH);
 
-  // entries load straight from the port
+  // entries
+  // The entry at the write pointer is free unless the buffer is full, so its gate opens in every such
+  // cycle, whether a command arrives or not. The enable then comes from registers only, and the port
+  // goes straight to the entries' inputs.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic             load;
+    logic             writable;
     logic             entry_clk;
     logic [WIDTH-1:0] value;
 
-    assign load = accept & (write_pointer == POINTER_W'(i));
+    assign writable = !full & (write_pointer == POINTER_W'(i));
 
     rcc_clock_gate u_gate (
       .clk(clk),
-      .enable(load),
+      .enable(writable),
       .test_enable(test_mode),
       .gated_clk(entry_clk)
     );
@@ -46,25 +56,39 @@ module rcc_bank_input_buffer #(
     assign entry[i] = value;
   end
 
-  // pointers
+  // pointers and count
+  // The count holds every command in the entries, the one copied into the head register included.
+  assign count_next = count + COUNT_W'(accept) - COUNT_W'(pop);
+  assign next_pointer = read_pointer + 1'b1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
+      head_valid <= 1'b0;
     end else begin
       if (accept) begin
         write_pointer <= write_pointer + 1'b1;
       end
       if (pop) begin
-        read_pointer <= read_pointer + 1'b1;
+        read_pointer <= next_pointer;
       end
-      count <= count + (POINTER_W + 1)'(accept) - (POINTER_W + 1)'(pop);
+      count <= count_next;
+      head_valid <= count_next != '0;
     end
   end
 
-  assign head_valid = count != '0;
-  assign head_data = entry[read_pointer];
+  // head register
+  // It holds a copy of the entry at the read pointer, so the lookup starts from a register instead of
+  // the read multiplexer. A command that arrives at an empty buffer, or right behind the last one,
+  // is copied from the port in the same edge as its entry, so the buffer adds no cycle.
+  assign after_pop = count > COUNT_W'(1) ? entry[next_pointer] : in_data;
+  assign after_hold = head_valid ? head_data : in_data;
+
+  always_ff @(posedge clk) begin
+    head_data <= pop ? after_pop : after_hold;
+  end
 
   // one credit per freed entry
   always_ff @(posedge clk) begin
@@ -78,8 +102,8 @@ module rcc_bank_input_buffer #(
   // the sender never overruns its credits
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(accept && !pop && count == (POINTER_W + 1)'(DEPTH)));
-      assert (!(pop && count == '0));
+      assert (!(accept && full));
+      assert (!(pop && !head_valid));
     end
   end
 

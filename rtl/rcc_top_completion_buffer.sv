@@ -4,6 +4,7 @@ module rcc_top_completion_buffer
   input  logic             clk,
   input  logic             reset_n,
   input  logic             test_mode,
+  input  logic             arrival,
   input  logic             push,
   input  logic [CPL_W-1:0] push_data,
   input  logic             pop,
@@ -38,6 +39,7 @@ module rcc_top_completion_buffer
     .clk(clk),
     .reset_n(reset_n),
     .test_mode(test_mode),
+    .write(arrival),
     .push(push && !load_input),
     .push_data(push_data),
     .pop(load_queue),
@@ -53,15 +55,21 @@ module rcc_top_completion_buffer
     end
   end
 
+  // The gate opens on any arrival or queued completion, so its enable comes from the bank's output
+  // registers and the queue count. Whether the head loads at all waits for pop, which follows cpl_ready.
   rcc_clock_gate u_clock_gate (
     .clk(clk),
-    .enable(load_queue || load_input),
+    .enable(arrival || !queue_empty),
     .test_enable(test_mode),
     .gated_clk(head_clk)
   );
 
   always_ff @(posedge head_clk) begin
-    head_data <= load_queue ? queue_head : push_data;
+    if (load_queue) begin
+      head_data <= queue_head;
+    end else if (load_input) begin
+      head_data <= push_data;
+    end
   end
 
 endmodule

@@ -5,6 +5,7 @@ module rcc_top_fifo #(
   input  logic                   clk,
   input  logic                   reset_n,
   input  logic                   test_mode,
+  input  logic                   write,
   input  logic                   push,
   input  logic [WIDTH-1:0]       push_data,
   input  logic                   pop,
@@ -40,12 +41,14 @@ module rcc_top_fifo #(
   end
 
   // entries, one clock gate each
+  // An entry is written on every write, and only a push moves the write pointer past it. The
+  // sender's credits keep the entry at the write pointer free at each write.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic [WIDTH-1:0] word;
 
     rcc_clock_gate u_clock_gate (
       .clk(clk),
-      .enable(push && write_pointer == POINTER_W'(i)),
+      .enable(write && write_pointer == POINTER_W'(i)),
       .test_enable(test_mode),
       .gated_clk(entry_clk[i])
     );
@@ -58,5 +61,12 @@ module rcc_top_fifo #(
   end
 
   assign head_data = entry[read_pointer];
+
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert (!(push && !write));
+      assert (!(write && !pop && count == ($clog2(DEPTH) + 1)'(DEPTH)));
+    end
+  end
 
 endmodule

@@ -41,6 +41,7 @@ module rcc_top_merger
       .clk(clk),
       .reset_n(reset_n),
       .test_mode(test_mode),
+      .arrival(bank_cpl_valid[b]),
       .push(bank_cpl_valid[b] && !bypass[b]),
       .push_data(bank_cpl_data[b]),
       .pop(pop[b]),
@@ -102,15 +103,18 @@ module rcc_top_merger
     end
   end
 
+  // the gate enable leaves out cpl_ready, which only selects whether the register loads
   rcc_clock_gate u_clock_gate (
     .clk(clk),
-    .enable(advance && (any_waiting || any_arrival)),
+    .enable(any_waiting || any_arrival),
     .test_enable(test_mode),
     .gated_clk(output_clk)
   );
 
   always_ff @(posedge output_clk) begin
-    cpl_data <= any_waiting ? waiting_data : arrival_data;
+    if (advance) begin
+      cpl_data <= any_waiting ? waiting_data : arrival_data;
+    end
   end
 
   // the select register names the bank whose completion is in the output register

@@ -52,6 +52,7 @@ module rcc_top_spill_buffer
       .clk(clk),
       .reset_n(reset_n),
       .test_mode(test_mode),
+      .write(bank_spill_valid[b]),
       .push(bank_spill_valid[b]),
       .push_data(bank_spill_data[b]),
       .pop(stage_pop[b]),
