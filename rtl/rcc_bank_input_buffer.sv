@@ -58,7 +58,14 @@ module rcc_bank_input_buffer #(
 
   // pointers and count
   // The count holds every command in the entries, the one copied into the head register included.
-  assign count_next = count + COUNT_W'(accept) - COUNT_W'(pop);
+  // Both sums are formed ahead of the port, which then only selects one, because an input has a
+  // fifth of the period.
+  logic [COUNT_W-1:0] count_kept;
+  logic [COUNT_W-1:0] count_added;
+
+  assign count_kept = count - COUNT_W'(pop);
+  assign count_added = count + COUNT_W'(!pop);
+  assign count_next = accept ? count_added : count_kept;
   assign next_pointer = read_pointer + 1'b1;
 
   always_ff @(posedge clk) begin
@@ -75,7 +82,7 @@ module rcc_bank_input_buffer #(
         read_pointer <= next_pointer;
       end
       count <= count_next;
-      head_valid <= count_next != '0;
+      head_valid <= accept | (count_kept != '0);
     end
   end
 
