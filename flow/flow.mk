@@ -73,29 +73,15 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha | $(BUILD)/$(1)/$(3).$(if $(filte
 	@grep -h "^result " $(BUILD)/$(1)/logs/$(2).log || true
 endef
 
-PARTITION_VIEWS = $(BUILD)/rcc_bank/abstract.sha $(BUILD)/rcc_reqtab/abstract.sha
+PARTITION_VIEWS = $(BUILD)/rcc_bank/views.sha $(BUILD)/rcc_reqtab/views.sha
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),floorplan,synth,flow/$(level)/floorplan.tcl $(if $(filter rcc_top,$(level)),$(PARTITION_VIEWS) flow/rcc_top/outline.tcl))))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),pdn,floorplan,flow/$(level)/pdn.tcl)))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),scan,pdn,)))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),global,scan,)))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),placed,global,)))
 
-# partition views for the top, one session a corner
-# $(1): level
-define view_rules
-$(BUILD)/$(1)/abstract.sha: $(BUILD)/$(1)/placed.sha FORCE
-	@$(STAMP) $$@ "" $(BUILD)/$(1)/placed.sha $(FLOW_SCRIPTS) flow/scripts/abstract.tcl constraints/$(1).sdc
-
-$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/abstract.sha | $(BUILD)/$(1)/placed.odb
-	for corner in fast typical slow; do \
-	  LEVEL=$(1) VIEW_CORNER=$$$$corner BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
-	    $(OPENROAD) flow/scripts/abstract.tcl > $(BUILD)/$(1)/logs/abstract_$$$$corner.log 2>&1 || \
-	    { tail -30 $(BUILD)/$(1)/logs/abstract_$$$$corner.log; exit 1; }; \
-	done
-endef
-$(foreach level,rcc_bank rcc_reqtab,$(eval $(call view_rules,$(level))))
-
-$(BUILD)/rcc_top/floorplan.odb: | $(BUILD)/rcc_bank/views/rcc_bank.lef $(BUILD)/rcc_reqtab/views/rcc_reqtab.lef
+# The top is built on the routed partitions' views (backend.mk), one session a corner.
+$(BUILD)/rcc_top/floorplan.odb: | $(BUILD)/rcc_bank/views/rcc_bank.spef $(BUILD)/rcc_reqtab/views/rcc_reqtab.spef
 
 # short names
 $(foreach level,$(LEVELS),$(eval $(patsubst rcc_%,%,$(level))-synth: $(BUILD)/$(level)/synth.v))
@@ -104,9 +90,7 @@ $(foreach level,$(LEVELS),$(eval $(patsubst rcc_%,%,$(level))-pdn: $(BUILD)/$(le
 $(foreach level,$(LEVELS),$(eval $(patsubst rcc_%,%,$(level))-scan: $(BUILD)/$(level)/scan.odb))
 $(foreach level,$(LEVELS),$(eval $(patsubst rcc_%,%,$(level))-global: $(BUILD)/$(level)/global.odb))
 $(foreach level,$(LEVELS),$(eval $(patsubst rcc_%,%,$(level))-place: $(BUILD)/$(level)/placed.odb))
-bank-abstract: $(BUILD)/rcc_bank/views/rcc_bank.lef
-reqtab-abstract: $(BUILD)/rcc_reqtab/views/rcc_reqtab.lef
-.PHONY: $(foreach short,bank reqtab top,$(short)-synth $(short)-floorplan $(short)-pdn $(short)-scan $(short)-global $(short)-place) bank-abstract reqtab-abstract
+.PHONY: $(foreach short,bank reqtab top,$(short)-synth $(short)-floorplan $(short)-pdn $(short)-scan $(short)-global $(short)-place)
 
 # floorplan and scan targets of the placed levels
 CHECK_FLOORPLAN = openroad -python -exit tests/check_floorplan.py

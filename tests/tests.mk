@@ -40,4 +40,4 @@ signoff-top: signoff-bank signoff-reqtab top-final
 
 own-checks: signoff-top
 
-views: bank-views reqtab-views top-final
+views: bank-views reqtab-views top-views

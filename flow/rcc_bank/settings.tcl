@@ -1,8 +1,8 @@
 # floorplan
 set utilization 0.54
-set core_height 44.01
+set core_height 53.73
 set core_margin 1.08
-set growth 0.12
+set growth 0.22
 
 # routing and supply
 set top_routing_layer M6

@@ -637,6 +637,129 @@ global_connect
 detailed_placement
 check_placement -verbose
 
+# scan chains in tree order
+# The chains were stitched by location before the tree, so neighbours often hung on different gated branches
+# and shift hold took thousands of delay cells. Each chain is stitched again branch by branch (a clock gate
+# or a register tap), a leaf net at a time and by location within it. Branches and leaves go from the
+# latest to the earliest fast-corner arrival, so that a register never launches ahead of the next one's
+# capture edge by a whole branch. The last register stays last, so scan_out keeps its source.
+proc scan_successor {net} {
+  set front [list $net]
+  while {[llength $front]} {
+    set next {}
+    foreach current $front {
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          return $iterm
+        }
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set front $next
+  }
+  return ""
+}
+
+proc clock_branch {net} {
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match ICG* [[$driver getMaster] getName]] || [string match htree_tap_* [$driver getName]]} {
+      return [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc scan_length {order} {
+  set length 0.0
+  foreach from [lrange $order 0 end-1] to [lrange $order 1 end] {
+    lassign [$from getLocation] x0 y0
+    lassign [$to getLocation] x1 y1
+    set length [expr {$length + [um [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]}]
+  }
+  return $length
+}
+
+estimate_parasitics -placement
+foreach port_index $scan_ports {
+  set first [scan_successor [[$block findBTerm "scan_in\[$port_index\]"] getNet]]
+  if {$first eq ""} {
+    error "cts: scan_in\[$port_index\] reaches no scan input"
+  }
+  set source [$first getNet]
+  set chain {}
+  set iterm $first
+  while {$iterm ne ""} {
+    set inst [$iterm getInst]
+    lappend chain $inst
+    set iterm [scan_successor [[$inst findITerm QN] getNet]]
+  }
+  set last [lindex $chain end]
+
+  set leaf_flops {}
+  foreach inst [lrange $chain 0 end-1] {
+    dict lappend leaf_flops [[$inst findITerm CLK] getNet] $inst
+  }
+  set branches {}
+  dict for {leaf flops} $leaf_flops {
+    set time [arrival_ps [lmap inst $flops {iterm_name [$inst findITerm CLK]}] fast]
+    dict lappend branches [clock_branch $leaf] [list $leaf $time]
+  }
+  set ranked {}
+  dict for {branch items} $branches {
+    set mean [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 1}]] / [llength $items]}]
+    lappend ranked [list $branch $mean [lsort -real -decreasing -index 1 $items]]
+  }
+
+  # nearest register next within a leaf
+  lassign [[$first getInst] getLocation] x y
+  set order {}
+  foreach entry [lsort -real -decreasing -index 1 $ranked] {
+    foreach item [lindex $entry 2] {
+      set flops [dict get $leaf_flops [lindex $item 0]]
+      while {[llength $flops]} {
+        set best 0
+        set distance 1e18
+        set index 0
+        foreach inst $flops {
+          lassign [$inst getLocation] flop_x flop_y
+          set here [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+          if {$here < $distance} {
+            set distance $here
+            set best $index
+          }
+          incr index
+        }
+        set inst [lindex $flops $best]
+        lappend order $inst
+        lassign [$inst getLocation] x y
+        set flops [lreplace $flops $best $best]
+      }
+    }
+  }
+  lappend order $last
+  if {[llength $order] != [llength $chain]} {
+    error "cts: chain $port_index lost registers in restitching"
+  }
+
+  set net $source
+  foreach inst $order {
+    set input [$inst findITerm SI]
+    $input disconnect
+    $input connect $net
+    set net [[$inst findITerm QN] getNet]
+  }
+  puts [format "result cts chain%d flops %d leaves %d branches %d length_um %.0f was %.0f" $port_index \
+    [llength $order] [dict size $leaf_flops] [dict size $branches] [scan_length $order] [scan_length $chain]]
+}
+
 estimate_parasitics -placement
 report_arrivals cts_tree
 save_design cts_tree

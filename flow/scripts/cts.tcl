@@ -27,9 +27,11 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none
 
 # memory clock pins on the register tree
-# Each memory gets a buffer of its own beside its clock pins, fed from the net that feeds the nearest leaf
-# buffer, so that the memory is clocked at the level of the registers around it. Only leaves of the ungated
-# tree qualify: a leaf behind a clock gate would gate the memory with that gate's enable.
+# Each memory gets a buffer of its own beside its clock pins, fed from the net that feeds an ungated leaf
+# buffer near it. Only leaves of the ungated tree qualify, since a leaf behind a clock gate would gate the
+# memory with that gate's enable. Among the leaves within reach, the one whose input arrives nearest the
+# median of all leaf inputs wins, so that the memory is clocked at the level of the registers and not
+# behind one of the latest leaves.
 proc ungated_leaf {inst clock_net} {
   while {1} {
     set input {}
@@ -57,6 +59,8 @@ proc ungated_leaf {inst clock_net} {
   }
 }
 
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]]} continue
@@ -70,10 +74,14 @@ foreach inst [$block getInsts] {
   }
   if {$registers && [ungated_leaf $inst [lindex $memory_pins 0 1]]} {
     lassign [$inst getLocation] x y
-    lappend leaves [list [[$inst findITerm A] getNet] $x $y]
+    set arrival [get_property [get_pins [$inst getName]/A] arrival_max_rise]
+    lappend leaves [list [[$inst findITerm A] getNet] $x $y $arrival]
   }
 }
 puts "result cts ungated_leaves [llength $leaves]"
+set arrivals [lsort -real [lmap leaf $leaves {lindex $leaf 3}]]
+set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+puts "result cts leaf_input_median_ps [format %.1f $median]"
 
 set memories {}
 foreach pair $memory_pins {
@@ -81,18 +89,29 @@ foreach pair $memory_pins {
   dict lappend memories [[$iterm getInst] getName] $iterm
 }
 # A memory clock pin loads 25 fF, as much as forty registers, so its buffer is the tree's largest.
+# Reach is 40 um, and each um beyond the nearest leaf counts as 0.5 ps.
 set memory_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set units [[ord::get_db_block] getDbUnitsPerMicron]
 set index 0
 dict for {name iterms} $memories {
   lassign [[lindex $iterms 0] getAvgXY] found x y
-  set best {}
-  set distance 1e18
+  set nearest 1e18
   foreach leaf $leaves {
-    lassign $leaf parent leaf_x leaf_y
-    set here [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$here < $distance} {
-      set distance $here
+    lassign $leaf parent leaf_x leaf_y arrival
+    set nearest [expr {min($nearest, (abs($leaf_x - $x) + abs($leaf_y - $y)) / double($units))}]
+  }
+  set best {}
+  set best_score 1e18
+  set best_arrival 0
+  foreach leaf $leaves {
+    lassign $leaf parent leaf_x leaf_y arrival
+    set distance [expr {(abs($leaf_x - $x) + abs($leaf_y - $y)) / double($units)}]
+    if {$distance > max(40.0, $nearest)} continue
+    set score [expr {abs($arrival - $median) + 0.5 * ($distance - $nearest)}]
+    if {$score < $best_score} {
+      set best_score $score
       set best $parent
+      set best_arrival $arrival
     }
   }
   if {$best eq ""} {
@@ -108,9 +127,10 @@ dict for {name iterms} $memories {
   }
   $buffer setLocation [expr {int($x)}] [expr {int($y)}]
   $buffer setPlacementStatus PLACED
-  puts [format "cts: %s on %s through clkbuf_memory_%d" $name [$best getName] $index]
+  puts [format "cts: %s on %s through clkbuf_memory_%d, feed %.1f ps" $name [$best getName] $index $best_arrival]
   incr index
 }
+restitch_chains $scan_ports
 global_connect
 detailed_placement
 
@@ -126,10 +146,11 @@ report_corner_slack cts_tree
 # repair at both corners
 # Hold gets 10 ps of margin, since hold inside a partition reads 4 to 6 ps worse in flat timing at the top.
 repair_test_nets
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -setup_margin 10
 # The weak cells stay barred elsewhere, but the LVT delay cells are freed for hold, since one of them takes
 # the delay of three buffers and the input budgets alone need thousands of hold fixes.
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+repair_hold_nets 10 -placement
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 repair_hold_endpoints 10 -placement
 set_dont_use {HB*xp67_ASAP7*}

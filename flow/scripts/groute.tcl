@@ -20,6 +20,7 @@ report_slack groute_before
 report_corner_slack groute_before
 # Extracted slews read up to 18% above the global-route estimate, so the slew limit gets that margin here.
 repair_design -slew_margin 20 -cap_margin 10
+repair_test_nets
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/route_congestion_design.rpt

@@ -13,7 +13,7 @@ foreach memory $memories {
 }
 if {$level eq "rcc_top"} {
   foreach partition $partitions {
-    read_lef build/$partition/views/$partition.lef
+    read_lef [file dirname $build]/$partition/views/$partition.lef
   }
 }
 
@@ -39,7 +39,7 @@ foreach corner $corners {
   }
   if {$level eq "rcc_top"} {
     foreach partition $partitions {
-      read_liberty -corner $corner build/$partition/views/${partition}_$corner.lib
+      read_liberty -corner $corner [file dirname $build]/$partition/views/${partition}_$corner.lib
     }
   }
 }

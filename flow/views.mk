@@ -1,0 +1,17 @@
+# hand-off views of the top, one session a corner, as for the partitions
+VIEWS_OPENROAD = openroad -threads 4 -no_init -exit
+VIEWS_PLATFORM ?= /opt/orfs/flow/platforms/asap7
+
+$(BUILD)/rcc_top/views.sha: $(BUILD)/rcc_top/final.sha FORCE
+	@flow/stamp.sh $@ "" $(BUILD)/rcc_top/final.sha flow/scripts/open.tcl flow/scripts/report.tcl \
+	  flow/scripts/views.tcl constraints/rcc_top.sdc
+
+$(BUILD)/rcc_top/views/rcc_top.spef: $(BUILD)/rcc_top/views.sha | $(BUILD)/rcc_top/final.gds
+	for corner in fast typical slow; do \
+	  LEVEL=rcc_top VIEW_CORNER=$$corner BUILD_DIR=$(BUILD)/rcc_top PLATFORM_DIR=$(VIEWS_PLATFORM) \
+	    $(VIEWS_OPENROAD) flow/scripts/views.tcl > $(BUILD)/rcc_top/logs/views_$$corner.log 2>&1 || \
+	    { tail -30 $(BUILD)/rcc_top/logs/views_$$corner.log; exit 1; }; \
+	done
+
+top-views: $(BUILD)/rcc_top/views/rcc_top.spef
+.PHONY: top-views
