@@ -420,7 +420,10 @@ only when none waits. ``cpl_valid`` and ``cpl_data`` are output registers
 with no logic after them. The data register loads the next waiting buffer head,
 or an arrival straight from a bank when none waits, so a lone completion still
 reaches ``cpl_valid`` at E8. A completion leaves its buffer when it is loaded
-into the output register. One cycle after each ``cpl_*`` handshake the
+into the output register. ``cpl_ready`` only selects whether the head and output
+registers load. Their clock gates open on any arrival or waiting completion,
+and a queue entry is written on every arrival while only a push moves the
+queue's write pointer, so no gate enable depends on the port. One cycle after each ``cpl_*`` handshake the
 merger sends the slot to the request table, which frees it two edges later.
 
 Partition interfaces
@@ -429,9 +432,14 @@ Partition interfaces
 Every partition output comes from a register, and every partition input goes
 into a register before any logic, with two exceptions as built. A bank's input
 buffers take their entries straight from the port, and the valid bit also
-drives the buffer's write pointer, count and entry clock gates (7 cells in
-bank_placed_2). The request table's ``event_request`` register is fed by
-``req_valid`` through logic (3 cells in reqtab_placed_1). The top adds wires,
+drives the buffer's write pointer and count. The entry at the write pointer is
+clocked in every cycle in which the buffer is not full, so the entry clock
+gates are enabled from registers only, and a head register keeps a copy of the
+oldest entry, so that the lookup starts from a register and not from the read
+multiplexer. A command that arrives at an empty buffer is copied into the head
+register at the edge that writes its entry, so the buffer adds no cycle. The
+request table's ``event_request`` register is fed by ``req_valid`` through
+logic (3 cells in reqtab_placed_1). The top adds wires,
 buffers and the steering of completions and fills, and no register between two
 partitions. ``open_data`` and ``frag_data`` are each one bus to all four banks,
 with one valid and one credit per bank.
