@@ -109,9 +109,11 @@ module rcc_bank
     .credit(frag_credit)
   );
 
+  // Fills are taken at most every other cycle, so the fill head may wait a cycle after each pop.
   rcc_bank_input_buffer #(
     .WIDTH(FILL_W),
-    .DEPTH(FILL_CREDITS)
+    .DEPTH(FILL_CREDITS),
+    .REFILL_AFTER_POP(1'b1)
   ) u_fill_buffer (
     .clk(clk),
     .rst_n(logic_rst_n),

@@ -1,6 +1,7 @@
 module rcc_bank_input_buffer #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 4
+  parameter int DEPTH = 4,
+  parameter bit REFILL_AFTER_POP = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -25,8 +26,6 @@ module rcc_bank_input_buffer #(
   logic                 full;
   logic                 accept;
   logic [WIDTH-1:0]     entry [DEPTH];
-  logic [WIDTH-1:0]     after_pop;
-  logic [WIDTH-1:0]     after_hold;
 
   assign accept = in_valid & rst_n;
   assign full = count == COUNT_W'(DEPTH);
@@ -73,7 +72,6 @@ module rcc_bank_input_buffer #(
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
-      head_valid <= 1'b0;
     end else begin
       if (accept) begin
         write_pointer <= write_pointer + 1'b1;
@@ -82,7 +80,6 @@ module rcc_bank_input_buffer #(
         read_pointer <= next_pointer;
       end
       count <= count_next;
-      head_valid <= accept | (count_kept != '0);
     end
   end
 
@@ -90,11 +87,46 @@ module rcc_bank_input_buffer #(
   // It holds a copy of the entry at the read pointer, so the lookup starts from a register instead of
   // the read multiplexer. A command that arrives at an empty buffer, or right behind the last one,
   // is copied from the port in the same edge as its entry, so the buffer adds no cycle.
-  assign after_pop = count > COUNT_W'(1) ? entry[next_pointer] : in_data;
-  assign after_hold = head_valid ? head_data : in_data;
+  if (!REFILL_AFTER_POP) begin : g_prefetch
+    logic [WIDTH-1:0] after_pop;
+    logic [WIDTH-1:0] after_hold;
 
-  always_ff @(posedge clk) begin
-    head_data <= pop ? after_pop : after_hold;
+    assign after_pop = count > COUNT_W'(1) ? entry[next_pointer] : in_data;
+    assign after_hold = head_valid ? head_data : in_data;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        head_valid <= 1'b0;
+      end else begin
+        head_valid <= accept | (count_kept != '0);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      head_data <= pop ? after_pop : after_hold;
+    end
+  end else begin : g_refill
+    // The head is emptied by a pop and filled again at the next edge, so pop reaches only the
+    // pointer, the count and the valid bit. A pop leaves one cycle without a head.
+    logic [WIDTH-1:0] next_head;
+
+    assign next_head = count != '0 ? entry[read_pointer] : in_data;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        head_valid <= 1'b0;
+      end else if (head_valid) begin
+        head_valid <= !pop;
+      end else begin
+        head_valid <= accept | (count != '0);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!head_valid) begin
+        head_data <= next_head;
+      end
+    end
   end
 
   // one credit per freed entry
