@@ -4139,6 +4139,807 @@ module rcc_tb;
              errors == errors_before ? "ok" : "failed");
   endtask
 
+  // Directed bank cases. Each sets up, at the ports, one rule of the bank pipeline that the
+  // cases above do not decide, so that the rule alone changes what the ports show. The bank's
+  // own cycle timing is reached through port timing only, and every case checks at the ports
+  // that its set-up happened (precondition) before it checks the outcome.
+
+  // the victim that an install would take now, leaving the case set unchanged
+  function automatic logic [31:0] case_peek(logic [31:0] id, logic [31:0] locked [$]);
+    logic [31:0] saved_id [4];
+    bit saved_valid [4];
+    logic [2:0] saved_bits;
+    logic [31:0] victim;
+    for (int way = 0; way < 4; way++) begin
+      saved_id[way] = case_way_id[way];
+      saved_valid[way] = case_way_valid[way];
+    end
+    saved_bits = case_bits;
+    victim = case_install(id, locked);
+    for (int way = 0; way < 4; way++) begin
+      case_way_id[way] = saved_id[way];
+      case_way_valid[way] = saved_valid[way];
+    end
+    case_bits = saved_bits;
+    return victim;
+  endfunction
+
+  // the memory returns the held fill of one ID, the others stay held
+  function automatic void release_fill_of(logic [31:0] id);
+    foreach (fill_list[i]) begin
+      if (fill_list[i].data[31:0] == id) begin
+        fill_list[i].held = 1'b0;
+        fill_list[i].due = cycle;
+      end
+    end
+  endfunction
+
+  task automatic wait_event(port_kind_t kind, logic [31:0] id, longint from, string where, string what);
+    longint start;
+    start = cycle;
+    while (first_event(kind, id, from) < 0) begin
+      if (cycle - start > 2000) begin
+        precondition_failed(where, $sformatf("%s of %h never seen", what, id));
+        return;
+      end
+      step();
+    end
+  endtask
+
+  // fragments accepted from a cycle on, in order, must be the planned ones in consecutive cycles
+  function automatic void check_burst(string where, longint from, logic [31:0] planned [$]);
+    logic [31:0] seen [$];
+    longint first_at;
+    longint previous_at;
+    bit consecutive;
+    first_at = -1;
+    previous_at = -1;
+    consecutive = 1'b1;
+    foreach (port_log[i]) begin
+      if (port_log[i].kind == PORT_FRAGMENT && port_log[i].cycle >= from) begin
+        if (previous_at >= 0 && port_log[i].cycle != previous_at + 1 && seen.size() < planned.size()) begin
+          consecutive = 1'b0;
+        end
+        previous_at = port_log[i].cycle;
+        seen.push_back(port_log[i].data[31:0]);
+      end
+    end
+    if (seen.size() < planned.size() || !consecutive) begin
+      precondition_failed(where, $sformatf("fragments%s not accepted in consecutive cycles", ids_text(planned)));
+      return;
+    end
+    foreach (planned[i]) begin
+      if (seen[i] != planned[i]) begin
+        precondition_failed(where, $sformatf("fragments accepted in the order%s, planned%s", ids_text(seen), ids_text(planned)));
+        return;
+      end
+    end
+  endfunction
+
+  // the replacement bits of one set, touched as the interface specification states
+  function automatic logic [2:0] bits_touch(logic [2:0] bits, int way);
+    logic [1:0] index;
+    index = 2'(way);
+    bits[0] = ~index[1];
+    if (index[1]) begin
+      bits[2] = ~index[0];
+    end else begin
+      bits[1] = ~index[0];
+    end
+    return bits;
+  endfunction
+
+  // Replacement bits of every set of the given banks. Four opens fill the ways in order, one to
+  // three hits point the bits at way 2, 1 or 3, and a fifth open must evict that way's line. A set
+  // whose bits were not kept (reset again, lost touch) evicts another line, which the spill port
+  // shows. Every set is worked on once per round, so its operations are far apart.
+  task automatic directed_replacement(int first_bank, int bank_count);
+    string where;
+    logic [31:0] lines [$];
+    logic [95:0] expected [$];
+    logic [95:0] one [$];
+    logic [7:0] hashes [$];
+    logic [31:0] spilled [$];
+    logic [31:0] finish [$];
+    logic [2:0] bits;
+    int touches [3];
+    int sets;
+    int way;
+    int slot;
+    int delta;
+    int errors_before;
+    longint start;
+    longint from;
+
+    touches = '{0, 2, 1};
+    where = $sformatf("replacement bits of every set of banks %0d to %0d", first_bank, first_bank + bank_count - 1);
+    errors_before = errors;
+    if (outstanding_slots() != 0) begin
+      precondition_failed(where, $sformatf("%0d transfers outstanding at the start", outstanding_slots()));
+    end
+    model_snapshot();
+    port_log.delete();
+    request_seen.delete();
+    start = cycle;
+    sets = 64 * bank_count;
+    for (int s = 0; s < sets; s++) begin
+      hashes.push_back({6'(s / bank_count), 2'(first_bank + s % bank_count)});
+    end
+
+    // four lines per set into ways 0 to 3, then one, two or three hits
+    for (int i = 0; i < 4; i++) begin
+      for (int s = 0; s < sets; s++) begin
+        lines.push_back(new_transfer(hashes[s], 64, 64));
+        issue(lines[lines.size() - 1]);
+      end
+      wait_queues();
+      step(QUIET_EDGES);
+    end
+    for (int r = 0; r < 3; r++) begin
+      for (int s = 0; s < sets; s++) begin
+        if (1 + s % 3 > r) begin
+          push_rsp(lines[touches[r] * sets + s], 32'd1);
+        end
+      end
+      wait_queues();
+      step(QUIET_EDGES);
+    end
+
+    // the fifth open of each set
+    for (int s = 0; s < sets; s++) begin
+      bits = 3'b000;
+      for (int w = 0; w < 4; w++) begin
+        bits = bits_touch(bits, w);
+      end
+      for (int r = 0; r < 1 + s % 3; r++) begin
+        bits = bits_touch(bits, touches[r]);
+      end
+      way = int'({bits[0], bits[0] ? bits[2] : bits[1]});
+      expected.push_back({line_of(lines[way * sets + s]), lines[way * sets + s]});
+      spilled.push_back(lines[way * sets + s]);
+    end
+    from = cycle;
+    for (int s = 0; s < sets; s++) begin
+      lines.push_back(new_transfer(hashes[s], 64, 64));
+      issue(lines[lines.size() - 1]);
+    end
+    wait_queues();
+    drain();
+    for (int s = 0; s < sets; s++) begin
+      one.delete();
+      one.push_back(expected[s]);
+      check_spills(where, hashes[s], from, one);
+    end
+
+    // the lines that stayed finish first, so that the victims come back into free ways
+    foreach (lines[i]) begin
+      slot = int'(lines[i][9:0]);
+      if (!listed(lines[i], spilled) && slot_state[slot] == SLOT_OPEN && slot_id[slot] == lines[i]) begin
+        push_rsp(lines[i], slot_remaining[slot]);
+      end
+    end
+    wait_queues();
+    drain();
+    foreach (spilled[i]) begin
+      slot = int'(spilled[i][9:0]);
+      if (slot_state[slot] == SLOT_OPEN && slot_id[slot] == spilled[i]) begin
+        push_rsp(spilled[i], slot_remaining[slot]);
+      end
+    end
+    wait_queues();
+    drain();
+
+    expect_delta(where, C_BANK_ERRORS, 0, 0, delta);
+    expect_delta(where, C_SPILLS, sets, sets, delta);
+    expect_delta(where, C_MISSES, sets, sets, delta);
+    expect_delta(where, C_FILLS, sets, sets, delta);
+    expect_delta(where, C_COMPLETIONS, 5 * sets, 5 * sets, delta);
+    $display("directed %s: %0d sets, victims in ways 2, 1 and 3: %s", where, sets, errors == errors_before ? "ok" : "failed");
+  endtask
+
+  // A fragment reuses the lookup of two slots before only if no completion of that line came
+  // since. X's last fragment completes X, and excess fragments of X follow: the first finds the
+  // line at zero, and the one that would reuse a lookup made before the completion must look up
+  // again, miss, and end with a fill that returns present = 0.
+  task automatic directed_kept_stale(int variant, logic [5:0] base_set);
+    string where;
+    logic [31:0] line_x;
+    logic [31:0] line_y;
+    logic [31:0] line_z;
+    logic [31:0] planned [$];
+    logic [31:0] all_lines [$];
+    logic [31:0] none [$];
+    logic [127:0] fill;
+    logic [127:0] completion;
+    longint start;
+    longint from;
+    int errors_before;
+    int delta;
+    int misses;
+
+    where = $sformatf("kept lookup behind a completion, variant %0d", variant);
+    errors_before = errors;
+    model_snapshot();
+    port_log.delete();
+    request_seen.delete();
+    start = cycle;
+    line_x = new_transfer({base_set, 2'd0}, 10, 4);
+    line_y = new_transfer({6'(base_set + 1), 2'd0}, 40, 40);
+    line_z = new_transfer({6'(base_set + 2), 2'd0}, 40, 40);
+    issue(line_x);
+    issue(line_y);
+    issue(line_z);
+    wait_queues();
+    step(QUIET_EDGES);
+    push_rsp(line_x, 32'd4);
+    wait_queues();
+    step(QUIET_EDGES);
+
+    // variant 0: X X Y X, the last one two slots behind the first excess, with the completion in
+    // the update register; variant 1: X Y X Z X, with the completion one cycle further back
+    from = cycle;
+    planned.push_back(line_x);
+    push_rsp(line_x, 32'd6);
+    if (variant == 0) begin
+      planned.push_back(line_x);
+      planned.push_back(line_y);
+      planned.push_back(line_x);
+    end else begin
+      planned.push_back(line_y);
+      planned.push_back(line_x);
+      planned.push_back(line_z);
+      planned.push_back(line_x);
+    end
+    for (int i = 1; i < planned.size(); i++) begin
+      push_rsp(planned[i], 32'd1);
+    end
+    wait_queues();
+    drain();
+    check_burst(where, from, planned);
+
+    all_lines.push_back(line_y);
+    all_lines.push_back(line_z);
+    model_finish(all_lines, none);
+
+    completion = first_data(PORT_COMPLETION, line_x, start);
+    if (count_events(PORT_COMPLETION, line_x, start) != 1 || completion[47:32] != 16'd2) begin
+      fail($sformatf("%s: %0d completions for %h, the first with %0d fragments outstanding, expected one with 2", where,
+                     count_events(PORT_COMPLETION, line_x, start), line_x, completion[47:32]));
+    end
+    expect_fill_requests(where, line_x, start, 1, 1);
+    fill = first_data(PORT_FILL, line_x, start);
+    if (count_events(PORT_FILL, line_x, start) != 1 || fill[96]) begin
+      fail($sformatf("%s: %0d fills for %h, the first %h, expected one with present = 0", where,
+                     count_events(PORT_FILL, line_x, start), line_x, fill));
+    end
+    expect_delta(where, C_MISSES, 1, 1, misses);
+    expect_delta(where, C_BANK_ERRORS, 2, 2, delta);
+    expect_delta(where, C_STALE, 0, 0, delta);
+    expect_delta(where, C_COMPLETIONS, 3, 3, delta);
+    $display("directed %s: X %h, MISSES +%0d, one fill request answered with present = 0: %s", where, line_x, misses,
+             errors == errors_before ? "ok" : "failed");
+  endtask
+
+  // A fill answers only a request that has left. With spill_ready low, evicting opens use up the
+  // bank's buffer entries, so the fill request of X's next miss cannot leave. A fill for X (one
+  // requested before a core reset, say) that arrives then is unexpected and discarded; X's
+  // queued fragment waits for the fill of its own request.
+  task automatic directed_early_fill(logic [5:0] set_x, logic [5:0] set_y);
+    string where;
+    logic [31:0] x_lines [4];
+    logic [31:0] y_lines [4];
+    logic [31:0] x_extra;
+    logic [31:0] line_x;
+    logic [31:0] id;
+    logic [31:0] none [$];
+    logic [31:0] all_lines [$];
+    logic [31:0] spilled [$];
+    logic [31:0] spills_before;
+    logic [31:0] spills_after;
+    logic [1:0] resp;
+    fill_entry_t entry;
+    longint start;
+    longint inject_at;
+    int errors_before;
+    int delta;
+
+    where = "fill for a miss whose request has not left";
+    errors_before = errors;
+    model_snapshot();
+    port_log.delete();
+    request_seen.delete();
+    start = cycle;
+    fill_latency_min = 8;
+    fill_latency_max = 8;
+
+    // X spilled by a fifth open into its set
+    model_fill_set({set_x, 2'd0}, 64, x_lines);
+    line_x = x_lines[0];
+    x_extra = new_transfer({set_x, 2'd0}, 64, 64);
+    if (case_peek(x_extra, none) != line_x) begin
+      precondition_failed(where, "the fifth open does not evict the first line");
+    end
+    issue(x_extra);
+    wait_queues();
+    drain();
+    if (!memory_line.exists(line_x)) begin
+      precondition_failed(where, $sformatf("line %h not spilled", line_x));
+    end
+    all_lines.push_back(x_extra);
+    for (int i = 1; i < 4; i++) begin
+      all_lines.push_back(x_lines[i]);
+    end
+
+    // sixteen evicting opens into another full set with spill_ready low
+    model_fill_set({set_y, 2'd0}, 16, y_lines);
+    for (int i = 0; i < 4; i++) begin
+      all_lines.push_back(y_lines[i]);
+    end
+    drain();
+    spill_ready_mode = 0;
+    reg_read(REG_SPILLS, spills_before, resp);
+    for (int i = 0; i < 16; i++) begin
+      id = new_transfer({set_y, 2'd0}, 16, 16);
+      all_lines.push_back(id);
+      issue(id);
+      wait_queues();
+      step(4);
+    end
+    step(QUIET_EDGES);
+    reg_read(REG_SPILLS, spills_after, resp);
+    if (spills_after - spills_before != 16) begin
+      precondition_failed(where, $sformatf("%0d of 16 opens evicted with spill_ready low", spills_after - spills_before));
+    end
+
+    // the miss, then a fill for X before X's request could leave
+    push_rsp(line_x, 32'd1);
+    wait_queues();
+    step(QUIET_EDGES);
+    entry.data = {32'h0, 32'h0, 32'h0, line_x};
+    entry.due = cycle;
+    entry.held = 1'b0;
+    entry.stale = 1'b0;
+    entry.unexpected = 1'b1;
+    fill_list.push_back(entry);
+    inject_at = cycle;
+    wait_event(PORT_FILL, line_x, inject_at, where, "the early fill");
+    step(QUIET_EDGES);
+    if (count_events(PORT_SPILL, line_x, start) != 1 || count_events(PORT_FILL_REQUEST, line_x, start) != 0) begin
+      precondition_failed(where, $sformatf("fill request for %h left before the early fill", line_x));
+    end
+    spill_ready_mode = 1;
+    wait_queues();
+    drain();
+
+    if (first_event(PORT_FILL_REQUEST, line_x, start) <= first_event(PORT_FILL, line_x, start)) begin
+      precondition_failed(where, "the early fill came after the fill request");
+    end
+    foreach (all_lines[i]) begin
+      if (memory_line.exists(all_lines[i])) begin
+        spilled.push_back(all_lines[i]);
+      end
+    end
+    all_lines.push_back(line_x);
+    fill_latency_min = 4;
+    fill_latency_max = 4;
+    model_finish(all_lines, spilled);
+    fill_latency_min = 8;
+    fill_latency_max = 40;
+    if (slot_state[int'(line_x[9:0])] != SLOT_RETIRE || slot_id[int'(line_x[9:0])] != line_x) begin
+      fail($sformatf("%s: %h did not complete", where, line_x));
+    end
+    expect_fill_requests(where, line_x, start, 1, 1);
+    expect_delta(where, C_STALE, 0, 0, delta);
+    expect_delta(where, C_BANK_ERRORS, 1, 1, delta);
+    $display("directed %s: X %h, early fill at %0d, request at %0d, fill at %0d, BANK_ERRORS +%0d: %s", where, line_x,
+             first_event(PORT_FILL, line_x, start), first_event(PORT_FILL_REQUEST, line_x, start),
+             first_event(PORT_FILL, line_x, first_event(PORT_FILL_REQUEST, line_x, start)), delta,
+             errors == errors_before ? "ok" : "failed");
+  endtask
+
+  // An open into a full set whose victim way the tag write register holds for the same set takes
+  // the victim's tag from the register. C evicts the set's way 0 and leaves its tag in the
+  // register, which lookups of other lines keep from draining. Two hits point the bits back at
+  // C's way, and open D evicts C: the spill must name C, whose tag never reached the macro.
+  task automatic directed_bypass(logic [5:0] set_s, logic [5:0] set_t);
+    string where;
+    logic [7:0] hash;
+    logic [31:0] s_lines [4];
+    logic [31:0] t_lines [3];
+    logic [31:0] open_c;
+    logic [31:0] open_d;
+    logic [31:0] none [$];
+    logic [31:0] all_lines [$];
+    logic [31:0] spilled [$];
+    logic [95:0] victims [$];
+    logic [31:0] victim;
+    longint start;
+    longint c_at;
+    longint d_at;
+    int errors_before;
+    int delta;
+    int fires;
+
+    hash = {set_s, 2'd0};
+    where = $sformatf("open whose victim the tag write register holds, set %h", hash);
+    errors_before = errors;
+    model_snapshot();
+    port_log.delete();
+    request_seen.delete();
+    start = cycle;
+    for (int i = 0; i < 3; i++) begin
+      t_lines[i] = new_transfer({6'(set_t + i), 2'd0}, 200, 200);
+      issue(t_lines[i]);
+      all_lines.push_back(t_lines[i]);
+    end
+    wait_queues();
+    model_fill_set(hash, 64, s_lines);
+    for (int i = 0; i < 4; i++) begin
+      all_lines.push_back(s_lines[i]);
+    end
+    open_c = new_transfer(hash, 32, 32);
+    open_d = new_transfer(hash, 32, 32);
+    all_lines.push_back(open_c);
+    all_lines.push_back(open_d);
+
+    // lookups of three lines of other sets in turn read every tag macro in every slot
+    rotation_start();
+    for (int i = 0; i < 3; i++) begin
+      rotation_add(t_lines[i], 60);
+    end
+    rotate(6);
+    victim = case_install(open_c, none);
+    victims.push_back({line_of(victim), victim});
+    spilled.push_back(victim);
+    issue(open_c);
+    rotate_until_request(open_c, where, c_at);
+    rotate(8);
+    rotation_add(s_lines[1], 1);
+    rotation_add(s_lines[3], 1);
+    case_touch(case_way_of(s_lines[1]));
+    case_touch(case_way_of(s_lines[3]));
+    rotate(12);
+    victim = case_install(open_d, none);
+    if (victim != open_c) begin
+      precondition_failed(where, $sformatf("D's victim is %h, not C %h", victim, open_c));
+    end
+    victims.push_back({line_of(victim), victim});
+    spilled.push_back(victim);
+    issue(open_d);
+    rotate_until_request(open_d, where, d_at);
+    rotate(10);
+    rotation_on = 1'b0;
+    wait_queues();
+    drain();
+    fires = stream_held(where, c_at - 4, d_at + 8);
+    if (first_event(PORT_FRAGMENT, s_lines[3], c_at) < 0 || first_event(PORT_FRAGMENT, s_lines[3], c_at) > d_at - 8) begin
+      precondition_failed(where, "the hits that point the bits at C's way came too late");
+    end
+    if (first_event(PORT_SPILL, victims[0][31:0], c_at) < 0 || first_event(PORT_SPILL, victims[0][31:0], c_at) > d_at) begin
+      precondition_failed(where, "C's victim did not leave before D's request");
+    end
+    check_spills(where, hash, start, victims);
+    release_fills();
+    fill_latency_min = 4;
+    fill_latency_max = 4;
+    model_finish(all_lines, spilled);
+    fill_latency_min = 8;
+    fill_latency_max = 40;
+    expect_delta(where, C_BANK_ERRORS, 0, 0, delta);
+    expect_delta(where, C_SPILLS, 2, 2, delta);
+    expect_delta(where, C_STALE, 0, 0, delta);
+    $display("directed %s: C at %0d, D at %0d, %0d fragments between, spills%s: %s", where, c_at, d_at, fires,
+             id_list(victims), errors == errors_before ? "ok" : "failed");
+  endtask
+
+  // A line with ready replays in the miss queue is locked against installs. G's replay waits in
+  // the replay register for a completion entry (cpl_ready low), so F's ready entry, in queue
+  // entry k, is the only thing that locks F's line. Opens into F's set then walk the bits round
+  // to F's way, and the last one must take the other way of the pair.
+  task automatic directed_locked_line(int k, logic [5:0] set_f, logic [5:0] set_g, logic [5:0] set_c);
+    string where;
+    logic [7:0] hash_f;
+    logic [7:0] hash_g;
+    logic [31:0] f_lines [4];
+    logic [31:0] g_lines [4];
+    logic [31:0] f_extra;
+    logic [31:0] g_extra;
+    logic [31:0] line_f;
+    logic [31:0] line_g;
+    logic [31:0] id;
+    logic [31:0] none [$];
+    logic [31:0] locked [$];
+    logic [31:0] all_lines [$];
+    logic [31:0] spilled [$];
+    logic [95:0] victims_f [$];
+    logic [95:0] victims_g [$];
+    logic [31:0] victim;
+    longint start;
+    longint held_from;
+    int errors_before;
+    int delta;
+    int turned;
+
+    hash_f = {set_f, 2'd0};
+    hash_g = {set_g, 2'd0};
+    where = $sformatf("line locked by queue entry %0d alone, set %h", k, hash_f);
+    errors_before = errors;
+    model_snapshot();
+    port_log.delete();
+    request_seen.delete();
+    start = cycle;
+    fill_latency_min = 8;
+    fill_latency_max = 8;
+
+    // G spilled from its set, and the victim of its fill
+    model_fill_set(hash_g, 64, g_lines);
+    line_g = g_lines[0];
+    g_extra = new_transfer(hash_g, 64, 64);
+    victim = case_install(g_extra, none);
+    victims_g.push_back({line_of(victim), victim});
+    issue(g_extra);
+    wait_queues();
+    step(QUIET_EDGES);
+    victim = case_peek(line_g, none);
+    victims_g.push_back({line_of(victim), victim});
+
+    // F spilled from its set
+    model_fill_set(hash_f, 64, f_lines);
+    line_f = f_lines[0];
+    f_extra = new_transfer(hash_f, 64, 64);
+    victim = case_install(f_extra, none);
+    victims_f.push_back({line_of(victim), victim});
+    issue(f_extra);
+    wait_queues();
+    drain();
+    if (!memory_line.exists(line_f) || !memory_line.exists(line_g)) begin
+      precondition_failed(where, $sformatf("%h and %h not both spilled", line_f, line_g));
+    end
+    for (int i = 0; i < 4; i++) begin
+      all_lines.push_back(f_lines[i]);
+      all_lines.push_back(g_lines[i]);
+    end
+    all_lines.push_back(f_extra);
+    all_lines.push_back(g_extra);
+
+    // misses into an empty queue: k of G, one of F in entry k, one more of G when k is 0
+    fill_hold = 1'b1;
+    for (int i = 0; i < k; i++) begin
+      push_rsp(line_g, 32'd1);
+      wait_queues();
+      step(4);
+    end
+    push_rsp(line_f, 32'd1);
+    wait_queues();
+    step(4);
+    if (k == 0) begin
+      push_rsp(line_g, 32'd1);
+      wait_queues();
+      step(4);
+    end
+    while (!fill_requested.exists(line_f) || !fill_requested.exists(line_g)) begin
+      if (cycle - start > 6000) begin
+        precondition_failed(where, "no fill requests for F and G");
+        break;
+      end
+      step();
+    end
+
+    // every completion entry of the bank held by cpl_ready low
+    cpl_ready_mode = 0;
+    for (int i = 0; i < CPL_CREDITS; i++) begin
+      id = new_transfer({6'(set_c + i), 2'd0}, 1, 1);
+      issue(id);
+      wait_queues();
+      step(2);
+      push_rsp(id, 32'd1);
+      wait_queues();
+      step(4);
+    end
+    step(QUIET_EDGES);
+    held_from = cycle;
+
+    // G's fill, whose first replay then waits in the replay register, then F's fill
+    release_fill_of(line_g);
+    wait_event(PORT_FILL, line_g, start, where, "the fill");
+    step(QUIET_EDGES);
+    release_fill_of(line_f);
+    wait_event(PORT_FILL, line_f, start, where, "the fill");
+    step(QUIET_EDGES);
+    victim = case_install(line_f, none);
+    victims_f.push_back({line_of(victim), victim});
+    if (case_way_of(line_f) < 2) begin
+      precondition_failed(where, $sformatf("F %h went into way %0d, expected way 2 or 3", line_f, case_way_of(line_f)));
+    end
+
+    // opens into F's set until the bits point at F's way
+    locked.push_back(line_f);
+    turned = 0;
+    for (int i = 0; i < 6 && turned == 0; i++) begin
+      id = new_transfer(hash_f, 8, 8);
+      all_lines.push_back(id);
+      if (case_peek(id, none) == line_f) begin
+        turned++;
+      end
+      victim = case_install(id, locked);
+      victims_f.push_back({line_of(victim), victim});
+      issue(id);
+      wait_queues();
+      step(QUIET_EDGES);
+    end
+    if (turned == 0) begin
+      precondition_failed(where, "no open pointed at F's way");
+    end
+    if (count_events(PORT_COMPLETION, line_f, start) != 0 || first_event(PORT_FILL, line_f, start) < held_from) begin
+      precondition_failed(where, "F completed, or its fill came before the completion entries were held");
+    end
+
+    cpl_ready_mode = 1;
+    drain();
+    foreach (all_lines[i]) begin
+      if (memory_line.exists(all_lines[i])) begin
+        spilled.push_back(all_lines[i]);
+      end
+    end
+    release_fills();
+    fill_latency_min = 4;
+    fill_latency_max = 4;
+    model_finish(all_lines, spilled);
+    fill_latency_min = 8;
+    fill_latency_max = 40;
+    check_spills(where, hash_f, start, victims_f);
+    check_spills(where, hash_g, start, victims_g);
+    expect_fill_requests(where, line_f, start, 1, 1);
+    expect_fill_requests(where, line_g, start, 1, 1);
+    expect_delta(where, C_BANK_ERRORS, 0, 0, delta);
+    expect_delta(where, C_STALE, 0, 0, delta);
+    $display("directed %s: F %h in way %0d, G %h, spills in F's set%s: %s", where, line_f, case_way_of(line_f), line_g,
+             id_list(victims_f), errors == errors_before ? "ok" : "failed");
+  endtask
+
+  // The same rule for a fill: F's fill installs into a full set whose victim way the tag write
+  // register holds for C, so the victim's tag must come from the register.
+  task automatic directed_bypass_fill(logic [5:0] set_s, logic [5:0] set_t);
+    string where;
+    logic [7:0] hash;
+    logic [31:0] s_lines [4];
+    logic [31:0] t_lines [3];
+    logic [31:0] open_e;
+    logic [31:0] open_c;
+    logic [31:0] line_f;
+    logic [31:0] none [$];
+    logic [31:0] all_lines [$];
+    logic [31:0] spilled [$];
+    logic [95:0] victims [$];
+    logic [31:0] victim;
+    longint start;
+    longint c_at;
+    longint fill_at;
+    int errors_before;
+    int delta;
+    int fires;
+
+    hash = {set_s, 2'd0};
+    where = $sformatf("fill whose victim the tag write register holds, set %h", hash);
+    errors_before = errors;
+    model_snapshot();
+    port_log.delete();
+    request_seen.delete();
+    start = cycle;
+    fill_latency_min = 8;
+    fill_latency_max = 8;
+    for (int i = 0; i < 3; i++) begin
+      t_lines[i] = new_transfer({6'(set_t + i), 2'd0}, 200, 200);
+      issue(t_lines[i]);
+      all_lines.push_back(t_lines[i]);
+    end
+    wait_queues();
+
+    // F spilled by a fifth open, and its miss waits for the held fill
+    model_fill_set(hash, 64, s_lines);
+    line_f = s_lines[0];
+    open_e = new_transfer(hash, 64, 64);
+    open_c = new_transfer(hash, 32, 32);
+    for (int i = 0; i < 4; i++) begin
+      all_lines.push_back(s_lines[i]);
+    end
+    all_lines.push_back(open_e);
+    all_lines.push_back(open_c);
+    victim = case_install(open_e, none);
+    if (victim != line_f) begin
+      precondition_failed(where, $sformatf("the fifth open evicts %h, not %h", victim, line_f));
+    end
+    victims.push_back({line_of(victim), victim});
+    issue(open_e);
+    wait_queues();
+    step(QUIET_EDGES);
+    fill_hold = 1'b1;
+    push_rsp(line_f, 32'd1);
+    wait_queues();
+    while (!fill_requested.exists(line_f)) begin
+      if (cycle - start > 4000) begin
+        precondition_failed(where, $sformatf("no fill request for %h", line_f));
+        break;
+      end
+      step();
+    end
+    step(QUIET_EDGES);
+
+    // C evicts while lookups of other sets keep every tag macro busy, then two hits point the
+    // bits back at C's way
+    rotation_start();
+    for (int i = 0; i < 3; i++) begin
+      rotation_add(t_lines[i], 60);
+    end
+    rotate(6);
+    victim = case_install(open_c, none);
+    victims.push_back({line_of(victim), victim});
+    issue(open_c);
+    rotate_until_request(open_c, where, c_at);
+    rotate(8);
+    rotation_add(s_lines[3], 1);
+    rotation_add(open_e, 1);
+    case_touch(case_way_of(s_lines[3]));
+    case_touch(case_way_of(open_e));
+    rotate(12);
+    victim = case_install(line_f, none);
+    if (victim != open_c) begin
+      precondition_failed(where, $sformatf("F's victim is %h, not C %h", victim, open_c));
+    end
+    victims.push_back({line_of(victim), victim});
+    release_fill_of(line_f);
+    while (first_event(PORT_FILL, line_f, start) < 0) begin
+      if (cycle - c_at > 400) begin
+        precondition_failed(where, $sformatf("fill of %h never accepted", line_f));
+        break;
+      end
+      rotate(1);
+    end
+    fill_at = first_event(PORT_FILL, line_f, start);
+    rotate(12);
+    rotation_on = 1'b0;
+    wait_queues();
+    drain();
+    fires = stream_held(where, c_at - 4, fill_at + 8);
+    if (first_event(PORT_FRAGMENT, open_e, c_at) < 0 || first_event(PORT_FRAGMENT, open_e, c_at) > fill_at - 6) begin
+      precondition_failed(where, "the hits that point the bits at C's way came too late");
+    end
+    check_spills(where, hash, start, victims);
+    foreach (all_lines[i]) begin
+      if (memory_line.exists(all_lines[i])) begin
+        spilled.push_back(all_lines[i]);
+      end
+    end
+    all_lines.push_back(line_f);
+    release_fills();
+    fill_latency_min = 4;
+    fill_latency_max = 4;
+    model_finish(all_lines, spilled);
+    fill_latency_min = 8;
+    fill_latency_max = 40;
+    expect_delta(where, C_BANK_ERRORS, 0, 0, delta);
+    expect_delta(where, C_SPILLS, 3, 3, delta);
+    expect_delta(where, C_STALE, 0, 0, delta);
+    $display("directed %s: C at %0d, fill of F %h at %0d, %0d fragments between, spills%s: %s", where, c_at, line_f, fill_at,
+             fires, id_list(victims), errors == errors_before ? "ok" : "failed");
+  endtask
+
+  task automatic test_directed();
+    port_log_on = 1'b1;
+    directed_kept_stale(0, 6'd40);
+    directed_kept_stale(1, 6'd40);
+    directed_early_fill(6'd44, 6'd45);
+    directed_bypass(6'd48, 6'd49);
+    directed_bypass_fill(6'd48, 6'd49);
+    for (int k = 0; k < 4; k++) begin
+      directed_locked_line(k, 6'(52 + k), 6'd60, 6'd32);
+    end
+    directed_replacement(0, 2);
+    directed_replacement(2, 2);
+    port_log_on = 1'b0;
+    check_counters("directed bank cases");
+  endtask
+
   task automatic test_model();
     int offsets [8];
     int delays [3];
@@ -4167,6 +4968,7 @@ module rcc_tb;
     end
     port_log_on = 1'b0;
     check_counters("model cases");
+    test_directed();
   endtask
 
   // main sequence
