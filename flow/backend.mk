@@ -10,14 +10,15 @@ KLAYOUT ?= klayout
 BACKEND_LEVELS = rcc_bank rcc_reqtab
 
 # A level whose routed database needs repair names eco here, and final then starts from eco.odb.
-ROUTED_rcc_bank ?= route
-ROUTED_rcc_reqtab ?= route
+ROUTED_rcc_bank ?= eco
+ROUTED_rcc_reqtab ?= eco
 
+# Only the stages after routing depend on which routed database final starts from.
 # $(1): level, $(2): stage, $(3): stage before
 define backend_stage
 $(BUILD)/$(1)/$(2).sha: $(BUILD)/$(1)/$(3).sha FORCE
-	@$(BACKEND_STAMP) $$@ "$(SIGNOFF_MODE) $(ROUTED_$(1))" $(BUILD)/$(1)/$(3).sha $(BACKEND_SCRIPTS) flow/$(1)/settings.tcl \
-	  flow/scripts/$(2).tcl constraints/$(1).sdc
+	@$(BACKEND_STAMP) $$@ "$(SIGNOFF_MODE) $(if $(filter eco final,$(2)),$(ROUTED_$(1)),route)" $(BUILD)/$(1)/$(3).sha \
+	  $(BACKEND_SCRIPTS) flow/$(1)/settings.tcl flow/scripts/$(2).tcl constraints/$(1).sdc
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha | $(BUILD)/$(1)/$(3).odb
 	LEVEL=$(1) STAGE=$(2) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(BACKEND_PLATFORM) FINAL_SOURCE=$(ROUTED_$(1)) \

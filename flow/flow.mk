@@ -73,7 +73,8 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha | $(BUILD)/$(1)/$(3).$(if $(filte
 	@grep -h "^result " $(BUILD)/$(1)/logs/$(2).log || true
 endef
 
-PARTITION_VIEWS = $(BUILD)/rcc_bank/views.sha $(BUILD)/rcc_reqtab/views.sha
+# The top's outline and placement follow the partitions' abstracts. Their timing views are read at each stage.
+PARTITION_VIEWS = $(BUILD)/rcc_bank/views/rcc_bank.lef $(BUILD)/rcc_reqtab/views/rcc_reqtab.lef
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),floorplan,synth,flow/$(level)/floorplan.tcl $(if $(filter rcc_top,$(level)),$(PARTITION_VIEWS) flow/rcc_top/outline.tcl))))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),pdn,floorplan,flow/$(level)/pdn.tcl)))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),scan,pdn,)))

@@ -39,7 +39,7 @@ set y [expr {$core_margin + round(($y - $core_margin) / 0.27) * 0.27}]
 foreach inst $buffers {
   place_memory $inst $x $y R0
   keep_pin_side_free $inst 5.0
-  set y [expr {$y + $buffer_height}]
+  set y [expr {$y + ceil($buffer_height / 0.27) * 0.27}]
 }
 
 # pins

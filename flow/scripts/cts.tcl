@@ -88,7 +88,19 @@ foreach pair $memory_pins {
   lassign $pair iterm net
   dict lappend memories [[$iterm getInst] getName] $iterm
 }
-# A memory clock pin loads 25 fF, as much as forty registers, so its buffer is the tree's largest.
+# A memory clock pin loads 25 fF, as much as forty registers, so its buffer is the tree's largest. Its
+# current is the largest of any cell, so it stands under the nearest vertical supply strap, where the rails
+# have the shortest way up to the grid.
+set straps {}
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach wire [$swire getWires] {
+    if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} continue
+    if {[$wire getDY] > [$wire getDX]} {
+      lappend straps [expr {([$wire xMin] + [$wire xMax]) / 2}]
+    }
+  }
+}
+puts "result cts vertical_supply_straps [llength $straps]"
 # Reach is 40 um, and each um beyond the nearest leaf counts as 0.5 ps.
 set memory_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set units [[ord::get_db_block] getDbUnitsPerMicron]
@@ -125,7 +137,26 @@ dict for {name iterms} $memories {
   foreach iterm $iterms {
     $iterm connect $net
   }
-  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  set strap_x $x
+  foreach strap $straps {
+    set covered 0
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      if {$strap >= [$box xMin] && $strap <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        set covered 1
+      }
+    }
+    if {$covered} continue
+    if {$strap_x == $x || abs($strap - $x) < abs($strap_x - $x)} {
+      set strap_x $strap
+    }
+  }
+  if {abs($strap_x - $x) > 6.0 * $units} {
+    set strap_x $x
+  }
+  set buffer_width [$memory_buffer getWidth]
+  $buffer setLocation [expr {int($strap_x - $buffer_width / 2)}] [expr {int($y)}]
   $buffer setPlacementStatus PLACED
   puts [format "cts: %s on %s through clkbuf_memory_%d, feed %.1f ps" $name [$best getName] $index $best_arrival]
   incr index

@@ -21,7 +21,8 @@ report_slack eco_before
 report_corner_slack eco_before
 
 # repair
-# Cells that stay put are locked, so that legalisation moves only new and resized ones.
+# Cells that stay put are locked, so that legalisation moves only new and resized ones. Setup is repaired
+# only where the extracted timing misses, and hold by delay cells in front of the endpoints that miss.
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
@@ -29,12 +30,11 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-global_route -start_incremental
 remove_dangling_cells
-repair_test_nets
-repair_timing -setup -repair_tns 100
+if {[sta::worst_slack -max] < 0} {
+  repair_timing -setup -repair_tns 100 -setup_margin 5
+}
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 repair_hold_endpoints 10 ""
 set_dont_use {HB*xp67_ASAP7*}
 detailed_placement
@@ -43,27 +43,27 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
-
-# nets whose pins changed or moved lose their wires
-set touched 0
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr touched
-    }
+  incr changed
+}
+puts "result eco changed_cells $changed"
+
+# route again
+# The detailed router cannot read its own routed wires back in a new session (checkConnectivity breaks on
+# nets that were never touched), so every signal wire is taken off and the changed design is routed anew.
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
   }
 }
-puts "result eco rerouted_nets $touched"
-global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
-
-detailed_route -output_drc $build/reports/eco_drc.rpt \
-  -droute_end_iter 64 -verbose 1
+pin_access
+global_route -congestion_report_file $build/reports/eco_congestion.rpt
+detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
 set markers 0
 if {[file exists $build/reports/eco_drc.rpt]} {
   set handle [open $build/reports/eco_drc.rpt]
