@@ -84,6 +84,34 @@ module rcc_top_spill_buffer
   // buffer credit back when the entry leaves.
   assign write_high = {{(64 - HIGH_W - 2){1'b0}}, grant_index, write_entry[SPILL_W-1:64]};
 
+  // write register
+  // The staging buffers spread along the east strip, so the selected entry is registered before it
+  // crosses to the macros. The entry still counts against its bank's buffer credits while it waits.
+  logic        write_valid;
+  logic [63:0] write_low_data;
+  logic [63:0] write_high_data;
+  logic        write_clk;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= write_enable;
+    end
+  end
+
+  rcc_clock_gate u_write_gate (
+    .clk(clk),
+    .enable(write_enable),
+    .test_enable(test_mode),
+    .gated_clk(write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_low_data <= write_entry[63:0];
+    write_high_data <= write_high;
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       last_grant <= 2'd3;
@@ -93,6 +121,8 @@ module rcc_top_spill_buffer
       bank_spill_credit <= stage_pop;
       if (write_enable) begin
         last_grant <= grant_index;
+      end
+      if (write_valid) begin
         write_pointer <= write_pointer + 1'b1;
       end
     end
@@ -104,9 +134,9 @@ module rcc_top_spill_buffer
     .read_enable(read_enable),
     .read_address(read_pointer),
     .read_data(read_low),
-    .write_enable(write_enable),
+    .write_enable(write_valid),
     .write_address(write_pointer),
-    .write_data(write_entry[63:0])
+    .write_data(write_low_data)
   );
 
   rcc_sram_2p_64x64 u_sram_high (
@@ -114,9 +144,9 @@ module rcc_top_spill_buffer
     .read_enable(read_enable),
     .read_address(read_pointer),
     .read_data(read_high),
-    .write_enable(write_enable),
+    .write_enable(write_valid),
     .write_address(write_pointer),
-    .write_data(write_high)
+    .write_data(write_high_data)
   );
 
   // The macro output holds the next word while the output register is full, and is read
@@ -133,7 +163,7 @@ module rcc_top_spill_buffer
       if (read_enable) begin
         read_pointer <= read_pointer + 1'b1;
       end
-      stored <= stored + (POINTER_W + 1)'(write_enable) - (POINTER_W + 1)'(read_enable);
+      stored <= stored + (POINTER_W + 1)'(write_valid) - (POINTER_W + 1)'(read_enable);
       prefetch_valid <= read_enable || (prefetch_valid && !advance);
     end
   end
@@ -147,16 +177,19 @@ module rcc_top_spill_buffer
     end
   end
 
+  // the gate opens for a prefetched word, and spill_ready only selects whether it loads
   rcc_clock_gate u_clock_gate (
     .clk(clk),
-    .enable(advance),
+    .enable(prefetch_valid),
     .test_enable(test_mode),
     .gated_clk(output_clk)
   );
 
   always_ff @(posedge output_clk) begin
-    spill_data <= {{(128 - SPILL_W){1'b0}}, read_high[HIGH_W-1:0], read_low};
-    spill_bank <= read_high[HIGH_W +: 2];
+    if (advance) begin
+      spill_data <= {{(128 - SPILL_W){1'b0}}, read_high[HIGH_W-1:0], read_low};
+      spill_bank <= read_high[HIGH_W +: 2];
+    end
   end
 
   always_ff @(posedge clk) begin

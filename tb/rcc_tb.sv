@@ -22,6 +22,9 @@ module rcc_tb;
   localparam int QUIET_EDGES = 16;
   localparam int PRESSURE_EDGES = 100;
   localparam int BEYOND_CHECK_EDGES = 64;
+  // The interface specification gives no latency for spills and fill requests, so a check that
+  // counts them waits for them up to this many edges.
+  localparam int SPILL_WAIT_EDGES = 64;
 
   // counter order follows the register map
   localparam int C_REQUESTS = 0;
@@ -2513,6 +2516,7 @@ module rcc_tb;
     int slot;
     logic [7:0] hash;
     int stream;
+    longint missed_at;
 
     // the fill of a spilled line against a stream of its fragments, at each offset
     stream = 8;
@@ -2525,7 +2529,11 @@ module rcc_tb;
         fill_hold = 1'b1;
         push_planned_fragment(slot);
         wait_queues();
+        missed_at = cycle;
         step(30);
+        while (!fill_requested.exists(current) && cycle - missed_at < SPILL_WAIT_EDGES) begin
+          step();
+        end
         if (!fill_requested.exists(current)) begin
           fail($sformatf("no fill request for spilled line %h", current));
         end
@@ -3405,6 +3413,24 @@ module rcc_tb;
     return text;
   endfunction
 
+  function automatic int set_spills(logic [7:0] hash, longint from);
+    int total;
+    total = 0;
+    foreach (port_log[i]) begin
+      if (port_log[i].kind == PORT_SPILL && id_hash(port_log[i].data[31:0]) == hash && port_log[i].cycle >= from) begin
+        total++;
+      end
+    end
+    return total;
+  endfunction
+
+  // the stream goes on while the spills of the set leave
+  task automatic rotate_until_spills(logic [7:0] hash, longint from, int count, longint deadline);
+    while (set_spills(hash, from) < count && cycle < deadline) begin
+      rotate(1);
+    end
+  endtask
+
   // every spill of the set since the start of the case, against the victims of the replacement rule
   function automatic void check_spills(string where, logic [7:0] hash, longint from, logic [95:0] expected [$]);
     logic [95:0] seen [$];
@@ -3883,6 +3909,7 @@ module rcc_tb;
       c_at = request_seen.exists(open_c) ? request_seen[open_c] : -1;
     end
     rotate(12);
+    rotate_until_spills(hash, c_at, 2, d_at + SPILL_WAIT_EDGES);
 
     // preconditions at the ports
     if (d_at - c_at - 1 != 64'(gap)) begin
@@ -4599,6 +4626,7 @@ module rcc_tb;
     case_touch(case_way_of(s_lines[1]));
     case_touch(case_way_of(s_lines[3]));
     rotate(12);
+    rotate_until_spills(hash, c_at, 1, c_at + SPILL_WAIT_EDGES);
     victim = case_install(open_d, none);
     if (victim != open_c) begin
       precondition_failed(where, $sformatf("D's victim is %h, not C %h", victim, open_c));
@@ -4924,6 +4952,260 @@ module rcc_tb;
              fires, id_list(victims), errors == errors_before ? "ok" : "failed");
   endtask
 
+  // A fill into a full set whose victim way the tag write register holds for another set leaves
+  // its slot empty, and an open ready in that slot still waits for the fill. C's open leaves its
+  // tag in the register for way 2 of set T (held) or way 0 (not held), F's fill evicts way 2 of
+  // its set, and O's open evicts way 1 of a third set. The order of F's and O's victims on the
+  // spill port must then be the same with and without the register on F's way, offset by offset.
+  task automatic fill_bubble_run(int bank, logic [5:0] base, bit held, int offset, output longint delta, output int fill_first);
+    string where;
+    logic [7:0] hash_f;
+    logic [7:0] hash_t;
+    logic [7:0] hash_o;
+    logic [31:0] stream_lines [3];
+    logic [31:0] f_lines [4];
+    logic [31:0] t_lines [4];
+    logic [31:0] o_lines [4];
+    logic [31:0] line_f;
+    logic [31:0] open_e;
+    logic [31:0] open_c;
+    logic [31:0] open_o;
+    logic [31:0] victim_f;
+    logic [31:0] victim_t;
+    logic [31:0] victim_o;
+    logic [31:0] none [$];
+    logic [31:0] all_lines [$];
+    logic [31:0] spilled [$];
+    logic [95:0] victims_f [$];
+    logic [95:0] victims_t [$];
+    logic [95:0] victims_o [$];
+    logic [31:0] victim;
+    longint start;
+    longint c_at;
+    longint fill_at;
+    longint open_at;
+    longint f_spill_at;
+    longint o_spill_at;
+    int way_f;
+    int way_t;
+    int way_o;
+    int errors_before;
+    int delta_count;
+    int fires;
+
+    hash_f = {base, 2'(bank)};
+    hash_t = {6'(base + 1), 2'(bank)};
+    hash_o = {6'(base + 2), 2'(bank)};
+    where = $sformatf("fill and open at one slot, bank %0d, register %s F's victim way, offset %0d", bank,
+                      held ? "on" : "off", offset);
+    errors_before = errors;
+    delta = 0;
+    fill_first = -1;
+    model_snapshot();
+    port_log.delete();
+    request_seen.delete();
+    start = cycle;
+    fill_latency_min = 8;
+    fill_latency_max = 8;
+    for (int i = 0; i < 3; i++) begin
+      stream_lines[i] = new_transfer({6'(base + 3 + i), 2'(bank)}, 200, 200);
+      issue(stream_lines[i]);
+      all_lines.push_back(stream_lines[i]);
+    end
+    wait_queues();
+
+    // F spilled by a fifth open, its miss waits for the held fill
+    model_fill_set(hash_f, 64, f_lines);
+    line_f = f_lines[0];
+    open_e = new_transfer(hash_f, 64, 64);
+    victim = case_install(open_e, none);
+    if (victim != line_f) begin
+      precondition_failed(where, $sformatf("the fifth open evicts %h, not %h", victim, line_f));
+    end
+    victims_f.push_back({line_of(victim), victim});
+    victim_f = case_peek(line_f, none);
+    way_f = case_way_of(victim_f);
+    victims_f.push_back({line_of(victim_f), victim_f});
+    issue(open_e);
+    wait_queues();
+    step(QUIET_EDGES);
+    fill_hold = 1'b1;
+    push_rsp(line_f, 32'd1);
+    wait_queues();
+    while (!fill_requested.exists(line_f)) begin
+      if (cycle - start > 4000) begin
+        precondition_failed(where, $sformatf("no fill request for %h", line_f));
+        break;
+      end
+      step();
+    end
+    step(QUIET_EDGES);
+
+    // a hit on way 0 of T points its bits at way 2
+    model_fill_set(hash_t, 64, t_lines);
+    if (held) begin
+      push_rsp(t_lines[0], 32'd1);
+      wait_queues();
+      step(QUIET_EDGES);
+      case_touch(case_way_of(t_lines[0]));
+    end
+    open_c = new_transfer(hash_t, 32, 32);
+    victim_t = case_peek(open_c, none);
+    way_t = case_way_of(victim_t);
+    victims_t.push_back({line_of(victim_t), victim_t});
+
+    // hits on ways 0 and 2 of O's set point its bits at way 1
+    model_fill_set(hash_o, 64, o_lines);
+    for (int i = 0; i < 4; i += 2) begin
+      push_rsp(o_lines[i], 32'd1);
+      wait_queues();
+      step(QUIET_EDGES);
+      case_touch(case_way_of(o_lines[i]));
+    end
+    open_o = new_transfer(hash_o, 32, 32);
+    victim_o = case_peek(open_o, none);
+    way_o = case_way_of(victim_o);
+    victims_o.push_back({line_of(victim_o), victim_o});
+    if ((way_t == way_f) != held || way_o == way_f || way_o == way_t) begin
+      precondition_failed(where, $sformatf("victim ways %0d of F, %0d of C and %0d of O", way_f, way_t, way_o));
+    end
+    for (int i = 0; i < 4; i++) begin
+      all_lines.push_back(f_lines[i]);
+      all_lines.push_back(t_lines[i]);
+      all_lines.push_back(o_lines[i]);
+    end
+    all_lines.push_back(open_e);
+    all_lines.push_back(open_c);
+    all_lines.push_back(open_o);
+
+    // lookups of three lines of other sets in turn read every tag macro in every slot, so C's tag
+    // stays in the register until F's fill
+    rotation_start();
+    for (int i = 0; i < 3; i++) begin
+      rotation_add(stream_lines[i], 60);
+    end
+    rotate(6);
+    issue(open_c);
+    rotate_until_request(open_c, where, c_at);
+    rotate(8);
+    rotate_until_spills(hash_t, c_at, 1, c_at + SPILL_WAIT_EDGES);
+    rotate(4);
+    if (offset < 0) begin
+      issue(open_o);
+      rotate(-offset);
+      release_fill_of(line_f);
+    end else begin
+      release_fill_of(line_f);
+      rotate(offset);
+      issue(open_o);
+    end
+    while (first_event(PORT_FILL, line_f, start) < 0 || !request_seen.exists(open_o)) begin
+      if (cycle - c_at > 400) begin
+        precondition_failed(where, $sformatf("fill of %h or request of %h never accepted", line_f, open_o));
+        break;
+      end
+      rotate(1);
+    end
+    fill_at = first_event(PORT_FILL, line_f, start);
+    open_at = request_seen.exists(open_o) ? request_seen[open_o] : -1;
+    delta = open_at - fill_at;
+    rotate(12);
+    rotate_until_spills(hash_f, fill_at, 1, fill_at + SPILL_WAIT_EDGES);
+    rotate_until_spills(hash_o, open_at, 1, open_at + SPILL_WAIT_EDGES);
+    rotation_on = 1'b0;
+    wait_queues();
+    drain();
+
+    // preconditions at the ports
+    fires = stream_held(where, c_at - 4, (fill_at > open_at ? fill_at : open_at) + 8);
+    if (first_event(PORT_SPILL, victim_t, c_at) < 0 || first_event(PORT_SPILL, victim_t, c_at) > fill_at) begin
+      precondition_failed(where, "C's victim did not leave before F's fill");
+    end
+    f_spill_at = first_event(PORT_SPILL, victim_f, fill_at);
+    o_spill_at = first_event(PORT_SPILL, victim_o, open_at);
+    if (f_spill_at < 0 || o_spill_at < 0) begin
+      precondition_failed(where, $sformatf("victims %h of F and %h of O not both spilled", victim_f, victim_o));
+    end else begin
+      fill_first = f_spill_at < o_spill_at ? 1 : 0;
+    end
+
+    check_spills(where, hash_f, start, victims_f);
+    check_spills(where, hash_t, start, victims_t);
+    check_spills(where, hash_o, start, victims_o);
+    foreach (all_lines[i]) begin
+      if (memory_line.exists(all_lines[i])) begin
+        spilled.push_back(all_lines[i]);
+      end
+    end
+    release_fills();
+    fill_latency_min = 4;
+    fill_latency_max = 4;
+    model_finish(all_lines, spilled);
+    fill_latency_min = 8;
+    fill_latency_max = 40;
+    expect_delta(where, C_BANK_ERRORS, 0, 0, delta_count);
+    expect_delta(where, C_SPILLS, 4, 4, delta_count);
+    expect_delta(where, C_STALE, 0, 0, delta_count);
+    if (errors != errors_before) begin
+      $display("directed %s: C at %0d, fill of F at %0d, O at %0d, %0d fragments, spills of F's victim at %0d and O's at %0d: failed",
+               where, c_at, fill_at, open_at, fires, f_spill_at, o_spill_at);
+    end
+  endtask
+
+  task automatic directed_fill_bubble(int bank, logic [5:0] base);
+    string where;
+    int order_off [longint];
+    int order_on [longint];
+    longint delta;
+    int fill_first;
+    int compared;
+    bit open_first_seen;
+    bit fill_first_seen;
+    string text;
+
+    where = $sformatf("fill and open at one slot, bank %0d", bank);
+    for (int offset = -4; offset <= 3; offset++) begin
+      for (int held = 0; held < 2; held++) begin
+        fill_bubble_run(bank, base, 1'(held), offset, delta, fill_first);
+        if (fill_first >= 0) begin
+          if (held != 0) begin
+            order_on[delta] = fill_first;
+          end else begin
+            order_off[delta] = fill_first;
+          end
+        end
+      end
+    end
+
+    compared = 0;
+    open_first_seen = 1'b0;
+    fill_first_seen = 1'b0;
+    text = "";
+    for (longint d = -16; d <= 16; d++) begin
+      if (!order_off.exists(d)) begin
+        continue;
+      end
+      if (order_off[d] != 0) begin
+        fill_first_seen = 1'b1;
+      end else begin
+        open_first_seen = 1'b1;
+      end
+      if (!order_on.exists(d)) begin
+        continue;
+      end
+      compared++;
+      text = {text, $sformatf(" %0d:%s", d, order_on[d] != 0 ? "F" : "O")};
+      if (order_on[d] != order_off[d]) begin
+        fail($sformatf("%s: with O's request %0d cycles after F's fill, %s's victim left first with the register on F's victim way and %s's without",
+                       where, d, order_on[d] != 0 ? "F" : "O", order_off[d] != 0 ? "F" : "O"));
+      end
+    end
+    if (!open_first_seen || !fill_first_seen || compared < 4) begin
+      precondition_failed(where, $sformatf("the offsets do not span the slot where F and O meet (%0d compared,%s)", compared, text));
+    end
+    $display("directed %s: first victim by request offset%s", where, text);
+  endtask
+
   task automatic test_directed();
     port_log_on = 1'b1;
     directed_kept_stale(0, 6'd40);
@@ -4933,6 +5215,9 @@ module rcc_tb;
     directed_bypass_fill(6'd48, 6'd49);
     for (int k = 0; k < 4; k++) begin
       directed_locked_line(k, 6'(52 + k), 6'd60, 6'd32);
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      directed_fill_bubble(bank, 6'd0);
     end
     directed_replacement(0, 2);
     directed_replacement(2, 2);
