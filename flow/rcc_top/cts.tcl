@@ -327,18 +327,35 @@ dict for {name sinks} $tap_sinks {
 # common delay
 # The trunk takes as many stages as bring the latest partition pin near its target. The other pins get the
 # delay that they still lack once the taps are done.
-set partition_target 320.0
+# Each partition pin is clocked so that the partition's own mean insertion, from its final stage, brings its
+# registers to the top registers' target.
+set register_target 520.0
+proc partition_insertion {name} {
+  set log [file dirname $::build]/$name/logs/final.log
+  set handle [open $log]
+  set text [read $handle]
+  close $handle
+  if {![regexp {result final slow insertion_mean_ps ([0-9.]+)} $text -> mean]} {
+    error "cts: no insertion of $name in $log"
+  }
+  return $mean
+}
+set pin_targets {}
+foreach {leaf pin} $leaves {
+  set partition [[[$block findInst [lindex [split $pin /] 0]] getMaster] getName]
+  dict set pin_targets $pin [expr {$register_target - [partition_insertion $partition]}]
+  puts [format "cts: %s target %.1f ps" $pin [dict get $pin_targets $pin]]
+}
 set stage_delay 20.0
 set trunk_stages [expr {max(2, int(ceil($trunk_length / 60.0)))}]
 build_trunk $trunk_stages
 for {set round 0} {$round < 6} {incr round} {
   estimate_parasitics -placement
-  set latest 0.0
+  set missing 1e9
   foreach {leaf pin} $leaves {
-    set latest [expr {max($latest, [arrival_ps $pin slow])}]
+    set missing [expr {min($missing, [dict get $pin_targets $pin] - [arrival_ps $pin slow])}]
   }
-  puts [format "cts: trunk of %d stages, latest partition pin %.1f ps" $trunk_stages $latest]
-  set missing [expr {$partition_target - $latest}]
+  puts [format "cts: trunk of %d stages, nearest partition pin %.1f ps short of its target" $trunk_stages $missing]
   if {$missing < 2 * $stage_delay} break
   incr trunk_stages [expr {int($missing / $stage_delay) - 1}]
   build_trunk $trunk_stages
@@ -432,7 +449,6 @@ dict for {name iterms} $memory_groups {
 
 # tap delays
 # Each tap is brought to the target mean of the registers behind it, through its clock gates for a gate tap.
-set register_target 520.0
 proc registers_behind {net} {
   global register_pins
   set pins {}
@@ -553,7 +569,7 @@ if {$changed} {
 # partition pins
 set leaf_targets {}
 foreach {leaf pin} $leaves {
-  lappend leaf_targets $leaf [list $pin] $partition_target
+  lappend leaf_targets $leaf [list $pin] [dict get $pin_targets $pin]
 }
 calibrate $leaf_targets
 
@@ -564,7 +580,7 @@ foreach {leaf pin} $leaves {
   foreach master {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} {
     $leaf swapMaster [$db findMaster $master]
     estimate_parasitics -placement
-    set here [expr {abs([arrival_ps [list $pin] slow] - $partition_target)}]
+    set here [expr {abs([arrival_ps [list $pin] slow] - [dict get $pin_targets $pin])}]
     if {$here < $error} {
       set error $here
       set best $master
@@ -640,9 +656,9 @@ check_placement -verbose
 # scan chains in tree order
 # The chains were stitched by location before the tree, so neighbours often hung on different gated branches
 # and shift hold took thousands of delay cells. Each chain is stitched again branch by branch (a clock gate
-# or a register tap), a leaf net at a time and by location within it. Branches and leaves go from the
-# latest to the earliest fast-corner arrival, so that a register never launches ahead of the next one's
-# capture edge by a whole branch. The last register stays last, so scan_out keeps its source.
+# or a register tap), a leaf net at a time and by location within it. Branches go from the latest to the
+# earliest mean arrival at the fast corner, so that no register launches a branch's delay ahead of the next
+# one's capture edge. The last register stays last, so scan_out keeps its source.
 proc scan_successor {net} {
   set front [list $net]
   while {[llength $front]} {
@@ -715,15 +731,36 @@ foreach port_index $scan_ports {
   set ranked {}
   dict for {branch items} $branches {
     set mean [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 1}]] / [llength $items]}]
-    lappend ranked [list $branch $mean [lsort -real -decreasing -index 1 $items]]
+    lappend ranked [list $branch $mean $items]
   }
 
-  # nearest register next within a leaf
+  # nearest leaf next within a branch, nearest register next within a leaf
   lassign [[$first getInst] getLocation] x y
   set order {}
   foreach entry [lsort -real -decreasing -index 1 $ranked] {
-    foreach item [lindex $entry 2] {
-      set flops [dict get $leaf_flops [lindex $item 0]]
+    set leaves_left [lmap item [lindex $entry 2] {lindex $item 0}]
+    while {[llength $leaves_left]} {
+      set best 0
+      set distance 1e18
+      set index 0
+      foreach leaf $leaves_left {
+        set flops [dict get $leaf_flops $leaf]
+        set center_x 0.0
+        set center_y 0.0
+        foreach inst $flops {
+          lassign [$inst getLocation] flop_x flop_y
+          set center_x [expr {$center_x + double($flop_x) / [llength $flops]}]
+          set center_y [expr {$center_y + double($flop_y) / [llength $flops]}]
+        }
+        set here [expr {abs($center_x - $x) + abs($center_y - $y)}]
+        if {$here < $distance} {
+          set distance $here
+          set best $index
+        }
+        incr index
+      }
+      set flops [dict get $leaf_flops [lindex $leaves_left $best]]
+      set leaves_left [lreplace $leaves_left $best $best]
       while {[llength $flops]} {
         set best 0
         set distance 1e18

@@ -34,6 +34,12 @@ pin_access
 global_route -congestion_report_file $build/reports/route_congestion.rpt -verbose
 
 # repair on global-route parasitics
+# The constraints are read again on the routed wires, so that the port budgets count from the register
+# nearest the mean arrival of this tree rather than of the unwired one that open_design read them on.
+estimate_parasitics -global_routing
+read_sdc constraints/$level.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
 estimate_parasitics -global_routing
 report_slack groute_before
 report_corner_slack groute_before

@@ -30,14 +30,19 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+global_route -start_incremental
 remove_dangling_cells
+# Resizing needs the router's incremental mode, or its callbacks crash (addDirtyNet). Buffer removal
+# estimates its wires from a global route, which this session has not got, and crashes
+# (getPinGridPositions), so repair only resizes and adds.
 if {[sta::worst_slack -max] < 0} {
-  repair_timing -setup -repair_tns 100 -setup_margin 5
+  repair_timing -setup -repair_tns 100 -setup_margin 5 -skip_buffer_removal
 }
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 repair_hold_endpoints 10 ""
 set_dont_use {HB*xp67_ASAP7*}
 detailed_placement
+global_route -end_incremental
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED

@@ -24,6 +24,9 @@ write_spef $build/final.spef
 foreach corner $corners {
   read_spef -corner $corner $build/final.spef
 }
+# the port budgets count from the mean clock arrival, which is known only on the extracted wires
+read_sdc constraints/$level.sdc
+source $platform/setRC.tcl
 
 report_figures final
 report_hold_buffers final
