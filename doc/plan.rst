@@ -771,10 +771,12 @@ Floorplan
 
 Each partition keeps the height that the top is built around and takes its
 width from its synthesized cell area, with scan flops in place of plain ones,
-grown by 12% for repair, hold buffers and the clock tree. The utilization
-targets count cells and macros together. ``flow/scripts/floorplan.tcl``
-computes the outline, and the figures below are those of the current build
-(bank_placed_2, reqtab_placed_2, top_placed_3).
+grown for repair, hold buffers and the clock tree (22% in the bank, 18% in the
+request table, from the growth measured between placement and the final stage
+in bank_route_1 and reqtab_route_2). The utilization targets count cells and
+macros together. ``flow/scripts/floorplan.tcl`` computes the outline, and the
+figures below are those of the current build (bank_route_3, reqtab_route_4,
+top_placed_5).
 
 .. list-table::
    :header-rows: 1
@@ -786,38 +788,37 @@ computes the outline, and the figures below are those of the current build
      - core area (um²)
      - core outline (um)
    * - rcc_bank
-     - 3,455.2 x 1.12 = 3,869.8
+     - 3,748.9 x 1.22 = 4,573.7
      - 4 x 87.8 + 2 x 280.9 = 912.9
      - 54%
-     - 4,782.7 / 0.54 = 8,857
-     - 201.3 x 44.0
+     - 5,486.6 / 0.54 = 10,160
+     - 189.2 x 53.7
    * - rcc_reqtab
-     - 1,894.1 x 1.12 = 2,121.4
+     - 1,894.1 x 1.18 = 2,235.0
      - 8 x 280.9 = 2,247.2
      - 52%
-     - 4,368.6 / 0.52 = 8,401
-     - 59.4 x 142.0
+     - 4,482.2 / 0.52 = 8,620
+     - 53.6 x 161.5
    * - rcc_top
-     - 2,529.9
+     - 2,708.5
      - 2 x 234.1 = 468.2
      -
      -
-     - 544.5 x 144.5
+     - 514.5 x 163.9
 
 Widths are rounded up to the 0.216 um site and heights to the 0.27 um row, and
-every level has a margin of 1.08 um around its core. The bank's core is 44.01
-um tall (163 rows) and its die 46.17 um. At the first synthesis, with
-``MISS_DEPTH`` = 16, the same rule gave a bank of 173.0 x 44.0 um
-(bank_placed_1). The request table spans the top's full core height less one
-row, 2 x (44.01 + 2.16) + 12 + 2 x 20 - 2.16 - 0.27 = 141.9 um before
+every level has a margin of 1.08 um around its core. The bank's core is 53.73
+um tall (199 rows) and its die 55.89 um. The height was raised from 44.01 um
+when the bank grew past 200 um in width, which had made the top 3.7 times as
+wide as tall. The request table spans the top's full core height less one
+row, 2 x (53.73 + 2.16) + 12 + 2 x 20 - 2.16 - 0.27 = 161.4 um before
 rounding, because the top places macros on a 48 nm grid that can lift it by
 up to 0.048 um.
 
 The top's outline follows from the partitions' views. Its core is
-20 + 2 x 46.17 + 12 + 20 = 144.34 um tall, rounded to 144.45 um, and
-61.56 + 3 x 12 + 2 x 203.47 + 40 = 544.50 um wide, rounded to 544.54 um. The
-die is 546.7 x 146.6 um (80,150 um²), 3.7 times as wide as tall. The ratio
-was 3.0 with the estimated 150 um banks and grows with the bank's width.
+20 + 2 x 55.89 + 12 + 20 = 163.78 um tall, rounded to 163.89 um, and
+55.73 + 3 x 12 + 2 x 191.38 + 40 = 514.49 um wide, rounded to 514.51 um. The
+die is 516.7 x 166.1 um (85,790 um²), 3.1 times as wide as tall.
 
 .. list-table::
    :header-rows: 1
@@ -827,18 +828,18 @@ was 3.0 with the estimated 150 um banks and grows with the bank's width.
      - orientation
      - pins
    * - u_reqtab
-     - (1.08, 1.25), west edge, full core height, 61.56 x 144.18
+     - (1.08, 1.25), west edge, full core height, 55.73 x 163.62
      - R0
      - req and rsp on the west edge, open channel at the north end and
        fragment channel at the south end of the east edge, clock pin at the
        middle of the east edge with the other signals within 18 um of it
    * - u_bank2, u_bank3
-     - (74.64, 79.11) and (290.11, 79.11), upper row, 203.47 x 46.17 each
+     - (68.78, 88.83) and (272.16, 88.83), upper row, 191.38 x 55.89 each
      - R0
      - signal pins on the north edge, inputs in the west half and outputs in
        the east half, clock pin at the middle of the south edge
    * - u_bank0, u_bank1
-     - (74.64, 21.06) and (290.11, 21.06), lower row
+     - (68.78, 21.06) and (272.16, 21.06), lower row
      - MX
      - the same pins, facing south, clock pin facing north
    * - north strip
@@ -857,12 +858,12 @@ was 3.0 with the estimated 150 um banks and grows with the bank's width.
        banks
      -
      - merger, fill input register, spill staging and spill/fill buffer with
-       its two macros stacked against the east edge at (537.26, 45.36) and
-       (537.26, 73.39), R0 with pins facing west, cpl pins on the east edge,
+       its two macros stacked against the east edge at (507.23, 55.10) and
+       (507.23, 83.18), R0 with pins facing west, cpl pins on the east edge,
        spill and fill pins on the north edge above the strip
 
-The channels between the request table and the banks and between the bank
-columns are 12.0 um wide, the specification's limit, and the channel between
+The channel between the request table and the banks is 11.98 um wide and the
+one between the bank columns 12.0 um, the specification's limit, and the channel between
 the bank rows is 11.88 um, because the rows are placed on the 0.27 um row
 grid. The channel between the bank rows carries the top clock tree, whose
 root lies where it crosses the channel between the bank columns, with the
@@ -1064,11 +1065,17 @@ Clock and boundary budgets
 The clock enters at the middle of the south edge and runs up the channel
 between the bank columns to the root, where that channel crosses the one
 between the bank rows. The four bank clock pins face the row channel. The
-banks of one row are translated copies, so their clock pins lie 108.7 um and
-106.8 um from the root in x, and the tree takes up the difference. The
-request table's clock pin, at the middle of its east edge, is about 220 um
-west of the root and is balanced with buffers. No clock tree has been built
-yet, and every figure in this section is a budget.
+banks of one row are translated copies, so their clock pins lie at different
+distances from the root in x, and the tree takes up the difference. The
+request table's clock pin, at the middle of its east edge, lies west of the
+root and is balanced with buffers.
+
+The budgets were first set with 200 ps inside each partition and 320 ps from
+the port to each partition pin. The routed bank takes 248 ps on average
+(bank_route_2), and the request table 205 ps (reqtab_route_3), so the top
+clocks each partition pin at 520 ps less the partition's own mean insertion,
+read from the partition's final stage. Every level's registers then share a
+mean arrival of about 520 ps.
 
 .. list-table::
    :header-rows: 1
@@ -1076,11 +1083,12 @@ yet, and every figure in this section is a budget.
    * - budget
      - value
    * - ``clk`` port to each bank clock pin
-     - 320 ps, the four within 15 ps
+     - 520 ps less the bank's mean insertion (about 272 ps), the four within
+       15 ps
    * - ``clk`` port to the request table clock pin
-     - 320 ps +/- 15 ps
+     - 520 ps less its mean insertion (about 315 ps), +/- 15 ps
    * - partition clock pin to every register and SRAM clock pin
-     - 200 ps, spread 60 ps at most
+     - spread 60 ps at most (limit 80 ps)
    * - top core and ``clk_reg`` registers
      - 520 ps +/- 40 ps
    * - any core register or SRAM clock pin, flat
@@ -1088,17 +1096,16 @@ yet, and every figure in this section is a budget.
    * - any ``clk_reg`` register, flat
      - 714 ps at most
 
-A partition register arrives at 320 - 15 + 200 - 30 = 475 ps at the earliest
-and 320 + 15 + 200 + 30 = 565 ps at the latest. Top registers arrive between
-480 and 560 ps. Arrivals therefore span 475 to 565 ps across levels, a skew of
-90 ps against the specification's 100 ps, and the latest is 30 ps under the
-595 ps insertion limit. Each partition's spread of 60 ps is 20 ps under its
-80 ps. ``clk_reg`` registers are built to the top's window as well, 154 ps under
-their 714 ps limit, which keeps paths between the two domains within the same
-skew. SRAM clock pins are sinks of their partition's tree and count in its
-60 ps.
+With a spread of 60 ps a partition's registers arrive between 490 and 550 ps,
+15 ps more for a bank pin that is early or late within its window, and the
+top's between 480 and 560 ps. Arrivals therefore span 475 to 565 ps across
+levels, a skew of 90 ps against the specification's 100 ps, and the latest is
+30 ps under the 595 ps insertion limit. ``clk_reg`` registers are built to the
+top's window as well, 154 ps under their 714 ps limit, which keeps paths
+between the two domains within the same skew. SRAM clock pins are sinks of
+their partition's tree and count in its spread.
 
-The bank tree is built once and meets its 200 ps in every placement. The top
+The bank tree is built once and is the same in every placement. The top
 absorbs all differences between instances.
 
 .. list-table::

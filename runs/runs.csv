@@ -15,3 +15,6 @@ top_groute_1,rcc_top,groute (stopped),,,,166606,,
 top_cts_2,rcc_top,cts,-9.3,-76.1,-16.9,,,3367.4
 bank_placed_3,rcc_bank,placed,-3.2,-14.6,-15.9,0,,3569.1
 top_groute_2,rcc_top,groute (stopped),-1742.6,-151685.2,-1255.1,0,,
+reqtab_route_3,rcc_reqtab,final,0.0,0.0,3.3,0,0,2158.2
+bank_route_2,rcc_bank,final,-30.0,-422.7,1.8,0,0,4233.1
+top_placed_4,rcc_top,placed,-6.4,-6.4,-2.2,,,2920.4
