@@ -29,7 +29,11 @@ foreach net $boundary_nets {
 # global route
 # Partitions block M1 to M6, so the top crosses them on M7.
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
-set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
+# At 0.25 the route ended with 314 overflows after 50 extra iterations, all in the channel between the bank
+# rows where it meets the column gap and near the east ends of the banks, one or two tracks over a capacity
+# of about 24 (top_groute_3). The top's horizontal layers run only in strips and channels, so less is held
+# back for the detailed router.
+set_global_routing_layer_adjustment M2-$top_routing_layer 0.15
 pin_access
 global_route -congestion_report_file $build/reports/route_congestion.rpt -verbose
 

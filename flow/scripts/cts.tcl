@@ -90,7 +90,8 @@ foreach pair $memory_pins {
 }
 # A memory clock pin loads 25 fF, as much as forty registers, so its buffer is the tree's largest. Its
 # current is the largest of any cell, so it stands under the nearest vertical supply strap, where the rails
-# have the shortest way up to the grid.
+# have the shortest way up to the grid. A strap within 2 um of a macro is passed over, since the rows stop
+# at the macro's halo and the strap there meets no rail.
 set straps {}
 foreach swire [[$block findNet VDD] getSWires] {
   foreach wire [$swire getWires] {
@@ -140,10 +141,11 @@ dict for {name iterms} $memories {
   set strap_x $x
   foreach strap $straps {
     set covered 0
+    set clearance [expr {2 * $units}]
     foreach inst [$block getInsts] {
       if {![[$inst getMaster] isBlock]} continue
       set box [$inst getBBox]
-      if {$strap >= [$box xMin] && $strap <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      if {$strap >= [$box xMin] - $clearance && $strap <= [$box xMax] + $clearance && $y >= [$box yMin] && $y <= [$box yMax]} {
         set covered 1
       }
     }

@@ -41,7 +41,14 @@ if {[sta::worst_slack -max] < 0} {
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 repair_hold_endpoints 10 ""
 set_dont_use {HB*xp67_ASAP7*}
+# a resized cell may have grown into its neighbour, so it is freed to move like a new one
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus PLACED
+}
 detailed_placement
+check_placement -verbose
 global_route -end_incremental
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
