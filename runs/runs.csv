@@ -18,3 +18,8 @@ top_groute_2,rcc_top,groute (stopped),-1742.6,-151685.2,-1255.1,0,,
 reqtab_route_3,rcc_reqtab,final,0.0,0.0,3.3,0,0,2158.2
 bank_route_2,rcc_bank,final,-30.0,-422.7,1.8,0,0,4233.1
 top_placed_4,rcc_top,placed,-6.4,-6.4,-2.2,,,2920.4
+bank_route_3,rcc_bank,final,-17.0,-87.7,3.2,0,0,4234.6
+reqtab_route_4,rcc_reqtab,final,2.0,0.0,1.1,0,0,2140.8
+reqtab_route_5,rcc_reqtab,final,2.1,0.0,-0.8,0,0,2142.6
+top_placed_5,rcc_top,placed,0.0,0.0,-11.4,,,2936.0
+top_groute_3,rcc_top,groute (0.25 overflow; 0.15 converged),-2096.8,-50582.8,-194.2,0,,
