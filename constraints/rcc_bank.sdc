@@ -52,3 +52,9 @@ set_output_delay {*}$outside -max [expr {round($period - $period / 4.0)}] [all_o
 # 50 ps between the mean arrivals of two levels and the receiver's own uncertainty, so the top needs no hold buffers.
 set_input_delay {*}$outside -min 0 $data_inputs
 set_output_delay {*}$outside -min -60 [all_outputs]
+
+# inputs from the request table
+# The request table's outputs hold 70 ps past its mean arrival, and the mean arrivals of the two levels lie
+# within 50 ps, so the open and fragment inputs take data that change 20 ps after this partition's mean
+# arrival. At 0 they took two delay cells each (125 ps at SS) and missed setup by 16.7 ps (bank_route_4).
+set_input_delay {*}$outside -min 20 [get_ports {open_valid open_data[*] frag_valid frag_data[*]}]

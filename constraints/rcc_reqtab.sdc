@@ -50,3 +50,15 @@ set_output_delay {*}$outside -max [expr {round($period - $period / 4.0)}] [all_o
 # 50 ps between the mean arrivals of two levels and the receiver's own uncertainty, so the top needs no hold buffers.
 set_input_delay {*}$outside -min 0 $data_inputs
 set_output_delay {*}$outside -min -60 [all_outputs]
+
+# ports of the top
+# The request and response inputs come straight from the top's ports on this partition's west edge, where
+# the top has no room for delay cells. Their setup budget is the top's own (625 ps for req_*, 500 for
+# rsp_*) and a short wire. At the fast corner the top's registers, from whose mean arrival the port budgets
+# count, lead this partition's by up to 31.6 ps (rsp_data, top_groute_4, fast corner alone), so these inputs
+# take data that change 45 ps before the mean arrival.
+set port_inputs [get_ports {req_valid req_data[*] rsp_valid rsp_data[*]}]
+if {$mode eq "func"} {
+  set_input_delay {*}$outside -max 700 $port_inputs
+}
+set_input_delay {*}$outside -min -45 $port_inputs

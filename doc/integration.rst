@@ -113,6 +113,15 @@ alone.
    * - partition output hold
      - data hold 70 ps past the mean arrival (output delay -60 ps, with the
        10 ps hold uncertainty)
+   * - request table inputs from the top's ports (``req_*``, ``rsp_*``)
+     - input delay 700 ps, the top's port budget and a short wire; data may
+       change 45 ps before the mean arrival (input delay -45 ps)
+
+The request table's ports that come straight from the top's ports sit on its
+west edge, where the top has no room for delay cells, so the request table
+holds them itself. At the fast corner the top's registers, from whose mean
+arrival the port budgets count, lead the request table's registers by up to
+31.6 ps (top_groute_4), which the 45 ps covers.
 
 Clock latency budgets
 =====================

@@ -23,3 +23,7 @@ reqtab_route_4,rcc_reqtab,final,2.0,0.0,1.1,0,0,2140.8
 reqtab_route_5,rcc_reqtab,final,2.1,0.0,-0.8,0,0,2142.6
 top_placed_5,rcc_top,placed,0.0,0.0,-11.4,,,2936.0
 top_groute_3,rcc_top,groute (0.25 overflow; 0.15 converged),-2096.8,-50582.8,-194.2,0,,
+top_groute_4,rcc_top,groute (rejected at the setup floor),-218.6,-1322.6,-187.7,0,,3562.8
+top_groute_5,rcc_top,groute (resistance-aware last route; stopped before save),-678.9,-2339.2,-185.1,0,,
+reqtab_route_6,rcc_reqtab,final,0.0,0.0,-1.0,0,0,2157.0
+bank_route_4,rcc_bank,final,-16.7,-190.4,2.3,0,0,4231.3

@@ -40,6 +40,18 @@ name = "clk"
 modes = ["func", "shift"]
 driver = "BUFx8_ASAP7_75t_L"
 
+# inputs from the request table, whose outputs hold 70 ps past its mean arrival, with 50 ps between the
+# levels' mean arrivals (doc/integration.rst, Port budgets)
+[[timing.port]]
+name = ["open_valid", "open_data*", "frag_valid", "frag_data*"]
+modes = ["func"]
+input_ns = [0.02, 1.0]
+
+[[timing.port]]
+name = ["open_valid", "open_data*", "frag_valid", "frag_data*"]
+modes = ["shift"]
+input_ns = [0.02, 8.0]
+
 [[timing.port]]
 name = "*"
 modes = ["func"]

@@ -40,6 +40,18 @@ name = "clk"
 modes = ["func", "shift"]
 driver = "BUFx8_ASAP7_75t_L"
 
+# inputs straight from the top's ports: the top's own setup budget and a short wire, and 45 ps of hold for
+# the lead of the top's registers at FF (doc/integration.rst, Port budgets)
+[[timing.port]]
+name = ["req_valid", "req_data*", "rsp_valid", "rsp_data*"]
+modes = ["func"]
+input_ns = [-0.045, 0.7]
+
+[[timing.port]]
+name = ["req_valid", "req_data*", "rsp_valid", "rsp_data*"]
+modes = ["shift"]
+input_ns = [-0.045, 8.0]
+
 [[timing.port]]
 name = "*"
 modes = ["func"]
