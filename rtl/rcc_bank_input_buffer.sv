@@ -139,11 +139,18 @@ module rcc_bank_input_buffer #(
   end
 
   // the sender never overruns its credits
+  // The checks start after the first reset, since a simulation may start every register at random.
+`ifndef SYNTHESIS
+  logic checked;
+  initial checked = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checked <= 1'b1;
+    end else if (checked) begin
       assert (!(accept && full));
       assert (!(pop && !head_valid));
     end
   end
+`endif
 
 endmodule

@@ -581,11 +581,18 @@ module rcc_bank_lookup
     end
   end
 
+  // checks from the first reset on
+`ifndef SYNTHESIS
+  logic checked;
+  initial checked = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checked <= 1'b1;
+    end else if (checked) begin
       assert (!(sel_reserved && cpl_credits == '0));
       assert (!(sel_install && !sel_full && line_valid[{sel_way, sel_set}]));
     end
   end
+`endif
 
 endmodule

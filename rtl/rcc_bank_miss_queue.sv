@@ -395,10 +395,16 @@ module rcc_bank_miss_queue
   end
 
   // the input stops while the queue cannot take every fragment in flight
+`ifndef SYNTHESIS
+  logic checked;
+  initial checked = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checked <= 1'b1;
+    end else if (checked) begin
       assert (!(insert && &entry_valid));
     end
   end
+`endif
 
 endmodule

@@ -62,11 +62,18 @@ module rcc_top_fifo #(
 
   assign head_data = entry[read_pointer];
 
+  // checks from the first reset on
+`ifndef SYNTHESIS
+  logic checked;
+  initial checked = 1'b0;
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      checked <= 1'b1;
+    end else if (checked) begin
       assert (!(push && !write));
       assert (!(write && !pop && count == ($clog2(DEPTH) + 1)'(DEPTH)));
     end
   end
+`endif
 
 endmodule
