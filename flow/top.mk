@@ -8,14 +8,16 @@ TOP_BUILD = $(BUILD)/rcc_top
 TOP_SCRIPTS = flow/scripts/open.tcl flow/scripts/report.tcl flow/scripts/backend.tcl flow/rcc_top/settings.tcl \
   constraints/rcc_top.sdc
 TOP_PARTITIONS = rcc_bank rcc_reqtab
+# the routed database that the final stage starts from: route, or eco after the top's own repair stage
+TOP_ROUTED ?= eco
 
 # $(1): stage, $(2): stage before, $(3): script
 define top_stage
 $(TOP_BUILD)/$(1).sha: $(TOP_BUILD)/$(2).sha FORCE
-	@flow/stamp.sh $$@ "$(SIGNOFF_MODE)" $(TOP_BUILD)/$(2).sha $(TOP_SCRIPTS) $(3)
+	@flow/stamp.sh $$@ "$(SIGNOFF_MODE) $(if $(filter final,$(1)),$(TOP_ROUTED))" $(TOP_BUILD)/$(2).sha $(TOP_SCRIPTS) $(3)
 
 $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).sha | $(TOP_BUILD)/$(2).odb
-	LEVEL=rcc_top STAGE=$(1) BUILD_DIR=$(TOP_BUILD) PLATFORM_DIR=$(TOP_PLATFORM) FINAL_SOURCE=route \
+	LEVEL=rcc_top STAGE=$(1) BUILD_DIR=$(TOP_BUILD) PLATFORM_DIR=$(TOP_PLATFORM) FINAL_SOURCE=$(TOP_ROUTED) \
 	  $(TOP_OPENROAD) $(3) > $(TOP_BUILD)/logs/$(1).log 2>&1 || \
 	  { tail -30 $(TOP_BUILD)/logs/$(1).log; exit 1; }
 	@grep -h "^result " $(TOP_BUILD)/logs/$(1).log || true
@@ -36,7 +38,8 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.sha | $(TOP_BUILD)/placed.odb
 
 $(eval $(call top_stage,groute,cts,flow/rcc_top/groute.tcl))
 $(eval $(call top_stage,route,groute,flow/scripts/route.tcl))
-$(eval $(call top_stage,final,route,flow/scripts/final.tcl))
+$(eval $(call top_stage,eco,route,flow/rcc_top/eco.tcl))
+$(eval $(call top_stage,final,$(TOP_ROUTED),flow/scripts/final.tcl))
 
 # The partitions' own layouts replace their abstracts in the top's GDS.
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb flow/scripts/top_gds.py $(foreach level,$(TOP_PARTITIONS),$(BUILD)/$(level)/final.gds)
@@ -49,5 +52,15 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb flow/scripts/top_gds.py $(foreach
 top-cts: $(TOP_BUILD)/cts.odb
 top-groute: $(TOP_BUILD)/groute.odb
 top-route: $(TOP_BUILD)/route.odb
+top-eco: $(TOP_BUILD)/eco.odb
 top-final: $(TOP_BUILD)/final.gds
-.PHONY: top-cts top-groute top-route top-final
+.PHONY: top-cts top-groute top-route top-eco top-final
+
+# bump model for the top's drop analysis, from the grid of the power stage
+signoff/rcc_top.power.toml: $(TOP_BUILD)/pdn.odb flow/scripts/bumps.py
+	openroad -python -exit flow/scripts/bumps.py $(TOP_BUILD)/pdn.odb $@ > $(TOP_BUILD)/logs/bumps.log 2>&1 || \
+	  { tail -30 $(TOP_BUILD)/logs/bumps.log; exit 1; }
+	@grep "^bumps.py" $(TOP_BUILD)/logs/bumps.log
+
+top-bumps: signoff/rcc_top.power.toml
+.PHONY: top-bumps

@@ -7,7 +7,7 @@ test: ci
 ci: bench-signoff bank-place early check-floorplan
 
 bench-signoff:
-	signoff run signoff/rcc_top.toml -j $(SIGNOFF_J) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-bench
+	signoff run signoff/rcc_top.toml -j $(SIGNOFF_J) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci-bench
 
 early: early-bank early-reqtab early-top
 
@@ -35,7 +35,7 @@ signoff-bank: bank-final bank-views
 signoff-reqtab: reqtab-final reqtab-views
 	signoff run signoff/rcc_reqtab.toml -j $(SIGNOFF_J) --out $(BUILD)/signoff/rcc_reqtab
 
-signoff-top: signoff-bank signoff-reqtab top-final
+signoff-top: signoff-bank signoff-reqtab top-final top-views top-bumps
 	signoff run signoff/rcc_top.toml -j $(SIGNOFF_J) --out $(BUILD)/signoff/rcc_top
 
 own-checks: signoff-top
