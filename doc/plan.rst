@@ -1214,6 +1214,17 @@ lock,design,bench,mutants,coverage``, in which the bench, coverage and mutant
 checks passed with every run but ``+test=model``, which was not yet part of
 it.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 9cbc882, the last change to ``rtl/``. Coverage of
+that RTL by the bench reads 100% of lines (920 of 920) and 99.7% of branches
+(379 of 380) in ``signoff run signoff/rcc_top.toml --only coverage`` (run
+cov_top), with no exclusion. The branch left is the ``then`` arm at
+``rtl/rcc_reqtab_response.sv`` line 134. CI runs the coverage check from the
+freeze on. A later change to ``rtl/`` needs a reason from a report, a review
+finding or a failing test, given in its commit.
+
 The project's own scripts measure the targets that the sign-off command does
 not.
 

@@ -15,3 +15,15 @@ $(BUILD)/rcc_top/views/rcc_top.spef: $(BUILD)/rcc_top/views.sha | $(BUILD)/rcc_t
 
 top-views: $(BUILD)/rcc_top/views/rcc_top.spef
 .PHONY: top-views
+
+# pictures of the final layouts for the run records
+define layout_picture
+runs/$(1)_layout.png: $(BUILD)/$(1)/final.gds flow/scripts/layout_png.py
+	klayout -zz -r flow/scripts/layout_png.py -rd gds=$$< -rd png=$$@ -rd width=$(2)
+endef
+$(eval $(call layout_picture,rcc_bank,1000))
+$(eval $(call layout_picture,rcc_reqtab,400))
+$(eval $(call layout_picture,rcc_top,1400))
+
+layout-pictures: runs/rcc_bank_layout.png runs/rcc_reqtab_layout.png runs/rcc_top_layout.png
+.PHONY: layout-pictures

@@ -27,3 +27,10 @@ top_groute_4,rcc_top,groute (rejected at the setup floor),-218.6,-1322.6,-187.7,
 top_groute_5,rcc_top,groute (resistance-aware last route; stopped before save),-678.9,-2339.2,-185.1,0,,
 reqtab_route_6,rcc_reqtab,final,0.0,0.0,-1.0,0,0,2157.0
 bank_route_4,rcc_bank,final,-16.7,-190.4,2.3,0,0,4231.3
+top_groute_6,rcc_top,groute,-130.3,-747.1,-186.3,0,,3598.4
+bank_route_5,rcc_bank,final,-4.8,-65.0,1.2,0,0,4190.1
+bank_route_6,rcc_bank,final,-8.4,-62.7,2.5,0,0,
+top_route_1,rcc_top,final,-229.5,-2852.5,-186.1,0,1,3598.4
+top_eco_1,rcc_top,final (from the ECO stage; not used),-582.3,-7954.1,-185.9,0,1,
+reqtab_route_7,rcc_reqtab,final (from eco),15.8,0.0,4.6,0,0,
+top_groute_7,rcc_top,groute (east staging trial; overflow 253),,,,253,,

@@ -92,8 +92,12 @@ puts "result eco lightened_delay_cells $lightened"
 # Resizing needs the router's incremental mode, or its callbacks crash (addDirtyNet). Buffer removal
 # estimates its wires from a global route, which this session has not got, and crashes
 # (getPinGridPositions), so repair only resizes and adds.
+# The resizer can fail to rebuild a net from the stored global route (RSZ-0074 on bank_route_6), so a failed
+# repair leaves the lighter delay cells in place and goes on.
 if {[sta::worst_slack -max] < 10} {
-  repair_timing -setup -repair_tns 100 -setup_margin 10 -skip_buffer_removal
+  if {[catch {repair_timing -setup -repair_tns 100 -setup_margin 10 -skip_buffer_removal} message]} {
+    puts "result eco repair_timing_failed [string map {\n " "} $message]"
+  }
 }
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 repair_hold_endpoints 0 ""

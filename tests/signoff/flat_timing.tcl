@@ -57,11 +57,14 @@ set unannotated {}
 foreach line [split [read $handle] "\n"] {
   if {![string match " *" $line]} continue
   set name [string trim $line]
+  # a port's net goes by the port's name, since get_nets takes no port
+  set net ""
   set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    set pin [get_ports -quiet $name]
+  if {$pin ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet $name]
   }
-  set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
   if {$net eq ""} continue
   set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
   set outputs [get_ports -quiet -of_objects $net -filter "direction == output"]
