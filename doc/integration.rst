@@ -144,6 +144,89 @@ Clock latency budgets
    * - any ``clk_reg`` register, flat
      - 714 ps at most
 
+Clock arrivals
+==============
+
+The table gives the clock arrival at every register and SRAM clock pin of
+each instance, from the flat timing sessions of the routed levels (top_route_1
+with bank_route_6 after its ECO stage and reqtab_route_7), ``make clock-table``.
+The full per-pin table is ``build/own/clock_arrivals.tsv`` (26,243 pins).
+
+.. list-table:: Clock arrival at SS (ps, from the ``clk`` port)
+   :header-rows: 1
+
+   * - instance
+     - clock
+     - registers
+     - SRAMs
+     - min
+     - max
+     - mean
+     - spread
+   * - top
+     - ``clk``
+     - 4,516
+     - 4
+     - 524.9
+     - 629.8
+     - 569.1
+     - 104.9
+   * - top
+     - ``clk_reg``
+     - 122
+     - 0
+     - 554.1
+     - 559.6
+     - 556.5
+     - 5.5
+   * - ``u_bank0``
+     - ``clk``
+     - 4,842
+     - 8
+     - 504.7
+     - 550.8
+     - 529.2
+     - 46.1
+   * - ``u_bank1``
+     - ``clk``
+     - 4,842
+     - 8
+     - 508.1
+     - 554.2
+     - 532.7
+     - 46.1
+   * - ``u_bank2``
+     - ``clk``
+     - 4,842
+     - 8
+     - 505.2
+     - 551.4
+     - 529.8
+     - 46.1
+   * - ``u_bank3``
+     - ``clk``
+     - 4,842
+     - 8
+     - 508.6
+     - 554.7
+     - 533.1
+     - 46.1
+   * - ``u_reqtab``
+     - ``clk``
+     - 2,185
+     - 16
+     - 531.7
+     - 577.3
+     - 543.4
+     - 45.6
+
+The bank clock pins arrive at 297.6 to 302.0 ps (within 4.4 ps) and the
+request table's at 345.4 ps at SS. At FF every arrival lies between 303.7 and
+383.0 ps and the skew across levels is 79.3 ps. At SS 789 top registers
+arrive after the 595 ps limit (629.8 ps at ``u_merger.g_bank[1]``) and the
+skew across levels is 125.1 ps against 100 ps: the top's tree runs its merger
+and spill branches late, which is open.
+
 Resets
 ======
 

@@ -1223,7 +1223,10 @@ that RTL by the bench reads 100% of lines (920 of 920) and 99.7% of branches
 cov_top), with no exclusion. The branch left is the ``then`` arm at
 ``rtl/rcc_reqtab_response.sv`` line 134. CI runs the coverage check from the
 freeze on. A later change to ``rtl/`` needs a reason from a report, a review
-finding or a failing test, given in its commit.
+finding or a failing test, given in its commit. Commit 30bd6e2 is the one such
+change: the assertions, which synthesis does not read, wait for the block's
+first reset, because the top's gate-level runs from random register states
+failed at the first edge (signoff gatesim, 0 of 24 runs before, 24 of 24 after).
 
 The project's own scripts measure the targets that the sign-off command does
 not.
@@ -1258,40 +1261,9 @@ not.
 The per-instance clock-arrival table is written by the same script that
 measures skew and insertion.
 
-Every level has been placed so far, timed at SS in func with ideal clocks,
-scan flops, clock gates, OCV derates and 40 ps of setup uncertainty
-(``runs/runs.csv``). No clock tree, routing or extraction has run, so flat
-timing, insertion, skew, the hold-buffer share and IR drop are not yet
-measured.
-
-.. list-table::
-   :header-rows: 1
-
-   * - run
-     - WNS / TNS (ps)
-     - hold at FF, ideal clocks (ps)
-     - utilization
-     - global-route overflow
-   * - bank_placed_2
-     - -3.0 / -4.3
-     - -16.2
-     - 49.6%
-     - 0
-   * - reqtab_placed_2
-     - 0 / 0
-     - -16.3
-     - 49.4%
-     - 0
-   * - top_placed_3
-     - 0 / 0 (slack +3.3)
-     - -2.1
-     -
-     - 0
-
-The bank misses setup by 3.0 ps on one path, 36 cells deep, from the open
-buffer's read pointer through the miss queue and the lookup back into the
-miss queue's line registers (bank_placed_2). The partitions sit below their
-utilization targets until the clock tree and hold buffers are added.
+Every level has been routed, and the figures of the last runs stand in the
+README's targets table, with the run that gave each (records in ``runs/``,
+table ``runs/runs.csv``).
 
 Size
 ====

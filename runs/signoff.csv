@@ -48,7 +48,7 @@ rcc_top,excepted_endpoints,0
 rcc_top,exceptions,2
 rcc_top,hold_slack_ns,-0.012555
 rcc_top,period_ns,1.25
-rcc_top,power_mw,70.5081
+rcc_top,power_mw,186.709
 rcc_top,setup_slack_ns,-0.229508
 rcc_top,synth_cells,16110
 rcc_top,timed_endpoints,22040

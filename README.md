@@ -6,40 +6,51 @@ four banks of 256 context lines, and writes one completion when the last byte la
 cycle. It is built hierarchically in the ASAP7 PDK at 800 MHz: one request-table partition (`u_reqtab`),
 four instances of one bank partition (`u_bank0` to `u_bank3`) and a top, with 34 SRAMs.
 
-![rcc_top placed](runs/rcc_top_placed.png)
+![rcc_top final layout](runs/rcc_top_layout.png)
 
-The design is **not signed off**. Both partitions are routed with GDS and have had their whole sign-off
-in both modes: the request table fails one hold path by 0.8 ps, the bank 22 input paths by up to 17.0 ps
-and its IR-drop share. The top is through its clock tree and global route without overflow; its detailed
-route, GDS, whole sign-off and the flat checks are open. Every miss is listed in signoff/pending. The RTL is
-not frozen.
+The design is **not signed off**. Both partitions are routed, repaired by the ECO stage and signed off
+(SIGNOFF PASS in both modes). The top is routed with its GDS and has had its whole sign-off in both modes:
+it fails setup by 229.5 ps on the spill buffer's select path and on the broadcast nets from the request
+table to the banks, hold by 12.6 ps at FF, and DRC inside the bank instances, with every miss listed in
+signoff/pending. The RTL is frozen at commit 9cbc882 (doc/plan.rst, RTL freeze); one later change, in
+commit 30bd6e2, makes the simulation-only assertions wait for the first reset.
 
 ## Targets and results
 
-Figures from the runs named (records in runs/); bench figures from the sign-off runs of bank_route_3 and
-reqtab_route_5 at commit 9cbc882 of the RTL and bench. SRAM paths rest on the kit's typical-only views and
-are estimates, and so is every top figure taken at the tree stage.
+Figures from the runs named (records in runs/) at commit 2101f68 of the flow and 30bd6e2 of the RTL. The
+sign-off runs are `build/signoff/rcc_bank.s4` (bank_route_6 with its ECO stage), `rcc_reqtab.s5`
+(reqtab_route_7) and `rcc_top.s4` (top_route_1). SRAM paths rest on the kit's typical-only views and are
+estimates.
 
 | target | specification | measured | from |
 |---|---|---|---|
 | hit throughput | 100% | 100% | bench, workload run |
 | mixed throughput, one request per 16 fragments | at least 97.7% | 98.4% one line, 98.9% two lines | bench, workload run |
 | response to completion | at most 14 cycles | 8 | bench |
-| mutants caught | 85% of the drawn set | top 96.7%, bank 90.0%, request table 86.7% | tb2-top-2, bank_route_3 and reqtab_route_5 sign-off |
-| cells | about 118,000 placed | 128,191 placed (23,882 x 4, request table 14,710, top 17,953) | bank_route_3, reqtab_route_3, top_placed_5 |
-| top outline | about three times as wide as tall | 516.7 x 166.1 um, 3.1 to 1 | top_placed_5 |
-| request table, whole sign-off, func and shift | SIGNOFF PASS | FAIL: hold -0.8 ps on one input path at FF; setup +2.1 ps, IR drop 0.40%, DRC and LVS clean | reqtab_route_5 |
-| bank, whole sign-off, func and shift | SIGNOFF PASS | FAIL: setup -17.0 ps on 22 input paths, IR drop 0.87%; hold +3.2 ps, DRC and LVS clean | bank_route_3 |
-| top, whole sign-off and flat timing | SIGNOFF PASS, flat met | not run: global route without overflow, detailed route open | top_groute_3 |
-| partition spread (skew) | 80 ps | request table 75.5 ps, bank 57.3 ps at SS | final stages |
-| bank clock pins | within 15 ps of each other | 271.9 ps target, each within 1.5 ps (tree stage, SS) | top_groute_3 |
-| insertion delay, flat | 595 ps core, 714 ps divided | top registers up to 581 ps at the tree stage, latest bank register about 548 ps (estimates; flat not run) | top_groute_3 |
-| hold buffers | under 8% of cell area a level | request table 2.99%, bank 4.40%, top 1.52% at its tree stage | final stages, top_groute_3 |
-| utilization | 54% bank, 52% request table | 50.6%, 50.8% at the final stage | bank_route_3, reqtab_route_5 |
-| channels between partitions | at most 12 um | 11.98, 12.0 and 11.88 um | doc/plan.rst, Floorplan |
-| SLVT share | at most 25% | bank 16.0%, request table 16.7%, top 2.5% | final stages, top tree stage |
-| static IR drop | 0.5% a partition, 2.5% top | request table 0.40%, bank 0.87%; top not computed | sign-off runs |
-| routing layers | partitions M1-M6, top M1-M7 | held by the flow and by `tests/check_floorplan.py` | check-floorplan-all |
+| coverage | 90% of lines and branches | 100% of lines (920), 99.7% of branches (379 of 380) | coverage run cov_top |
+| mutants caught | 85% of the drawn set | top 96.7%, bank 90.0%, request table 86.7% | sign-off runs |
+| cells | about 118,000 placed | 116,235 over all levels by sign-off's count; 146,695 placed over the instances, taps and buffers included (27,159 x 4, request table 16,694, top 21,365) | rcc_top.s4, final stages |
+| top outline | about three times as wide as tall | 516.7 x 166.1 um, 3.1 to 1 | top_route_1 |
+| request table, whole sign-off, func and shift | SIGNOFF PASS | PASS: setup +15.8 ps, hold +4.6 ps, IR drop 0.42% | reqtab_route_7 |
+| bank, whole sign-off, func and shift | SIGNOFF PASS | PASS: setup +7.0 ps, hold +2.6 ps, IR drop 0.40%; its DRC drew 36 of 120 windows, and the top's DRC finds M4.W.3 markers over its tag memories (below) | bank_route_6 |
+| top, whole sign-off, func and shift | SIGNOFF PASS | FAIL: DRC M4.W.3 (1,292 markers inside the bank instances); open: setup -229.5 ps at SS, hold -12.6 ps at FF, slew and load, 172 unbuffered ports, clock slew 61.4 ps at TT, one short against a bank abstract; IR drop 2.31% on the bump model, LVS clean | top_route_1 |
+| flat timing, func and shift, SS and FF | met | func SS setup -281.5 ps (361 endpoints), FF hold -19.0 ps (119 endpoints) in both modes, shift SS met | make flat-timing |
+| partition spread (skew) | 80 ps | bank 46.1 ps, request table 45.6 ps at SS, SRAM pins included | make clock-table |
+| skew across levels | 100 ps | 125.1 ps at SS, 79.3 ps at FF | make clock-table |
+| bank clock pins | within 15 ps of each other | 4.4 ps at SS (297.6 to 302.0 ps), 1.4 ps at FF | make clock-table |
+| insertion delay, flat | 595 ps core, 714 ps divided | core up to 629.8 ps (789 top registers over 595 ps), divided up to 559.6 ps | make clock-table |
+| hold buffers | under 8% of cell area a level | bank 3.07%, request table 2.77%, top 1.71% | make hold-share |
+| utilization | 54% bank, 52% request table | placed 46.3% and 49.5%; final 50.4% and 52.04% (reported only) | make utilization |
+| channels between partitions | at most 12 um | 11.88 to 12.0 um | make utilization |
+| SLVT share | at most 25% | bank 16.8%, request table 16.4%, top 3.8% | make slvt |
+| static IR drop | 0.5% a partition, 2.5% top | bank 0.40%, request table 0.42%, top 2.31% (bump model) | sign-off runs |
+| scan shift | every chain of every level | all 12 chains of the assembled top shift the pattern with no mismatch | make scan-shift |
+| four-state reset | no control output unknown | pass, 400 edges | make fourstate |
+| routing layers | partitions M1-M6, top M1-M7 | held by the flow; sign-off routing check | sign-off runs |
+
+The stand-alone scan-shift runs of the partitions read the netlists of an older sign-off folder
+(`build/signoff/rcc_bank`, `rcc_reqtab`), not those of the runs above; the top's run, which holds the
+current partitions' netlists and chains, is the one that counts here.
 
 ## Layout of the repository
 
@@ -68,7 +79,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/rcc_top.toml --only lock,design,bench,mutants`, the bank's flow through
+It runs `signoff run signoff/rcc_top.toml --only lock,design,bench,mutants,coverage`, the bank's flow through
 placement, `signoff run --early` on every level, and the floorplan and scan check on the placed bank.
 
 | target | what it builds |
@@ -76,7 +87,8 @@ placement, `signoff run --early` on every level, and the floorplan and scan chec
 | `make bank-place`, `reqtab-place`, `top-place` | a level through detailed placement (also `-synth`, `-floorplan`, `-pdn`, `-scan`, `-global`) |
 | `make check-floorplan-all`, `check-floorplan-bad` | floorplan and scan targets on every placed level; the bad case must fail |
 | `make fourstate`, `fourstate-selftest` | four-state reset simulation in Icarus; the broken case must fail |
-| `make bank-final`, `reqtab-final`, `top-final` | a level through the tree, global and detailed route, the ECO stage (partitions) and the final stage with GDS |
+| `make bank-final`, `reqtab-final`, `top-final` | a level through the tree, global and detailed route, the ECO stage (partitions; `TOP_ROUTED=eco` for the top) and the final stage with GDS |
+| `make layout-pictures`, `top-bumps` | the layout pictures in runs/, and the top's bump model `signoff/rcc_top.power.toml` |
 | `make bank-views`, `reqtab-views`, `views` | the hand-off views (GDS, LEF, Liberty a corner, netlist, SPEF) of the partitions and of every level |
 | `make signoff` | every level to GDS, `signoff run` on each, then the project's own checks (`make own-checks`) |
 | `make model` | Murphi models (outside CI) |
@@ -86,13 +98,17 @@ what changed.
 
 ## Open items
 
-signoff/pending lists every miss with its figure and cause. The bank's 22 input paths need their hold
-delay moved ahead of the buffer entries, and its memory row a grid that reaches the rails inside the
-macro halos; the ECO stage (flow/scripts/eco.tcl) ran on both partitions, closed the request table's setup,
-but its new route of the bank read worse than the first and is not used. The top needs its detailed route,
-final stage, GDS and sign-off, then flat timing, the clock-arrival table and the scan shift
-(`make own-checks`), which have not run on the assembled top. The RTL is not frozen, so coverage is not in
-CI yet, and `make signoff` has not run end to end.
+signoff/pending lists every miss with its figure and cause. The top needs, in this order: the bank rebuilt
+with its macro-grid straps back at 0.12 um (the 0.216 um straps of bank_route_6 break M4.W.3 at their VIA45
+arrays); the spill staging split between the north and south ends of the east strip (a single region at
+mid-height overflowed the channel mouth, top_groute_7); the broadcast nets from the request table to the
+four banks planned along the strips with their own repeaters; a buffer column in front of the request
+table for the 172 ports; and the top's tree brought back to 520 +/- 40 ps for its merger and spill
+branches. A clean build synthesizes the bank 28.7 um2 smaller than the one signed off (the outline
+190.08 um wide instead of 191.38 um), since the bank's build predates commit 30bd6e2; the RTL check of
+both partitions' sign-off shows their netlists equal to that RTL, and `make signoff` has not run end to
+end on it. The top's ECO stage (flow/rcc_top/eco.tcl) and its resistance-aware global route made timing
+worse and are not used.
 
 doc/design_review.rst lists the review findings and the test of each, doc/model.rst the model-checking
 results, and doc/integration.rst the views, budgets, clocking and reset order for chip integration.
