@@ -50,5 +50,8 @@ signal wire was routed again without a marker::
 Its whole sign-off (``build/signoff/rcc_bank.s4``) gave SIGNOFF PASS in both modes: setup +7.0 ps, hold
 +2.6 ps, IR drop 0.40%, spread 38.6 ps, 27,159 cells. Its DRC drew 36 of the die's 120 windows. The top's
 DRC, which draws windows over all four instances, then found 1,292 M4.W.3 markers over the tag memories
-(the first at 277.55, 73.49 um, in ``u_bank1``): the VIA45 arrays of the wider macro-grid straps leave M4
-enclosures of a width that the rule forbids. The straps go back to 0.12 um at the 1.2 um pitch.
+(the first at 277.55, 73.49 um, in ``u_bank1``). A second draw of the bank's own DRC (``--seed 2``,
+``build/signoff/bank_drc_seed2``) passed as well. The likeliest cause is the VIA45 arrays of the wider
+macro-grid straps, whose M4 enclosures take a width that the rule forbids, but this is not yet confirmed in
+the bank alone; a run over every window of the bank, or straps back at 0.12 um on the 1.2 um pitch, will
+tell.

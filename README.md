@@ -32,8 +32,8 @@ estimates.
 | cells | about 118,000 placed | 116,235 over all levels by sign-off's count; 146,695 placed over the instances, taps and buffers included (27,159 x 4, request table 16,694, top 21,365) | rcc_top.s4, final stages |
 | top outline | about three times as wide as tall | 516.7 x 166.1 um, 3.1 to 1 | top_route_1 |
 | request table, whole sign-off, func and shift | SIGNOFF PASS | PASS: setup +15.8 ps, hold +4.6 ps, IR drop 0.42% | reqtab_route_7 |
-| bank, whole sign-off, func and shift | SIGNOFF PASS | PASS: setup +7.0 ps, hold +2.6 ps, IR drop 0.40%; its DRC drew 36 of 120 windows, and the top's DRC finds M4.W.3 markers over its tag memories (below) | bank_route_6 |
-| top, whole sign-off, func and shift | SIGNOFF PASS | FAIL: DRC M4.W.3 (1,292 markers inside the bank instances); open: setup -229.5 ps at SS, hold -12.6 ps at FF, slew and load, 172 unbuffered ports, clock slew 61.4 ps at TT, one short against a bank abstract; IR drop 2.31% on the bump model, LVS clean | top_route_1 |
+| bank, whole sign-off, func and shift | SIGNOFF PASS | PASS: setup +7.0 ps, hold +2.6 ps, IR drop 0.40%; its DRC drew 36 of 120 windows (and 36 others with seed 2), while the top's DRC finds M4.W.3 markers over the tag memories of u_bank1 (below) | bank_route_6 |
+| top, whole sign-off, func and shift | SIGNOFF PASS | FAIL: DRC M4.W.3 (1,292 markers inside u_bank1, over its tag memories); open: setup -229.5 ps at SS, hold -12.6 ps at FF, slew and load, 172 unbuffered ports, clock slew 61.4 ps at TT, one short against a bank abstract; IR drop 2.31% on the bump model, LVS clean | top_route_1 |
 | flat timing, func and shift, SS and FF | met | func SS setup -281.5 ps (361 endpoints), FF hold -19.0 ps (119 endpoints) in both modes, shift SS met | make flat-timing |
 | partition spread (skew) | 80 ps | bank 46.1 ps, request table 45.6 ps at SS, SRAM pins included | make clock-table |
 | skew across levels | 100 ps | 125.1 ps at SS, 79.3 ps at FF | make clock-table |
@@ -98,9 +98,8 @@ what changed.
 
 ## Open items
 
-signoff/pending lists every miss with its figure and cause. The top needs, in this order: the bank rebuilt
-with its macro-grid straps back at 0.12 um (the 0.216 um straps of bank_route_6 break M4.W.3 at their VIA45
-arrays); the spill staging split between the north and south ends of the east strip (a single region at
+signoff/pending lists every miss with its figure and cause. The top needs, in this order: the M4.W.3 markers inside u_bank1 traced to their cause, the likeliest being
+the 0.216 um macro-grid straps of bank_route_6, which the bank's own DRC draws did not reach; the spill staging split between the north and south ends of the east strip (a single region at
 mid-height overflowed the channel mouth, top_groute_7); the broadcast nets from the request table to the
 four banks planned along the strips with their own repeaters; a buffer column in front of the request
 table for the 172 ports; and the top's tree brought back to 520 +/- 40 ps for its merger and spill
