@@ -19,7 +19,7 @@ commit 30bd6e2, makes the simulation-only assertions wait for the first reset.
 
 Figures from the runs named (records in runs/) at commit 2101f68 of the flow and 30bd6e2 of the RTL. The
 sign-off runs are `build/signoff/rcc_bank.s4` (bank_route_6 with its ECO stage), `rcc_reqtab.s5`
-(reqtab_route_7) and `rcc_top.s4` (top_route_1). SRAM paths rest on the kit's typical-only views and are
+(reqtab_route_7) and `rcc_top.s4` (top_route_1); `rcc_top.s5`, the same layout with the full pending list, ended SIGNOFF OPEN. SRAM paths rest on the kit's typical-only views and are
 estimates.
 
 | target | specification | measured | from |
@@ -33,7 +33,7 @@ estimates.
 | top outline | about three times as wide as tall | 516.7 x 166.1 um, 3.1 to 1 | top_route_1 |
 | request table, whole sign-off, func and shift | SIGNOFF PASS | PASS: setup +15.8 ps, hold +4.6 ps, IR drop 0.42% | reqtab_route_7 |
 | bank, whole sign-off, func and shift | SIGNOFF PASS | PASS: setup +7.0 ps, hold +2.6 ps, IR drop 0.40%; its DRC drew 36 of 120 windows (and 36 others with seed 2), while the top's DRC finds M4.W.3 markers over the tag memories of u_bank1 (below) | bank_route_6 |
-| top, whole sign-off, func and shift | SIGNOFF PASS | FAIL: DRC M4.W.3 (1,292 markers inside u_bank1, over its tag memories); open: setup -229.5 ps at SS, hold -12.6 ps at FF, slew and load, 172 unbuffered ports, clock slew 61.4 ps at TT, one short against a bank abstract; IR drop 2.31% on the bump model, LVS clean | top_route_1 |
+| top, whole sign-off, func and shift | SIGNOFF PASS | OPEN in rcc_top.s5, every miss listed (FAIL in s4 before the DRC row): DRC M4.W.3 (1,292 markers inside u_bank1, over its tag memories); open: setup -229.5 ps at SS, hold -12.6 ps at FF, slew and load, 172 unbuffered ports, clock slew 61.4 ps at TT, one short against a bank abstract; IR drop 2.31% on the bump model, LVS clean | top_route_1 |
 | flat timing, func and shift, SS and FF | met | func SS setup -281.5 ps (361 endpoints), FF hold -19.0 ps (119 endpoints) in both modes, shift SS met | make flat-timing |
 | partition spread (skew) | 80 ps | bank 46.1 ps, request table 45.6 ps at SS, SRAM pins included | make clock-table |
 | skew across levels | 100 ps | 125.1 ps at SS, 79.3 ps at FF | make clock-table |
