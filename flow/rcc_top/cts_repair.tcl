@@ -3,6 +3,9 @@ source flow/scripts/backend.tcl
 set ::clock_tree_built 1
 open_design cts_tree
 set block [ord::get_db_block]
+# Cells that the tree left without loads are destroyed before the first estimate of parasitics, since
+# remove_buffers stopped on the estimate of their nets (EST-0104) when they went after it.
+remove_dangling_cells
 
 # The repairs after the tree run in a session of their own. In the tree's session, the cells that the tree
 # left without loads are destroyed after many edits of the clock nets, and the next repair_design crashed
@@ -124,7 +127,6 @@ report_corner_slack cts_tree
 report_boundary_hold cts_tree
 
 # repair at both corners
-remove_dangling_cells
 # second output buffers
 # The placement stage buffers every output port, also those that the fences session had already buffered
 # at a partition pin, so that second buffer is taken out again. The resizer must not run before the cells

@@ -9,6 +9,136 @@ set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 set_global_routing_layer_adjustment M2-$top_routing_layer 0.15
 file mkdir $build/reports
 
+# Splitting a net on its routed wire: the point halfway along the route from the driver to the farthest
+# load, and the loads beyond it.
+proc wire_graph {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set edges {}
+  set previous {}
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {[llength $previous] && $previous ne $point} {
+        lappend edges [list $previous $point]
+      }
+      set previous $point
+    } elseif {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+      set previous {}
+    }
+  }
+
+  # a branch may start inside another segment, which is cut there
+  set nodes [lsort -unique [concat {*}$edges]]
+  set graph [dict create]
+  foreach edge $edges {
+    lassign $edge from to
+    set inner {}
+    foreach node $nodes {
+      if {[on_segment $node $from $to]} {
+        lappend inner [list [manhattan $node $from] $node]
+      }
+    }
+    set chain [list $from]
+    foreach item [lsort -real -index 0 $inner] {
+      lappend chain [lindex $item 1]
+    }
+    lappend chain $to
+    for {set i 1} {$i < [llength $chain]} {incr i} {
+      set a [lindex $chain [expr {$i - 1}]]
+      set b [lindex $chain $i]
+      dict lappend graph $a [list $b [manhattan $a $b]]
+      dict lappend graph $b [list $a [manhattan $a $b]]
+    }
+  }
+  return $graph
+}
+
+proc manhattan {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc on_segment {point from to} {
+  lassign $point x y
+  if {$point eq $from || $point eq $to} {
+    return 0
+  }
+  if {[lindex $from 0] == [lindex $to 0]} {
+    return [expr {$x == [lindex $from 0] && $y > min([lindex $from 1], [lindex $to 1]) && $y < max([lindex $from 1], [lindex $to 1])}]
+  }
+  return [expr {$y == [lindex $from 1] && $x > min([lindex $from 0], [lindex $to 0]) && $x < max([lindex $from 0], [lindex $to 0])}]
+}
+
+proc nearest_node {graph point} {
+  set best {}
+  foreach node [dict keys $graph] {
+    if {$best eq "" || [manhattan $node $point] < [manhattan $best $point]} {
+      set best $node
+    }
+  }
+  return $best
+}
+
+proc split_point {net} {
+  set graph [wire_graph [$net getWire]]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {[$iterm isOutputSignal]} {
+      set source [nearest_node $graph [list $x $y]]
+    } else {
+      lappend loads [list $iterm [nearest_node $graph [list $x $y]]]
+    }
+  }
+
+  # distances from the driver along the wire
+  set distance [dict create $source 0]
+  set parent [dict create]
+  set queue [list $source]
+  while {[llength $queue]} {
+    set node [lindex [lsort -command [list by_distance $distance] $queue] 0]
+    set queue [lsearch -all -inline -not -exact $queue $node]
+    foreach pair [dict get $graph $node] {
+      lassign $pair next length
+      set through [expr {[dict get $distance $node] + $length}]
+      if {![dict exists $distance $next] || $through < [dict get $distance $next]} {
+        dict set distance $next $through
+        dict set parent $next $node
+        lappend queue $next
+      }
+    }
+  }
+  set far {}
+  foreach load $loads {
+    set node [lindex $load 1]
+    if {$far eq "" || [dict get $distance $node] > [dict get $distance $far]} {
+      set far $node
+    }
+  }
+  set half [expr {[dict get $distance $far] / 2.0}]
+
+  # the point at half the distance, on the way to the farthest load
+  set node $far
+  while {[dict get $distance [dict get $parent $node]] > $half} {
+    set node [dict get $parent $node]
+  }
+  set up [dict get $parent $node]
+  set fraction [expr {($half - [dict get $distance $up]) / double([dict get $distance $node] - [dict get $distance $up])}]
+  set x [expr {[lindex $up 0] + $fraction * ([lindex $node 0] - [lindex $up 0])}]
+  set y [expr {[lindex $up 1] + $fraction * ([lindex $node 1] - [lindex $up 1])}]
+  set beyond {}
+  foreach load $loads {
+    if {[dict get $distance [lindex $load 1]] > $half} {
+      lappend beyond [lindex $load 0]
+    }
+  }
+  return [list $x $y [dict get $distance $far] $beyond]
+}
+
+proc by_distance {distance a b} {
+  return [expr {[dict get $distance $a] < [dict get $distance $b] ? -1 : ([dict get $distance $a] > [dict get $distance $b] ? 1 : 0)}]
+}
+
 # timing on the routed wires
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/eco_before.spef
@@ -42,6 +172,63 @@ global_route -start_incremental
 # 518 um of wire, a slew of 4.29 ns (top_route_2). Each load gets a tie cell of its own beside it.
 foreach port {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
   repair_tie_fanout -separation 0.5 [get_lib_pins */$port]
+}
+
+# slew on the routed wires
+# The global-route stage spaces its repeaters on a straight line, and where that line crosses a partition
+# the router goes round it on M2 and M3. One net ran 257 um from the channel between the bank rows round
+# u_bank3 to the north strip, a slew of 0.61 ns (top_route_2), while repair_design here estimates it over the
+# partition and sees no miss. Each net over the limit on the extracted wires gets a buffer halfway along its
+# route, driving the loads beyond that point.
+set slew_report [with_output_to_variable slew_text { report_check_types -max_slew -violators -digits 3 }]
+set slew_nets {}
+set slew_pins 0
+foreach line [split $slew_text "\n"] {
+  if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)$} $line -> pin]} {
+    dict set slew_nets [get_full_name [get_nets -of_objects [get_pins $pin]]] 1
+    incr slew_pins
+  }
+}
+if {$slew_pins != [regexp -all {VIOLATED} $slew_text]} {
+  error "eco: unparsed line in the slew report"
+}
+set dbu [$block getDbUnitsPerMicron]
+set slew_cells 0
+foreach name [dict keys $slew_nets] {
+  set net [$block findNet $name]
+  lassign [split_point $net] x y length beyond
+  set pins {}
+  foreach iterm $beyond {
+    lappend pins [get_pins [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+  }
+  puts [format "result eco slew_net %s routed_um %.1f split_um %.2f,%.2f loads %d" $name \
+    [expr {$length / double($dbu)}] [expr {$x / $dbu}] [expr {$y / $dbu}] [llength $pins]]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+    -buffer_name eco_slew_$slew_cells -net_name eco_slew_net_$slew_cells
+  incr slew_cells
+}
+puts "result eco slew_pins $slew_pins slew_cells $slew_cells"
+
+# output port buffers beside their ports
+# The placer left the buffers of six scan outputs under their bank pins, up to 116 um from the port, and the
+# path from u_bank3 to scan_out[9] ran 94 um past its port and back (top_route_2). Each is moved to its port.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} continue
+  set box [$bterm getBBox]
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - [$box xMin]) + abs($y - [$box yMin]) > 20 * $dbu} {
+      set inst [$iterm getInst]
+      set core [$block getCoreArea]
+      set master [$inst getMaster]
+      set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+      set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+      $inst setPlacementStatus PLACED
+      $inst setLocation $x $y
+      puts "result eco port_buffer_moved [$bterm getName] [$inst getName]"
+    }
+  }
 }
 
 # hold at the top's own inputs
@@ -80,11 +267,35 @@ puts "result eco input_hold_cells $input_hold_cells"
 # No wire length limit here: its repeaters are placed on a straight line over the partitions, which the
 # router must go round, and one such net came out at 0.63 ns of slew (top_route_2).
 repair_design -slew_margin 10 -cap_margin 10
+
+# output budgets
+# Flat timing counts the output budgets from the mean clock arrival over every register of the die, which
+# lay 37 ps before the top's own at SS, and read scan_out[9] 1.1 ps short where this level read 46.4 ps
+# (top_route_2). Setup is repaired here against output budgets 50 ps tighter, taken from the constraints' own
+# tables.
+set output_margin 50
+proc set_output_budgets {margin} {
+  foreach {pattern budget} $::budgets {
+    set ports [get_ports -quiet $pattern -filter "direction == output"]
+    if {[llength $ports]} {
+      set_output_delay {*}$::outside -max [expr {$budget + $margin}] $ports
+    }
+  }
+  set_output_delay {*}$::outside -max [expr {$::budget + $margin}] $::outputs
+}
+set_output_budgets $output_margin
+foreach path [find_timing_paths -path_delay max -to [all_outputs] -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+  puts [format "result eco output_before %s %.1f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
 if {[sta::worst_slack -max] < 5} {
   if {[catch {repair_timing -setup -repair_tns 100 -setup_margin 5 -skip_buffer_removal} message]} {
     puts "result eco repair_timing_failed [string map {\n " "} $message]"
   }
 }
+foreach path [find_timing_paths -path_delay max -to [all_outputs] -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+  puts [format "result eco output_after %s %.1f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
+set_output_budgets 0
 report_corner_slack eco_repair
 
 # a resized cell may have grown into its neighbour, so it is freed to move like a new one
