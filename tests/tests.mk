@@ -1,4 +1,6 @@
 SIGNOFF_J ?= 8
+# --record renews runs/signoff.csv from a release run
+SIGNOFF_ARGS ?=
 
 .PHONY: ci test bench-signoff early early-bank early-reqtab early-top check-floorplan model
 
@@ -30,13 +32,13 @@ model:
 signoff: signoff-bank signoff-reqtab signoff-top own-checks fourstate check-floorplan-all
 
 signoff-bank: bank-final bank-views
-	signoff run signoff/rcc_bank.toml -j $(SIGNOFF_J) --out $(BUILD)/signoff/rcc_bank
+	signoff run signoff/rcc_bank.toml -j $(SIGNOFF_J) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/rcc_bank
 
 signoff-reqtab: reqtab-final reqtab-views
-	signoff run signoff/rcc_reqtab.toml -j $(SIGNOFF_J) --out $(BUILD)/signoff/rcc_reqtab
+	signoff run signoff/rcc_reqtab.toml -j $(SIGNOFF_J) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/rcc_reqtab
 
 signoff-top: signoff-bank signoff-reqtab top-final top-views top-bumps
-	signoff run signoff/rcc_top.toml -j $(SIGNOFF_J) --out $(BUILD)/signoff/rcc_top
+	signoff run signoff/rcc_top.toml -j $(SIGNOFF_J) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/rcc_top
 
 own-checks: signoff-top
 

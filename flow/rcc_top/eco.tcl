@@ -209,33 +209,46 @@ foreach name [dict keys $slew_nets] {
 }
 puts "result eco slew_pins $slew_pins slew_cells $slew_cells"
 
-# output port buffers beside their ports
+# output port buffers on the way to their ports
 # The placer left the buffers of six scan outputs under their bank pins, up to 116 um from the port, and the
-# path from u_bank3 to scan_out[9] ran 94 um past its port and back (top_route_2). Each is moved to its port.
+# path from u_bank3 to scan_out[9] ran 94 um past its port and back (top_route_2). A buffer is moved to its
+# port where that shortens the path from its driver by more than 20 um. Moved from the way of its driver, the
+# buffer of scan_out[8] left 219 um of wire unbuffered and flat setup 14.5 ps short (top_route_2, third ECO).
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT"} continue
   set box [$bterm getBBox]
+  set port [list [$box xMin] [$box yMin]]
   foreach iterm [[$bterm getNet] getITerms] {
     if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
     lassign [$iterm getAvgXY] found x y
-    if {abs($x - [$box xMin]) + abs($y - [$box yMin]) > 20 * $dbu} {
-      set inst [$iterm getInst]
-      set core [$block getCoreArea]
-      set master [$inst getMaster]
-      set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
-      set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
-      $inst setPlacementStatus PLACED
-      $inst setLocation $x $y
-      puts "result eco port_buffer_moved [$bterm getName] [$inst getName]"
+    set driver {}
+    foreach source [[$input getNet] getITerms] {
+      if {[$source isOutputSignal]} {
+        set driver [lrange [$source getAvgXY] 1 2]
+      }
     }
+    if {![llength $driver]} continue
+    set through [expr {[manhattan $driver [list $x $y]] + [manhattan [list $x $y] $port]}]
+    if {$through - [manhattan $driver $port] <= 20 * $dbu} continue
+    set core [$block getCoreArea]
+    set master [$inst getMaster]
+    set x [expr {min(max([lindex $port 0], [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max([lindex $port 1], [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x $y
+    puts "result eco port_buffer_moved [$bterm getName] [$inst getName]"
   }
 }
 
 # hold at the top's own inputs
 # The fill inputs missed hold by 6.4 ps at sign-off and by 21.2 ps in flat timing (top_route_2), whose
-# clock arrivals differ, and a margin of 25 ps here left flat timing 2.0 ps short. Each register endpoint
-# of a path from an input port within 35 ps of hold gets a delay cell, while its setup slack stays over
-# 60 ps. Other paths are left alone, since hold between clk and
+# clock arrivals differ. Margins of 25 and 35 ps here left flat timing 2.0 and 2.5 ps short (top_route_2,
+# second and third ECO), since the input budgets count from a mean arrival 36 ps earlier there. Each
+# register endpoint of a path from an input port within 45 ps of hold gets a delay cell, while its setup
+# slack stays over 60 ps. Other paths are left alone, since hold between clk and
 # clk_reg is judged with the fast corner alone and paths into partition pins hold inside the partitions.
 unset_dont_use {HB1xp67_ASAP7_75t_L}
 set input_hold_cells 0
@@ -243,7 +256,7 @@ for {set round 0} {$round < 4} {incr round} {
   set loads {}
   foreach corner $corners {
     foreach path [find_timing_paths -path_delay min -corner $corner -from [all_inputs -no_clocks] \
-        -group_path_count 1000 -endpoint_path_count 1 -slack_max 35] {
+        -group_path_count 1000 -endpoint_path_count 1 -slack_max 45] {
       set endpoint [get_property $path endpoint]
       if {[get_property $endpoint is_port]} continue
       if {[get_property [get_cells -of_objects $endpoint] ref_name] in $partitions} continue
