@@ -96,8 +96,9 @@ $(BUILD)/rcc_top/scan.odb: $(BUILD)/rcc_top/scan.sha | $(BUILD)/rcc_top/pdn.odb
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),global,scan,)))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),placed,global,)))
 
-# The top is built on the routed partitions' views (backend.mk), one session a corner.
-$(BUILD)/rcc_top/floorplan.odb: | $(BUILD)/rcc_bank/views/rcc_bank.spef $(BUILD)/rcc_reqtab/views/rcc_reqtab.spef
+# The top is built on the routed partitions' views (backend.mk), one session a corner. Its floorplan stamp
+# reads their abstracts, so the views come first.
+$(BUILD)/rcc_top/floorplan.sha: | $(BUILD)/rcc_bank/views/rcc_bank.spef $(BUILD)/rcc_reqtab/views/rcc_reqtab.spef
 
 # short names
 $(foreach level,$(LEVELS),$(eval $(patsubst rcc_%,%,$(level))-synth: $(BUILD)/$(level)/synth.v))
