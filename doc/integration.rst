@@ -150,8 +150,8 @@ Clock arrivals
 ==============
 
 The table gives the clock arrival at every register and SRAM clock pin of
-each instance, from the flat timing sessions of the routed levels (top_route_2
-after its ECO stage, bank_route_7 and reqtab_route_8), ``make clock-table``.
+each instance, from the flat timing sessions of the routed levels of the
+release run top_route_3, ``make clock-table``.
 The full per-pin table is ``build/own/clock_arrivals.tsv`` (26,243 pins).
 
 .. list-table:: Clock arrival at SS (ps, from the ``clk`` port)
@@ -169,64 +169,64 @@ The full per-pin table is ``build/own/clock_arrivals.tsv`` (26,243 pins).
      - ``clk``
      - 4,516
      - 4
-     - 465.2
-     - 556.6
-     - 520.6
-     - 91.4
+     - 467.8
+     - 557.8
+     - 521.6
+     - 90.0
    * - top
      - ``clk_reg``
      - 122
      - 0
-     - 526.6
-     - 532.2
-     - 528.6
-     - 5.6
+     - 525.5
+     - 530.7
+     - 527.5
+     - 5.3
    * - ``u_bank0``
      - ``clk``
      - 4,842
      - 8
-     - 469.4
-     - 527.1
-     - 497.0
+     - 471.8
+     - 529.5
+     - 499.3
      - 57.7
    * - ``u_bank1``
      - ``clk``
      - 4,842
      - 8
-     - 461.7
-     - 519.5
-     - 489.3
+     - 464.0
+     - 521.8
+     - 491.6
      - 57.8
    * - ``u_bank2``
      - ``clk``
      - 4,842
      - 8
-     - 469.7
-     - 527.4
-     - 497.2
+     - 472.0
+     - 529.7
+     - 499.6
      - 57.7
    * - ``u_bank3``
      - ``clk``
      - 4,842
      - 8
-     - 461.9
-     - 519.8
-     - 489.5
+     - 464.2
+     - 522.1
+     - 491.8
      - 57.9
    * - ``u_reqtab``
      - ``clk``
      - 2,185
      - 16
-     - 477.1
-     - 521.8
-     - 488.3
+     - 479.4
+     - 524.1
+     - 490.6
      - 44.6
 
-The bank clock pins arrive at 245.9 to 257.4 ps (within 11.5 ps) and the
-request table's at 289.7 ps at SS. The latest core register arrives at 556.6 ps,
-under the 595 ps limit, and the skew across levels is 94.9 ps at SS and
-78.7 ps at FF, against 100 ps. At FF every arrival lies between 274.7 and
-353.4 ps.
+The bank clock pins arrive at 248.2 to 259.7 ps (within 11.5 ps) and the
+request table's at 292.0 ps at SS. The latest core register arrives at 557.8 ps,
+under the 595 ps limit, and the skew across levels is 93.8 ps at SS and
+78.0 ps at FF, against 100 ps. At FF every arrival lies between 276.3 and
+354.3 ps.
 
 Resets
 ======

@@ -39,3 +39,7 @@ reqtab_route_8,rcc_reqtab,final (from eco; clean rebuild),15.8,0.0,6.3,0,0,2157.
 bank_route_7,rcc_bank,final (from eco; clean rebuild),4.8,0.0,3.3,0,0,4091.2
 top_route_2,rcc_top,final (from route; rcc_top.s6),26.7,0.0,-6.4,0,0,4001.3
 top_route_2_eco,rcc_top,final (from eco; rcc_top.s9),25.8,0.0,6.4,0,0,4034.4
+top_route_2_eco3,rcc_top,final (from eco; trial of the slew split and port-buffer moves; flat -14.6 / -2.5),21.8,0.0,6.4,0,0,
+bank_route_7_release,rcc_bank,final (from eco; release run top_route_3; same as bank_route_7),4.8,0.0,3.3,0,0,4091.2
+reqtab_route_8_release,rcc_reqtab,final (from eco; release run top_route_3; same as reqtab_route_8),15.8,0.0,6.3,0,0,2157.1
+top_route_3,rcc_top,final (from eco; release run; SIGNOFF PASS),21.5,0.0,7.0,0,0,4040.9

@@ -8,49 +8,48 @@ four instances of one bank partition (`u_bank0` to `u_bank3`) and a top, with 34
 
 ![rcc_top final layout](runs/rcc_top_layout.png)
 
-The design is **not signed off**. Both partitions were rebuilt from the committed files and give SIGNOFF
-PASS in both modes. The top, rebuilt on their views with the floorplan, tree and ECO changes of
-top_route_2, meets setup and hold at sign-off in both modes, passes DRC, LVS, IR drop and every clock
-check, and is OPEN on one miss listed in signoff/pending: 4 pins of one net over the slew limit. Flat
-timing across the levels misses setup by 1.1 ps on one path to a scan output in func mode. The RTL is frozen at commit
-9cbc882 (doc/plan.rst, RTL freeze); one later change, in commit 30bd6e2, makes the simulation-only
-assertions wait for the first reset.
+The design is **signed off**. One `make signoff` on an empty build folder (run top_route_3, commit
+12ec5c4) rebuilt every level from the committed files to GDS and views and gave SIGNOFF PASS on the bank,
+the request table and the top, in func and shift, and every one of the project's own checks passed,
+flat timing across the levels included. The RTL is frozen at commit 9cbc882 (doc/plan.rst, RTL freeze);
+one later change, in commit 30bd6e2, makes the simulation-only assertions wait for the first reset.
 
 ## Targets and results
 
-Figures from the runs named (records in runs/), flow of commit a8cd929, RTL of commit 30bd6e2. The
-sign-off runs are `build/signoff/rcc_bank.s7` (bank_route_7), `rcc_reqtab.s7` (reqtab_route_8) and
-`rcc_top.s9` (top_route_2 with its ECO stage). The project's own checks read the views of the same databases
-(`OWN_FROM=views`). SRAM paths rest on the kit's typical-only views and are estimates.
+Figures from the release run top_route_3 (runs/top_route_3.rst), flow of commit 12ec5c4, RTL of commit
+30bd6e2. Its sign-off runs are `build/signoff/rcc_bank`, `rcc_reqtab` and `rcc_top`, whose figures renewed
+runs/signoff.csv, and the project's own checks read the sign-off's own netlists and SPEF of the same
+databases. The partitions of that run reproduce bank_route_7 and reqtab_route_8. SRAM paths rest on the
+kit's typical-only views and are estimates.
 
 | target | specification | measured | from |
 |---|---|---|---|
 | hit throughput | 100% | 100% | bench, workload run |
 | mixed throughput, one request per 16 fragments | at least 97.7% | 98.4% one line, 98.9% two lines | bench, workload run |
 | response to completion | at most 14 cycles | 8 | bench |
-| coverage | 90% of lines and branches | 100% of lines, 98.7% of branches | rcc_top.s9 |
-| mutants caught | 85% of the drawn set | top 96.7%, bank 90.0%, request table 86.7% | sign-off runs |
-| cells | about 118,000 placed | 115,467 over all levels by sign-off's count; 145,629 placed over the instances, taps and buffers included (26,356 x 4, request table 16,695, top 23,510) | rcc_top.s9, final stages |
-| top outline | about three times as wide as tall | 518.4 x 166.1 um, 3.1 to 1 | top_route_2 |
-| request table, whole sign-off, func and shift | SIGNOFF PASS | PASS: setup +15.8 ps, hold +6.3 ps, IR drop 0.42% | reqtab_route_8 |
-| bank, whole sign-off, func and shift | SIGNOFF PASS | PASS: setup +4.8 ps, hold +3.3 ps, IR drop 0.36% | bank_route_7 |
-| top, whole sign-off, func and shift | SIGNOFF PASS | OPEN: setup +25.8 ps at SS, hold +6.4 ps at FF, DRC clean on 177 of 884 windows, LVS clean, IR drop 1.79% on the bump model, clock slew 55.0 ps; open: 4 pins over the slew limit (0.61 ns against 0.32) | top_route_2 |
-| flat timing, func and shift, SS and FF | met | func SS setup -1.1 ps on one endpoint (`u_bank3` to `scan_out[9]`); shift setup met; hold met in both modes | make flat-timing |
-| partition spread (skew) | 80 ps | bank 57.9 ps, request table 44.6 ps at SS, SRAM pins included | make clock-table |
-| skew across levels | 100 ps | 94.9 ps at SS, 78.7 ps at FF | make clock-table |
-| bank clock pins | within 15 ps of each other | 11.5 ps at SS (245.9 to 257.4 ps), 12.9 ps at FF | make clock-table |
-| insertion delay, flat | 595 ps core, 714 ps divided | core up to 556.6 ps, divided up to 532.2 ps at SS | make clock-table |
-| hold buffers | under 8% of cell area a level | bank 2.54%, request table 2.77%, top 1.44% | make hold-share |
-| utilization | 54% bank, 52% request table | placed 46.2% and 49.5%; final 50.0% and 52.04% (reported only) | make utilization |
-| channels between partitions | at most 12 um | 11.88 to 12.0 um | make utilization |
-| SLVT share | at most 25% | bank 14.7%, request table 16.4%, top 2.5% | make slvt |
-| static IR drop | 0.5% a partition, 2.5% top | bank 0.36%, request table 0.42%, top 1.79% (bump model) | sign-off runs |
-| scan shift | every chain of every level | every chain of each partition and all 12 chains of the assembled top shift the pattern with no mismatch | make scan-shift |
-| four-state reset | no control output unknown | pass, 400 edges | make fourstate |
-| routing layers | partitions M1-M6, top M1-M7 | held by the flow; sign-off routing check | sign-off runs |
+| coverage | 90% of lines and branches | 100% of lines, 98.7% of branches | top_route_3 |
+| mutants caught | 85% of the drawn set | top 96.7%, bank 90.0%, request table 86.7% | top_route_3 |
+| cells | about 118,000 placed | 115,467 over all levels by sign-off's count; 145,629 placed over the instances, taps and buffers included (26,356 x 4, request table 16,695, top 23,603) | top_route_3 |
+| top outline | about three times as wide as tall | 518.4 x 166.1 um, 3.1 to 1 | top_route_3 |
+| request table, whole sign-off, func and shift | SIGNOFF PASS | PASS: setup +15.8 ps, hold +6.3 ps, IR drop 0.43% | top_route_3 (as reqtab_route_8) |
+| bank, whole sign-off, func and shift | SIGNOFF PASS | PASS: setup +4.8 ps, hold +3.3 ps, IR drop 0.36% | top_route_3 (as bank_route_7) |
+| top, whole sign-off, func and shift | SIGNOFF PASS | PASS: setup +21.5 ps at SS, hold +7.0 ps at FF, no pin over the slew limit (worst 0.3196 ns against 0.32), DRC clean on 177 of 884 windows, LVS clean, IR drop 1.79% on the bump model, clock slew 55.5 ps | top_route_3 |
+| flat timing, func and shift, SS and FF | met | met: worst setup +6.3 ps (func SS), worst hold +6.6 ps (FF, both modes) | top_route_3, make flat-timing |
+| partition spread (skew) | 80 ps | bank 57.9 ps, request table 44.6 ps at SS, SRAM pins included | top_route_3, make clock-table |
+| skew across levels | 100 ps | 93.8 ps at SS, 78.0 ps at FF | top_route_3, make clock-table |
+| bank clock pins | within 15 ps of each other | 11.5 ps at SS (248.2 to 259.7 ps), 12.9 ps at FF | top_route_3, make clock-table |
+| insertion delay, flat | 595 ps core, 714 ps divided | core up to 557.8 ps, divided up to 530.7 ps at SS | top_route_3, make clock-table |
+| hold buffers | under 8% of cell area a level | bank 2.54%, request table 2.77%, top 1.56% | top_route_3, make hold-share |
+| utilization | 54% bank, 52% request table | placed 46.2% and 49.5%; final 50.0% and 52.04% (reported only) | top_route_3, make utilization |
+| channels between partitions | at most 12 um | 11.88 to 12.0 um | top_route_3, make utilization |
+| SLVT share | at most 25% | bank 14.7%, request table 16.4%, top 2.6% | top_route_3, make slvt |
+| static IR drop | 0.5% a partition, 2.5% top | bank 0.36%, request table 0.43%, top 1.79% (bump model) | top_route_3 |
+| scan shift | every chain of every level | every chain of each partition and all 12 chains of the assembled top shift the pattern with no mismatch | top_route_3, make scan-shift |
+| four-state reset | no control output unknown | pass, 400 edges | top_route_3, make fourstate |
+| routing layers | partitions M1-M6, top M1-M7 | held by the flow; sign-off routing check | top_route_3 |
 
 The SDC sets no clock-path slew limit, so `make clock-slew` has nothing to measure; sign-off's own clock
-slew check (60 ps) passes at 55.0 ps.
+slew check (60 ps) passes at 55.5 ps.
 
 ## Layout of the repository
 
@@ -98,14 +97,25 @@ what changed.
 
 ## Open items
 
-signoff/pending lists every miss with its figure and cause. At the top, one net that the ECO stage split
-with repeaters on a straight line across `u_bank3` is routed round the partition and has 0.63 ns of slew
-at its two loads; the ECO stage's repair_design estimates that net over the partition and sees no miss.
-Flat timing misses setup by 1.1 ps on a func-mode path from `u_bank3` to `scan_out[9]`, which sign-off
-of the top alone, on the bank's timing view, passes. `make signoff` has not run end to end in one go: the levels were rebuilt
-stage by stage with make from the committed files, and the tree database of top_route_2 came from the
-tree session of commit 5af60ac (runs/top_route_2.rst). The top's resistance-aware global route of
-top_groute_5 made timing worse and is not used.
+signoff/pending is empty: run top_route_3 meets every target. `make signoff` ran there end to end on an
+empty build folder in 2 h 50 min with 15 threads (`make -k -j3 signoff SIGNOFF_J=5 TOP_THREADS=5
+OWN_JOBS=4`). The following limits of that result are known.
+
+- The worst slew at the top is 0.3196 ns against 0.32 at SS, on the net that the global-route repair split
+  across `u_bank3`, which leaves 0.4 ps of margin.
+- The DRC deck ran on the windows that sign-off draws (177 of 884 at the top, 36 of 120 in the bank and 36
+  of 102 in the request table). The kit has no LVS deck, so LVS traced the GDS's metal and vias to the
+  cells' pins and extracted no device.
+- The SRAMs have typical-only timing views, so every path through them, and power and IR drop, are
+  estimates.
+- The request table's utilization is judged at placement (49.5%). The tree, hold and slew cells take the
+  routed database to 52.04%, over the 52% of the placed target, which is reported and not judged.
+- Mutants that the bench does not catch: top 1 of 30, bank 3 of 30, request table 4 of 30 (sign-off
+  thresholds 85% met). The bank's three survivors cannot change the ports (an extra read of a line
+  already read, the reset value of a miss-queue entry's line, which is written before any read, and a
+  fill-match flag, which is never set on an invalid entry).
+
+The top's resistance-aware global route of top_groute_5 made timing worse and is not used.
 
 doc/design_review.rst lists the review findings and the test of each, doc/model.rst the model-checking
 results, and doc/integration.rst the views, budgets, clocking and reset order for chip integration.
