@@ -1229,6 +1229,59 @@ lock,design,bench,mutants,coverage``, in which the bench, coverage and mutant
 checks passed with every run but ``+test=model``, which was not yet part of
 it.
 
+Surviving mutants
+-----------------
+
+The mutants that the bench leaves alive are listed with the reason that no
+port sequence reveals them, or with what the bench lacks. Figures are those of
+``signoff run --only lock,design,bench,mutants`` with the bench of this
+revision (folders ``build/signoff/tb_mut_top``, ``tb_mut_reqtab`` and
+``tb_bank_check``). The bench catches 29 of the top's 30, 28 of the request
+table's 30 and 27 of the bank's 30 in the general draw, and 20, 20 and 19 of
+20 in the draw of control logic. The reasons below come from reading the RTL
+and the interface, and none of them is proved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - change
+     - why the bench does not catch it
+   * - rcc_top
+     - ``clear_seen`` inverted in ``rcc_top_counters``, so the counter clear
+       takes the second core cycle of the register-domain strobe
+     - The interface states that a clear takes effect within the bound of a
+       CTRL write but not which core cycle it falls on, so an event in the
+       second strobe cycle has no specified count. Not caught, and open until
+       the interface fixes that cycle.
+   * - rcc_reqtab
+     - ``slot_valid[clear_slot]`` stuck at 1 in the retire of the slot table
+     - A retire only follows the completion handshake of a transfer whose
+       slot is valid, each transfer completes once, and a core reset clears
+       the table, so no retire reaches a free slot.
+   * - rcc_reqtab
+     - extra reads of one request-store SRAM
+     - The read word is selected by the slot of the latest read, so the extra
+       word is used only at an edge where the real design made the same read.
+   * - rcc_bank
+     - extra reads of one line SRAM
+     - The line word is used only at the edge after a lookup's read, which
+       the real design makes too.
+   * - rcc_bank
+     - reset value of a miss-queue entry's line index
+     - Every entry's line index is written when the entry is taken, before
+       any read.
+   * - rcc_bank
+     - ``entry_valid`` stuck at 1 in the fill-pending term of one miss-queue
+       entry
+     - The entry's request flag is cleared with its valid bit, so the term is
+       0 for an invalid entry either way.
+   * - rcc_bank (control draw)
+     - ``sel_bypass`` stuck at 0 in the tag port enable of the lookup
+     - The install then also reads the victim's way, whose tag it takes from
+       the tag write register. The word read is not used, since a later
+       fragment that reuses a lookup takes its hit and way from registers.
+
 RTL freeze
 ----------
 

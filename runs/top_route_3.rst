@@ -114,3 +114,15 @@ ps::
 The worst slew at the top, 0.3196 ns against 0.32 at SS on the net that the global-route repair split
 across ``u_bank3``, leaves 0.4 ps of margin. DRC ran on the sign-off's 177 of 884 windows and LVS traced
 metal to the cells' pins, without devices, as for every earlier run.
+
+Bench change after the run
+--------------------------
+
+After this run the ``errors`` run of the bench gained a case that sends one more fragment, with the same
+transfer ID, to every one of the 1,024 slots once its transfer has completed, and checks that each is
+counted as stale with no completion, fill request or other counter change. It catches two request-table
+mutants that the release run's bench left alive (a slot valid bit stuck at 1 in the fragment check). With
+that bench, ``signoff run --only`` passed bench, coverage and gatesim at the top
+(``build/signoff/tb_top_check``), bench, mutants and gatesim in the bank (``tb_bank_check``), gatesim in the
+request table (``tb_reqtab_check``), and mutants in the request table (``tb_mut_reqtab``, 28 of 30) and at
+the top (``tb_mut_top``, 29 of 30). The other checks of the release run do not read the bench.

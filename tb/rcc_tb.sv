@@ -2695,6 +2695,81 @@ module rcc_tb;
     end
     finish_traffic();
     check_counters("every slot reused");
+
+    late_fragment_sweep();
+  endtask
+
+  // a fragment for a completed transfer, sent once its slot is free again, in every slot
+  task automatic late_fragment_sweep();
+    string where;
+    logic [31:0] late_ids [$];
+    logic [31:0] counts_before [COUNTERS];
+    logic [31:0] counts_after [COUNTERS];
+    logic [1:0] resp;
+    int completions_before;
+    int fill_requests_before;
+    int slot;
+    where = "fragment after the slot is free";
+
+    for (slot = 0; slot < SLOTS; slot++) begin
+      if (slot_poisoned[slot] && (slot_state[slot] == SLOT_OPEN || slot_state[slot] == SLOT_DONE)) begin
+        continue;
+      end
+      wait_slot(slot, where);
+      late_ids.push_back(plan_transfer(slot, 8'(rand32()), 8 + int'(below(56)), 1 + int'(below(2)), 0));
+      send_plan(slot);
+      while (req_queue.size() > 2) begin
+        step();
+      end
+    end
+    finish_traffic();
+    step(RETIRE_MARGIN + 1);
+    check_counters(where);
+    if (late_ids.size() != SLOTS) begin
+      precondition_failed(where, $sformatf("only %0d of %0d slots were free for a transfer", late_ids.size(), SLOTS));
+    end
+
+    // every transfer has left on cpl_* and its slot is past the retire window
+    foreach (late_ids[i]) begin
+      slot = int'(late_ids[i][9:0]);
+      if (slot_state[slot] != SLOT_RETIRE || slot_id[slot] != late_ids[i] ||
+          cycle - slot_cpl_cycle[slot] <= RETIRE_MARGIN) begin
+        precondition_failed(where, $sformatf("transfer %h has not completed with its slot free (state %0d)",
+                                             late_ids[i], slot_state[slot]));
+      end
+    end
+    for (int i = 0; i < COUNTERS; i++) begin
+      reg_read(8'(REG_REQUESTS + 4 * i), counts_before[i], resp);
+    end
+
+    completions_before = cpl_log.size();
+    fill_requests_before = fill_requests_seen;
+    foreach (late_ids[i]) begin
+      push_rsp(late_ids[i], 32'(1 + below(64)));
+    end
+    drain();
+
+    for (int i = 0; i < COUNTERS; i++) begin
+      reg_read(8'(REG_REQUESTS + 4 * i), counts_after[i], resp);
+    end
+    if (counts_after[C_FRAGMENTS] - counts_before[C_FRAGMENTS] != 32'(late_ids.size())) begin
+      precondition_failed(where, $sformatf("FRAGMENTS rose by %0d for %0d fragments",
+                                           counts_after[C_FRAGMENTS] - counts_before[C_FRAGMENTS], late_ids.size()));
+    end
+    if (counts_after[C_STALE] - counts_before[C_STALE] != 32'(late_ids.size())) begin
+      fail($sformatf("%s: STALE_FRAGMENTS rose by %0d, expected %0d", where,
+                     counts_after[C_STALE] - counts_before[C_STALE], late_ids.size()));
+    end
+    for (int i = 0; i < COUNTERS; i++) begin
+      if (i != C_FRAGMENTS && i != C_STALE && counts_after[i] != counts_before[i]) begin
+        fail($sformatf("%s: %s moved from %0d to %0d", where, counter_name(i), counts_before[i], counts_after[i]));
+      end
+    end
+    if (cpl_log.size() != completions_before || fill_requests_seen != fill_requests_before) begin
+      fail($sformatf("%s: %0d completions and %0d fill requests followed the fragments", where,
+                     cpl_log.size() - completions_before, fill_requests_seen - fill_requests_before));
+    end
+    check_counters(where);
   endtask
 
   task automatic test_axil();

@@ -28,7 +28,7 @@ kit's typical-only views and are estimates.
 | mixed throughput, one request per 16 fragments | at least 97.7% | 98.4% one line, 98.9% two lines | bench, workload run |
 | response to completion | at most 14 cycles | 8 | bench |
 | coverage | 90% of lines and branches | 100% of lines, 98.7% of branches | top_route_3 |
-| mutants caught | 85% of the drawn set | top 96.7%, bank 90.0%, request table 86.7% | top_route_3 |
+| mutants caught | 85% of the drawn set | top 96.7%, bank 90.0%, request table 93.3% | top_route_3; request table from `build/signoff/tb_mut_reqtab` with the late-fragment case |
 | cells | about 118,000 placed | 115,467 over all levels by sign-off's count; 145,629 placed over the instances, taps and buffers included (26,356 x 4, request table 16,695, top 23,603) | top_route_3 |
 | top outline | about three times as wide as tall | 518.4 x 166.1 um, 3.1 to 1 | top_route_3 |
 | request table, whole sign-off, func and shift | SIGNOFF PASS | PASS: setup +15.8 ps, hold +6.3 ps, IR drop 0.43% | top_route_3 (as reqtab_route_8) |
@@ -110,10 +110,10 @@ OWN_JOBS=4`). The following limits of that result are known.
   estimates.
 - The request table's utilization is judged at placement (49.5%). The tree, hold and slew cells take the
   routed database to 52.04%, over the 52% of the placed target, which is reported and not judged.
-- Mutants that the bench does not catch: top 1 of 30, bank 3 of 30, request table 4 of 30 (sign-off
-  thresholds 85% met). The bank's three survivors cannot change the ports (an extra read of a line
-  already read, the reset value of a miss-queue entry's line, which is written before any read, and a
-  fill-match flag, which is never set on an invalid entry).
+- Mutants that the bench does not catch, after the late-fragment case added to the `errors` run: top 1
+  of 30, request table 2 of 30 (was 4 in top_route_3), bank 3 of 30 and 1 of 20 control mutants. The
+  top's survivor moves the counter clear by one core cycle, which the interface does not pin down, so it
+  stays open. The reasons for each survivor are in doc/plan.rst (Surviving mutants).
 
 The top's resistance-aware global route of top_groute_5 made timing worse and is not used.
 
