@@ -23,3 +23,10 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.01, 0.04]
+
+# Outline: 54% utilization (cells, taps and macros over the core, at placement) gives a core of about
+# 8,640 um2 for the bank's placed area of 4,665 um2; the bound allows one point below the target and
+# the 1.08 um margin around a 53.73 um tall core.
+[[goal]]
+figure = "die_area_um2"
+max = 9300

@@ -92,3 +92,10 @@ max = 14
 [[goal]]
 figure = "bench_mixed_throughput_pct"
 min = 97.7
+
+# Outline: the partitions at their utilization bounds (bank die 9,300 um2, request table 8,900 um2),
+# 12 um channels, the port-buffer column, 20 um north and south strips and the 40 um east strip give a
+# die of about 468.6 x 166.1 um.
+[[goal]]
+figure = "die_area_um2"
+max = 78300

@@ -13,9 +13,8 @@ PLATFORM = os.environ.get("FLOW_HOME", "/opt/orfs/flow") + "/platforms/asap7"
 LEFS = ["asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
         "fakeram7_64x28.lef", "fakeregfile_128x64.lef", "fakeregfile_64x64.lef"]
 
-# a placed level may sit this far below its utilization target, since the clock tree, hold buffers and
-# routing repair still add cells, and never above it
-UTILIZATION_BELOW = 8.0
+# the placed utilization is held to a band around its target
+UTILIZATION_BELOW = 1.0
 UTILIZATION_ABOVE = 1.0
 HOLD_BUFFERS_PER_INPUT = 5
 HALO_UM = 1.0
@@ -112,9 +111,9 @@ def check_utilization(block, settings):
             continue
         used += um(block, master.getWidth()) * um(block, master.getHeight())
     utilization = 100.0 * used / core_area
-    print("utilization %.1f%% (target %.0f%%)" % (utilization, target))
+    print("utilization %.2f%% (target %.0f%%)" % (utilization, target))
     if utilization > target + UTILIZATION_ABOVE or utilization < target - UTILIZATION_BELOW:
-        miss("utilization %.1f%% is outside %.0f%% -%.0f/+%.0f" % (utilization, target, UTILIZATION_BELOW,
+        miss("utilization %.2f%% is outside %.0f%% -%.0f/+%.0f" % (utilization, target, UTILIZATION_BELOW,
                                                                  UTILIZATION_ABOVE))
 
 

@@ -19,8 +19,9 @@ bank_pin_spread_ps = 15.0
 area_pct = 8.0
 
 [utilization]
-rcc_bank = 54.0
-rcc_reqtab = 52.0
+# placed, cells, taps and macros over the core
+rcc_bank = [53.0, 55.0]
+rcc_reqtab = [51.0, 53.0]
 channel_um = 12.0
 
 [slvt]

@@ -41,14 +41,18 @@ def utilization(block):
     return core_area, cells, taps, macros
 
 
-def check_level(level, path, limit, lefs, held):
+def check_level(level, path, band, lefs, held):
+    low, high = band
     _, block = layout.open_block(path, lefs)
     core_area, cells, taps, macros = utilization(block)
     used = 100.0 * (cells + taps + macros) / core_area
-    print("%-10s %9.1f %9.1f %7.1f %9.1f %8.2f %7.1f  %s%s" % (
-        level, core_area, cells, taps, macros, used, limit, path, "" if held else "  (reported only)"))
-    if held and used > limit:
-        print("MISS %s: utilization %.2f%% is over %.1f%%" % (level, used, limit))
+    print("%-10s %9.1f %9.1f %7.1f %9.1f %8.2f %5.1f-%4.1f  %s%s" % (
+        level, core_area, cells, taps, macros, used, low, high, path, "" if held else "  (reported only)"))
+    if held and used > high:
+        print("MISS %s: utilization %.2f%% is over %.1f%%" % (level, used, high))
+        return 1
+    if held and used < low:
+        print("MISS %s: utilization %.2f%% is under %.1f%%" % (level, used, low))
         return 1
     return 0
 
@@ -103,10 +107,10 @@ def main():
     limits = targets["utilization"]
 
     misses = 0
-    print("level       core_um2  cell_um2 tap_um2 macro_um2  used_pct limit  database")
+    print("level       core_um2  cell_um2 tap_um2 macro_um2  used_pct band       database")
     for level, path in pairs(args.levels).items():
-        if level not in limits:
-            raise layout.Unreadable("no utilization target for %s" % level)
+        if level not in limits or len(limits[level]) != 2:
+            raise layout.Unreadable("no utilization band for %s" % level)
         misses += check_level(level, path, limits[level], args.lef, True)
     for level, path in pairs(args.final).items():
         if os.path.isfile(path):
