@@ -1,8 +1,9 @@
 # floorplan
 set utilization 0.54
-set core_height 53.73
+# 189 rows keep the top about three times as wide as tall
+set core_height 51.03
 set core_margin 1.08
-set growth 0.22
+set growth 0.01
 
 # routing and supply
 set top_routing_layer M6

@@ -43,8 +43,8 @@ foreach inst [$block getInsts] {
 puts [format "result std_area_um2 %.1f macro_area_um2 %.1f" $std_area $macro_area]
 
 # outline
-# A partition keeps the height that the top is built around and takes its width from the area, with room for
-# repair, hold buffers and the clock tree (growth).
+# A partition keeps the height that the top is built around and takes its width from the placed area at the
+# utilization target. Growth is what taps and placement repair add to the synthesized cells.
 if {$level ne "rcc_top"} {
   set core_area [expr {($std_area * (1.0 + $growth) + $macro_area) / $utilization}]
   set core_width [snap [expr {$core_area / $core_height}] 0.216]
