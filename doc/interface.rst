@@ -299,9 +299,9 @@ Resource collisions
        ``rsp_ready`` falls; no completion or update is lost
    * - ``spill_ready`` low
      - spills and fill requests wait; ``fill_ready`` does not depend on it
-   * - register write and core event in one cycle
-     - a counter clear takes effect in the cycle it reaches the core; an event
-       in that same cycle is not counted
+   * - counter clear and a request, fragment or fill handshake near it
+     - a handshake at the ``clk`` edge that completes the CTRL write (AW and
+       W), or earlier, is cleared; one at any later ``clk`` edge is counted
    * - two AXI4-Lite writes, or a write and a read
      - served one at a time, writes ahead of reads when both are waiting
 
@@ -423,6 +423,12 @@ zero and changes nothing. Writes to read-only registers are ignored with OKAY.
 
 Counters are 32 bits and wrap. They count in the core domain, and a read
 returns the value of the ``clk_reg`` edge at which the read address is taken.
+A request, fragment or fill handshake at ``clk`` edge k is in REQUESTS,
+FRAGMENTS or FILLS from edge k + 2. A CTRL write with bit 8 set whose AW and W
+handshake completes at ``clk_reg`` edge W clears every counter at ``clk`` edge
+W + 2, and that clear takes precedence over an increment at the same edge. So
+a handshake at edge W or earlier is cleared, and one at edge W + 1 or later is
+counted.
 With CTRL bit 0 clear, ``req_ready`` stays low. With CTRL bit 1 clear,
 ``rsp_ready`` stays low. A CTRL write takes effect at the ports within 8
 ``clk`` cycles of its write response. REQUESTS and FRAGMENTS count every
