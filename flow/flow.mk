@@ -136,12 +136,15 @@ check-floorplan-bad: | $(BUILD)/.dir
 .PHONY: check-floorplan check-floorplan-all check-floorplan-bad
 
 # pictures of the placed levels for the run records
+PICTURE_BOXES = openroad -threads 1 -no_init -python -exit flow/scripts/boxes.py
+PICTURE_SCRIPTS = flow/scripts/boxes.py flow/scripts/picture.py
+
 # $(1): level
 define picture_rules
-runs/$(1)_placed.png: $(BUILD)/$(1)/placed.odb flow/scripts/boxes.tcl flow/scripts/picture.py
-	DATABASE=$(BUILD)/$(1)/placed.odb BOXES=$(BUILD)/$(1)/placed.boxes \
-	  $(OPENROAD) flow/scripts/boxes.tcl > $(BUILD)/$(1)/logs/boxes.log 2>&1
-	klayout -zz -r flow/scripts/picture.py -rd boxes=$(BUILD)/$(1)/placed.boxes -rd png=$$@
+runs/$(1)_placed.png: $(BUILD)/$(1)/placed.odb $(PICTURE_SCRIPTS)
+	$(PICTURE_BOXES) $(BUILD)/$(1)/placed.odb $(BUILD)/$(1)/placed.boxes > $(BUILD)/$(1)/logs/boxes.log 2>&1 || \
+	  { tail -30 $(BUILD)/$(1)/logs/boxes.log; exit 1; }
+	klayout -zz -r flow/scripts/picture.py -rd boxes=$(BUILD)/$(1)/placed.boxes -rd png=$$@ -rd width=1400 -rd height=700
 endef
 $(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level))))
 

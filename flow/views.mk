@@ -19,13 +19,18 @@ top-views: $(BUILD)/rcc_top/views/rcc_top.spef
 .PHONY: top-views
 
 # pictures of the final layouts for the run records
+# The top's partitions are drawn from their own final databases, placed by each instance's orientation.
+# $(1): level, $(2): width in pixels, $(3): partitions
 define layout_picture
-runs/$(1)_layout.png: $(BUILD)/$(1)/final.gds flow/scripts/layout_png.py
-	klayout -zz -r flow/scripts/layout_png.py -rd gds=$$< -rd png=$$@ -rd width=$(2)
+runs/$(1)_layout.png: $(BUILD)/$(1)/final.odb $(foreach level,$(3),$(BUILD)/$(level)/final.odb) $(PICTURE_SCRIPTS)
+	$(PICTURE_BOXES) $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.boxes \
+	  $(foreach level,$(3),$(level)=$(BUILD)/$(level)/final.odb) > $(BUILD)/$(1)/logs/layout_boxes.log 2>&1 || \
+	  { tail -30 $(BUILD)/$(1)/logs/layout_boxes.log; exit 1; }
+	klayout -zz -r flow/scripts/picture.py -rd boxes=$(BUILD)/$(1)/final.boxes -rd png=$$@ -rd width=$(2)
 endef
-$(eval $(call layout_picture,rcc_bank,1000))
-$(eval $(call layout_picture,rcc_reqtab,400))
-$(eval $(call layout_picture,rcc_top,1400))
+$(eval $(call layout_picture,rcc_bank,1000,))
+$(eval $(call layout_picture,rcc_reqtab,400,))
+$(eval $(call layout_picture,rcc_top,1400,$(TOP_PARTITIONS)))
 
 layout-pictures: runs/rcc_bank_layout.png runs/rcc_reqtab_layout.png runs/rcc_top_layout.png
 .PHONY: layout-pictures
