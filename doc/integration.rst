@@ -11,44 +11,146 @@ block, close timing around it and check it in flat sign-off.
 Views
 =====
 
-``make views`` writes the hand-off views of every level from its routed
-database. Each Liberty view is written in a session with its corner alone,
-because with several corners loaded the fast view takes the slow clock to
-output and hides hold misses at the level above. The views are written from a
-copy of the level's constraints without ``set_driving_cell``, since the timing
-model would otherwise count the clock port's driver into every arc.
+``make views`` writes the views of every level from its routed database into
+``build/LEVEL/views/``, beside the level's GDS ``build/LEVEL/final.gds``.
+``make handoff`` collects them, with the constraints of each mode, the clock
+arrivals and the budgets, into one folder a level, ``build/handoff/LEVEL/``.
+Each Liberty view is written in a session with its corner alone, because with
+several corners loaded the fast view takes the slow clock to output and hides
+hold misses at the level above. The views are written from a copy of the
+level's constraints without ``set_driving_cell``, since the timing model would
+otherwise count the clock port's driver into every arc.
+
+.. list-table:: Hand-off views in ``build/handoff/LEVEL/``, LEVEL being ``rcc_bank``, ``rcc_reqtab`` or ``rcc_top``
+   :header-rows: 1
+
+   * - file
+     - generator
+     - use in the chip
+   * - ``LEVEL.gds``
+     - ``flow/scripts/gds.py`` from the final DEF, and ``top_gds.py`` for
+       the top, which puts the partitions' layouts in place of their
+       abstracts
+     - layout for the chip's GDS
+   * - ``LEVEL.lef``
+     - ``write_abstract_lef`` in ``flow/scripts/views.tcl``
+     - abstract for floorplan, placement and routing around the block
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - ``write_timing_model`` in ``views.tcl``, one corner a session
+     - timing model at SS, TT and FF for timing the block as one cell
+   * - ``LEVEL.v``
+     - ``write_verilog`` in ``views.tcl``, without fillers and tap cells
+     - netlist for flat timing and gate-level simulation
+   * - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - ``extract_parasitics`` in ``flow/scripts/final.tcl`` with the kit's
+       ``rcx_patterns.rules``
+     - parasitics of the netlist for flat timing
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - ``flow/scripts/handoff_sdc.tcl`` from ``constraints/LEVEL.sdc``
+     - constraints of each mode, for timing the block alone or in flat
+       sign-off
+   * - ``LEVEL_clock_arrivals.tsv``
+     - ``tests/signoff/clock_table.py`` (``make clock-table``), cut to the
+       level by ``flow/scripts/handoff_files.py``
+     - clock arrival at SS and FF of every register and SRAM clock pin, by
+       level and instance, for the chip's clock tree and hold analysis. The
+       top's table holds the pins of every level.
+   * - ``LEVEL_budgets.toml``
+     - ``flow/scripts/handoff_files.py`` from the two SDC files, the
+       Liberty views, the clock table and ``tests/signoff/targets.toml``
+     - port delays of each mode, clock insertion and clock limits
+   * - ``MANIFEST``
+     - ``flow/scripts/handoff_files.py``
+     - list of the files with their sha256, size and generator, the commit
+       and the run name
+
+The three SPEF files of a level are one extraction under each corner's name,
+because the kit has one set of extraction rules. The top is built on the
+routed partitions' views, so the partitions' final databases must exist before
+the top's floorplan. The SRAM macros have a typical Liberty view only, so every
+figure that involves an SRAM path is an estimate.
+
+The SDC files in ``constraints/`` select the mode by ``SIGNOFF_MODE``
+(``func`` or ``shift``), set as a Tcl global or in the environment, and they
+source the sign-off's ``sdc.tcl`` to find the register nearest the mean clock
+arrival. The hand-off SDC of each mode is that file read on the level's
+netlist and SPEF with the mode fixed and written back by ``write_sdc``, so
+OpenSTA reads it as it stands. Every port delay in it names that register's
+clock pin as its reference pin, and every clock is propagated.
+
+In ``LEVEL_budgets.toml`` each ``[[func.input]]``, ``[[func.output]]``,
+``[[shift.input]]`` and ``[[shift.output]]`` table holds the ports that share
+a clock, a reference pin and a delay (``max`` and ``min``, in ps), read from
+the hand-off SDC. The ``[clock]`` table holds the clock limits of
+``tests/signoff/targets.toml``, the level's clock-tree insertion at its clock
+pin from each Liberty view, and the arrivals of each instance and clock from
+the clock table. The budgets of the section Clock latency budgets are not in
+the file, because no constraint file holds them.
+
+The MANIFEST names the commit (``git rev-parse --short HEAD``, with
+``-dirty`` when the tree holds uncommitted changes) and the run name, which is
+set by ``RUN_NAME`` (``unnamed`` unless given), for example
+``make handoff RUN_NAME=top_route_3``. ``HANDOFF_FROM`` names another folder
+laid out as ``build/`` to collect from, and ``HANDOFF_OUT`` the output folder.
+With a folder other than ``build/``, no layout stage and no clock table is
+run.
+
+Read-back check
+---------------
+
+``make views-check`` collects the set and then reads every view in the tool
+that uses it. It prints a line for each level and view, the misses and PASS or
+FAIL to ``build/handoff/views_check.txt``. It exits 1 on a miss and 2 when a
+file, a tool or the kit's configuration is missing or a session does not
+finish. A view that a tool rejects is a miss.
 
 .. list-table::
    :header-rows: 1
 
-   * - file
-     - rcc_bank, rcc_reqtab
-     - rcc_top
-   * - GDS
-     - ``build/LEVEL/final.gds``
-     - ``build/rcc_top/final.gds``, with the partitions' layouts in place of
-       their abstracts
-   * - LEF abstract
-     - ``build/LEVEL/views/LEVEL.lef``
-     - ``build/rcc_top/views/rcc_top.lef``
-   * - Liberty, SS, TT and FF
-     - ``build/LEVEL/views/LEVEL_{slow,typical,fast}.lib``
-     - ``build/rcc_top/views/rcc_top_{slow,typical,fast}.lib``
+   * - view
+     - read by
+     - passes when
+   * - MANIFEST
+     - Python
+     - every file of the set is listed with its sha256 and size, and the
+       three SPEF files are one extraction
+   * - LEF
+     - OpenROAD ``read_lef``
+     - no error or warning, and the macro LEVEL exists
+   * - Liberty
+     - OpenROAD ``read_liberty``
+     - no error or warning, and the cell LEVEL has the LEF's pins at every
+       corner
    * - netlist
-     - ``build/LEVEL/views/LEVEL.v``
-     - ``build/rcc_top/views/rcc_top.v``
+     - OpenROAD ``read_verilog``, ``link_design``
+     - it links with no warning at SS and FF on the kit's cells (the
+       ``WC_`` and ``BC_`` lists of the kit's ``config.mk``) and SRAM views,
+       the top also on the partitions' LEF and Liberty, and its ports are
+       the LEF's signal pins
    * - SPEF
-     - ``build/LEVEL/views/LEVEL.spef``
-     - ``build/rcc_top/views/rcc_top.spef``
+     - sta ``read_spef``
+     - no warning on the linked netlist
    * - SDC
-     - ``constraints/LEVEL.sdc``
-     - ``constraints/rcc_top.sdc``
+     - sta ``read_sdc`` and a first timing update
+     - no warning or error in either mode, so an object that is not found
+       (``Warning 366``) is a miss
+   * - clock table, budgets
+     - Python
+     - both parse, the table holds pins of the level only, and every port in
+       the budgets is a port of the netlist
+   * - GDS
+     - KLayout
+     - the only top cell is LEVEL, its outline lies within 1 um of the LEF's,
+       and the top's GDS holds the partitions' layouts
 
-The SDC files select the mode by ``SIGNOFF_MODE`` (``func`` or ``shift``),
-set as a Tcl global or in the environment. The top is built on the routed
-partitions' views, so the partitions' final databases must exist before the
-top's floorplan. The SRAM macros have a typical Liberty view only, so every
-figure that involves an SRAM path is an estimate.
+The check does not judge the timing figures of the Liberty views, the values
+of the SPEF, DRC or LVS of the GDS, or whether the budgets and clock limits
+are met, which sign-off and ``make clock-table`` judge. Warnings that the
+kit's own LEF and Liberty files give when read are not counted.
+``make views-check-selftest`` runs the check on ``tests/cases/views_bad``, a
+one-cell level whose netlist uses a cell that the kit lacks, whose func SDC
+and budgets name a port that the level lacks and whose GDS has the wrong top
+cell. It passes only when the check reports each of these.
 
 Clocks
 ======

@@ -14,7 +14,7 @@ own_databases = $(foreach level,$(OWN_LEVELS),$(level)=$(BUILD)/$(level)/$(1).od
 own_before = $(if $(filter-out cts,$(OWN_STAGE)),$(foreach level,$(OWN_LEVELS),$(if $(wildcard $(BUILD)/$(level)/cts.odb),--before $(level)=$(BUILD)/$(level)/cts.odb)))
 
 OWN_CHECKS := flat-timing clock-table clock-slew hold-share utilization slvt scan-shift
-OWN_SELFTESTS := $(addsuffix -selftest,$(OWN_CHECKS))
+OWN_SELFTESTS := $(addsuffix -selftest,$(OWN_CHECKS)) views-check-selftest
 
 .PHONY: own-checks own-selftests $(OWN_CHECKS) $(OWN_SELFTESTS) scan-shift-bank scan-shift-reqtab scan-shift-top
 

@@ -42,4 +42,4 @@ signoff-top: signoff-bank signoff-reqtab top-final top-views top-bumps
 
 own-checks: signoff-top
 
-views: bank-views reqtab-views top-views
+views: bank-views reqtab-views top-views bank-final reqtab-final top-final
