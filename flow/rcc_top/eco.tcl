@@ -178,9 +178,12 @@ foreach port {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
 # The global-route stage spaces its repeaters on a straight line, and where that line crosses a partition
 # the router goes round it on M2 and M3. One net ran 257 um from the channel between the bank rows round
 # u_bank3 to the north strip, a slew of 0.61 ns (top_route_2), while repair_design here estimates it over the
-# partition and sees no miss. Each net over the limit on the extracted wires gets a buffer halfway along its
-# route, driving the loads beyond that point.
+# partition and sees no miss. Each net over 90% of the limit on the extracted wires, the margin that repair
+# aims at, gets a buffer halfway along its route, driving the loads beyond that point. The library's limit is
+# 320 ps, so the design limit is lowered to 288 ps for the report and put back after it.
+set_max_transition 288 [current_design]
 set slew_report [with_output_to_variable slew_text { report_check_types -max_slew -violators -digits 3 }]
+set_max_transition 320 [current_design]
 set slew_nets {}
 set slew_pins 0
 foreach line [split $slew_text "\n"] {

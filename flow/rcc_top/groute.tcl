@@ -60,6 +60,19 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/route_congestion_design.rpt
 
+# The repeaters' own nets had no route yet, so repair estimated them on a straight line. Where that line
+# crosses a partition the router goes round it, and test_mode's repeaters across u_bank1 and u_bank3 then
+# drove 0.3196 ns at the routed layout (top_route_3). Repair runs again on the routes of those nets, with
+# the same margins, so that the repeaters it adds sit where the route runs, in the strips and channels.
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -digits 3
+repair_design -max_wire_length 120 -slew_margin 20 -cap_margin 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/route_congestion_design2.rpt
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -digits 3
+
 estimate_parasitics -global_routing
 # Setup was 99 ps worse after detailed routing than here in top_route_1, so repair keeps a margin.
 repair_timing -setup -setup_margin 30 -repair_tns 100
