@@ -1229,17 +1229,34 @@ lock,design,bench,mutants,coverage``, in which the bench, coverage and mutant
 checks passed with every run but ``+test=model``, which was not yet part of
 it.
 
+The ``+test=axil`` run also places the counter clear exactly. Each trial
+writes CTRL with bit 8 set and offers one handshake at a chosen ``clk`` edge
+W + d, where W is the edge at which the write's AW and W handshake completes
+and d is -2, -1, 0, 1, 2 or 3. The handshake is a request for a free slot, the
+first fragment of an open transfer, or the fill of a spilled line, which the
+memory model holds until its edge. No other handshake of that kind is near the
+write, so REQUESTS, FRAGMENTS or FILLS must read exactly 0 for d up to 0 and
+exactly 1 for d from 1. The bench's AXI4-Lite master records the edge at which
+it raises a write's valids and the edge of its handshake, and a clear on quiet
+ports gives the distance between the two. Each trial then starts its write at
+a known ``clk_reg`` edge and drives the handshake's valid from the edge before
+the planned one, for that handshake alone. A write or handshake that lands on
+another edge fails the run as a precondition. A clear applied one ``clk``
+cycle late reads 0 at d = 1 on all three counters.
+
 Surviving mutants
 -----------------
 
 The mutants that the bench leaves alive are listed with the reason that no
 port sequence reveals them, or with what the bench lacks. Figures are those of
-``signoff run --only lock,design,bench,mutants`` with the bench of this
-revision (folders ``build/signoff/tb_mut_top``, ``tb_mut_reqtab`` and
-``tb_bank_check``). The bench catches 29 of the top's 30, 28 of the request
+``signoff run --only lock,design,bench,mutants`` (folders
+``build/signoff/tb_clear_mut`` for the top, ``tb_mut_reqtab`` and
+``tb_bank_check``). The bench catches all 30 of the top's, 28 of the request
 table's 30 and 27 of the bank's 30 in the general draw, and 20, 20 and 19 of
-20 in the draw of control logic. The reasons below come from reading the RTL
-and the interface, and none of them is proved.
+20 in the draw of control logic. The top has no survivor since the exact
+clear trials of ``+test=axil``, which catch ``clear_seen`` inverted in
+``rcc_top_counters``. The reasons below come from reading the RTL and the
+interface, and none of them is proved.
 
 .. list-table::
    :header-rows: 1
@@ -1247,13 +1264,6 @@ and the interface, and none of them is proved.
    * - level
      - change
      - why the bench does not catch it
-   * - rcc_top
-     - ``clear_seen`` inverted in ``rcc_top_counters``, so the counter clear
-       takes the second core cycle of the register-domain strobe
-     - The interface states that a clear takes effect within the bound of a
-       CTRL write but not which core cycle it falls on, so an event in the
-       second strobe cycle has no specified count. Not caught, and open until
-       the interface fixes that cycle.
    * - rcc_reqtab
      - ``slot_valid[clear_slot]`` stuck at 1 in the retire of the slot table
      - A retire only follows the completion handshake of a transfer whose

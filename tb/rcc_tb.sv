@@ -417,6 +417,8 @@ module rcc_tb;
   int read_tickets;
   bit write_busy;
   bit read_busy;
+  longint write_start_cycle;
+  longint write_taken_cycle;
   int axil_idle_percent;
   int axil_ready_percent;
 
@@ -1120,6 +1122,9 @@ module rcc_tb;
   bit spill_fire_last;
   logic [63:0] cpl_last_data;
   logic [127:0] spill_last_data;
+  longint req_fire_cycle;
+  longint rsp_fire_cycle;
+  longint fill_fire_cycle;
 
   always @(posedge clk) begin
     cycle++;
@@ -1128,6 +1133,15 @@ module rcc_tb;
     cpl_fire = cpl_valid_s && cpl_ready;
     spill_fire = spill_valid_s && spill_ready;
     fill_fire = fill_valid && fill_ready_s;
+    if (req_fire) begin
+      req_fire_cycle = cycle;
+    end
+    if (rsp_fire) begin
+      rsp_fire_cycle = cycle;
+    end
+    if (fill_fire) begin
+      fill_fire_cycle = cycle;
+    end
     if (req_fire || rsp_fire || cpl_fire || spill_fire || fill_fire) begin
       last_activity = cycle;
     end
@@ -1517,6 +1531,9 @@ module rcc_tb;
       w_pending = 1'b0;
       axil_wvalid <= 1'b0;
     end
+    if ((aw_fire || w_fire) && !aw_pending && !w_pending) begin
+      write_taken_cycle = cycle;
+    end
     if (b_fire) begin
       if (!write_busy || aw_pending || w_pending) begin
         fail("AXI4-Lite write response before its address and data");
@@ -1528,6 +1545,7 @@ module rcc_tb;
     if (!write_busy && write_queue.size() > 0 && !chance(axil_idle_percent)) begin
       write_op = write_queue.pop_front();
       write_busy = 1'b1;
+      write_start_cycle = cycle;
       aw_pending = 1'b1;
       w_pending = 1'b1;
       axil_awvalid <= 1'b1;
@@ -2870,6 +2888,131 @@ module rcc_tb;
     check_counters("after clear");
     run_traffic(400);
     check_counters("after clear and traffic");
+
+    clear_edge_sweep();
+  endtask
+
+  // one request, fragment or fill at a set offset from the clk edge of a clear's AW and W handshake
+  task automatic clear_edge_sweep();
+    string where;
+    string reads;
+    int kinds [3];
+    int kind;
+    int lag;
+    int parity;
+    int slot;
+    int write_ticket;
+    logic [2:0] write_result;
+    logic [31:0] id;
+    logic [31:0] others [4];
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [1:0] resp;
+    longint start;
+    longint issue;
+    longint target;
+    longint fired;
+    bit written;
+    bit offered;
+    kinds = '{C_REQUESTS, C_FRAGMENTS, C_FILLS};
+
+    // edges from the write's valids to its handshake, on a quiet port
+    reg_write(REG_CTRL, 32'h103, 4'hF, resp);
+    lag = int'(write_taken_cycle - write_start_cycle);
+    parity = int'(write_start_cycle % 2);
+    if (lag < 2) begin
+      precondition_failed("clear edge sweep", $sformatf("a CTRL write took %0d edges from its valids to its handshake", lag));
+      return;
+    end
+
+    foreach (kinds[k]) begin
+      kind = kinds[k];
+      reads = "";
+      for (int offset = -2; offset <= 3; offset++) begin
+        where = $sformatf("%s handshake at clear edge W%s%0d", counter_name(kind), offset >= 0 ? "+" : "", offset);
+        id = 0;
+        slot = 0;
+
+        // an open transfer for the fragment, a held fill of a spilled line for the fill
+        if (kind == C_FRAGMENTS) begin
+          id = create_transfer(8'(rand32()), 64, 2, 0);
+          slot = int'(id[9:0]);
+          wait_queues();
+        end
+        if (kind == C_FILLS) begin
+          spill_line(8'(rand32()), 64, 2, id, others);
+          slot = int'(id[9:0]);
+          fill_hold = 1'b1;
+          push_planned_fragment(slot);
+          wait_queues();
+          start = cycle;
+          while (!fill_requested.exists(id) && cycle - start < SPILL_WAIT_EDGES) begin
+            step();
+          end
+          fill_hold = 1'b0;
+          if (!fill_requested.exists(id)) begin
+            precondition_failed(where, $sformatf("no fill request for spilled line %h", id));
+          end
+        end
+        step(QUIET_EDGES);
+
+        // the master raises the write's valids at clk_reg edge issue, and the handshake's valid
+        // is driven at the edge before target
+        issue = cycle + 6;
+        if (int'(issue % 2) != parity) begin
+          issue++;
+        end
+        target = issue + lag + offset;
+        written = 1'b0;
+        offered = 1'b0;
+        while (!written || !offered) begin
+          if (cycle == issue - 1) begin
+            axi_write_start(REG_CTRL, 32'h103, 4'hF, write_ticket);
+            written = 1'b1;
+          end
+          if (cycle == target - 2) begin
+            case (kind)
+              C_REQUESTS: id = create_transfer(8'(rand32()), 64, 2, 0);
+              C_FRAGMENTS: push_planned_fragment(slot);
+              default: release_fill_of(id);
+            endcase
+            offered = 1'b1;
+          end
+          step();
+        end
+        axi_write_wait(write_ticket, write_result);
+        ctrl_settled_cycle = cycle + 8;
+        while (cycle < target + 8) begin
+          step();
+        end
+
+        case (kind)
+          C_REQUESTS: fired = req_fire_cycle;
+          C_FRAGMENTS: fired = rsp_fire_cycle;
+          default: fired = fill_fire_cycle;
+        endcase
+        if (write_result != 3'b000 || write_start_cycle != issue || write_taken_cycle != issue + lag) begin
+          precondition_failed(where, $sformatf("clear write result %0d, valids at %0d and handshake at %0d, planned %0d and %0d",
+                                               write_result, write_start_cycle, write_taken_cycle, issue, issue + lag));
+        end
+        if (fired != target) begin
+          precondition_failed(where, $sformatf("handshake at edge %0d, planned %0d", fired, target));
+        end
+
+        expected = offset >= 1 ? 32'd1 : 32'd0;
+        reg_read(8'(REG_REQUESTS + 4 * kind), data, resp);
+        reads = {reads, $sformatf(" %0d", data)};
+        if (resp != 2'b00 || data != expected) begin
+          fail($sformatf("%s: %s reads %0d (resp %0d), expected %0d", where, counter_name(kind), data, resp, expected));
+        end
+
+        // finish the transfers, then clear with the ports quiet so that the scoreboard counts from 0
+        finish_traffic();
+        reg_write(REG_CTRL, 32'h103, 4'hF, resp);
+      end
+      $display("clear edge sweep: %s after one handshake at W-2 to W+3 reads%s", counter_name(kind), reads);
+    end
+    check_counters("clear edge sweep");
   endtask
 
   task automatic test_random();
@@ -5382,6 +5525,11 @@ module rcc_tb;
     read_tickets = 0;
     write_busy = 1'b0;
     read_busy = 1'b0;
+    write_start_cycle = 0;
+    write_taken_cycle = 0;
+    req_fire_cycle = 0;
+    rsp_fire_cycle = 0;
+    fill_fire_cycle = 0;
     aw_pending = 1'b0;
     w_pending = 1'b0;
     ar_pending = 1'b0;
