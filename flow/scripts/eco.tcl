@@ -99,8 +99,10 @@ puts "result eco lightened_delay_cells $lightened"
 if {[catch {repair_design -slew_margin 10 -cap_margin 10} message]} {
   puts "result eco repair_design_failed [string map {\n " "} $message]"
 }
-if {[sta::worst_slack -max] < 10} {
-  if {[catch {repair_timing -setup -repair_tns 100 -setup_margin 10 -skip_buffer_removal} message]} {
+# Routing the repaired nets again cost the bank at 54% 11.3 ps (+10.0 ps in this session, -1.3 ps at the
+# final stage), so setup is repaired with a margin of 20 ps.
+if {[sta::worst_slack -max] < 20} {
+  if {[catch {repair_timing -setup -repair_tns 100 -setup_margin 20 -skip_buffer_removal} message]} {
     puts "result eco repair_timing_failed [string map {\n " "} $message]"
   }
 }

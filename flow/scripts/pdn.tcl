@@ -9,6 +9,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 source flow/$level/pdn.tcl
 
 pdngen
+if {[llength [info procs check_grid]]} {
+  check_grid
+}
 
 # memory pin vias
 # The memories' M4 supply bars are 96 nm tall and have no layout of their own, so the M4 enclosure of each
