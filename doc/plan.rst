@@ -769,14 +769,18 @@ level.
 Floorplan
 =========
 
-Each partition keeps the height that the top is built around and takes its
-width from its synthesized cell area, with scan flops in place of plain ones,
-grown for repair, hold buffers and the clock tree (22% in the bank, 18% in the
-request table, from the growth measured between placement and the final stage
-in bank_route_1 and reqtab_route_2). The utilization targets count cells and
-macros together. ``flow/scripts/floorplan.tcl`` computes the outline, and the
-figures below are those of the current build (bank_route_3, reqtab_route_4,
-top_placed_5).
+Utilization is counted as cells, taps and macros over the core on the placed
+database, and is held to a band on both sides of its target: 53 to 55% in the
+bank and 51 to 53% in the request table. Each partition keeps the height that
+the top is built around and takes its width from the placed area at its
+target. The placed area is the synthesized cell area, with scan flops in place
+of plain ones, grown by what taps and placement repair add to it (1% in the
+bank and 7% in the request table, measured on the placed databases of
+bank_route_7 and reqtab_route_8), plus the macros. ``flow/scripts/floorplan.tcl``
+computes the outline. The die-area goals of the locked limits (bank 9,300 um²,
+request table 8,900 um², top 78,300 um²) follow from the same targets. The
+figures below are those of the current build (bank_route_9, reqtab_route_10,
+top_route_4).
 
 .. list-table::
    :header-rows: 1
@@ -787,40 +791,44 @@ top_placed_5).
      - utilization
      - core area (um²)
      - core outline (um)
+     - die (um²)
    * - rcc_bank
-     - 3,748.9 x 1.22 = 4,573.7
+     - 3,720.2 x 1.01 = 3,757.4
      - 4 x 87.8 + 2 x 280.9 = 912.9
      - 54%
-     - 5,486.6 / 0.54 = 10,160
-     - 189.2 x 53.7
+     - 4,670.3 / 0.54 = 8,649
+     - 169.56 x 51.03
+     - 171.72 x 53.19 = 9,134
    * - rcc_reqtab
-     - 1,894.1 x 1.18 = 2,235.0
+     - 1,894.1 x 1.07 = 2,026.7
      - 8 x 280.9 = 2,247.2
      - 52%
-     - 4,482.2 / 0.52 = 8,620
-     - 53.6 x 161.5
+     - 4,273.9 / 0.52 = 8,219
+     - 52.70 x 156.06
+     - 54.86 x 158.22 = 8,681
    * - rcc_top
      - 2,708.5
      - 2 x 234.1 = 468.2
      -
      -
-     - 514.5 x 163.9
+     - 478.66 x 158.49
+     - 480.82 x 160.65 = 77,243
 
 Widths are rounded up to the 0.216 um site and heights to the 0.27 um row, and
-every level has a margin of 1.08 um around its core. The bank's core is 53.73
-um tall (199 rows) and its die 55.89 um. The height was raised from 44.01 um
-when the bank grew past 200 um in width, which had made the top 3.7 times as
-wide as tall. The request table spans the top's full core height less one
-row, 2 x (53.73 + 2.16) + 12 + 2 x 20 - 2.16 - 0.27 = 161.4 um before
-rounding, because the top places macros on a 48 nm grid that can lift it by
-up to 0.048 um.
+every level has a margin of 1.08 um around its core. The bank's core is 51.03
+um tall (189 rows) and its die 53.19 um. At 54% a bank 53.73 um tall would
+have made the top 2.8 times as wide as tall, and 189 rows bring it to 3.0. The
+request table spans the top's full core height less one row,
+2 x (51.03 + 2.16) + 12 + 2 x 20 - 2.16 - 0.27 = 155.95 um before rounding,
+because the top places macros on a 48 nm grid that can lift it by up to 0.048
+um.
 
 The top's outline follows from the partitions' views. Its core is
-20 + 2 x 55.89 + 12 + 20 = 163.78 um tall, rounded to 163.89 um, and
-4.32 + 55.73 + 3 x 12 + 2 x 190.08 + 40 = 516.21 um wide, rounded to
-516.24 um. The 4.32 um are a column of rows between the west edge and the
+20 + 2 x 53.19 + 12 + 20 = 158.38 um tall, rounded to 158.49 um, and
+4.32 + 54.86 + 3 x 12 + 2 x 171.72 + 40 = 478.62 um wide, rounded to
+478.66 um. The 4.32 um are a column of rows between the west edge and the
 request table, which holds one buffer for each request and response port. The
-die is 518.4 x 166.1 um (86,080 um²), 3.1 times as wide as tall.
+die is 480.8 x 160.7 um (77,243 um²), 2.99 times as wide as tall.
 
 .. list-table::
    :header-rows: 1
@@ -831,18 +839,18 @@ die is 518.4 x 166.1 um (86,080 um²), 3.1 times as wide as tall.
      - pins
    * - u_reqtab
      - (5.40, 1.25), behind the port buffer column, full core height,
-       55.73 x 163.62
+       54.86 x 158.22
      - R0
      - req and rsp on the west edge, open channel at the north end and
        fragment channel at the south end of the east edge, clock pin at the
        middle of the east edge with the other signals within 18 um of it
    * - u_bank2, u_bank3
-     - (73.10, 88.83) and (275.18, 88.83), upper row, 190.08 x 55.89 each
+     - (72.24, 86.13) and (255.94, 86.13), upper row, 171.72 x 53.19 each
      - R0
      - signal pins on the north edge, inputs in the west half and outputs in
        the east half, clock pin at the middle of the south edge
    * - u_bank0, u_bank1
-     - (73.10, 21.06) and (275.18, 21.06), lower row
+     - (72.24, 21.06) and (255.94, 21.06), lower row
      - MX
      - the same pins, facing south, clock pin facing north
    * - north strip
@@ -857,18 +865,18 @@ die is 518.4 x 166.1 um (86,080 um²), 3.1 times as wide as tall.
      - routing and steering for banks 0 and 1, ``clk``, ``rst_n``, scan and
        test pins within 15 um of the middle of the south edge
    * - east strip
-     - east of the banks, full height, 52.0 um including the channel to the
+     - east of the banks, full height, 52.1 um including the channel to the
        banks
      -
      - merger, fill input register, spill staging and spill/fill buffer with
-       its two macros stacked against the east edge at (508.96, 55.10) and
-       (508.96, 83.18), R0 with pins facing west, cpl pins on the east edge,
+       its two macros stacked against the east edge at (471.38, 52.42) and
+       (471.38, 80.50), R0 with pins facing west, cpl pins on the east edge,
        spill and fill pins on the north edge above the strip
 
 The channel between the request table and the banks is 11.98 um wide and the
-one between the bank columns 12.0 um, the specification's limit, and the channel between
-the bank rows is 11.88 um, because the rows are placed on the 0.27 um row
-grid. The channel between the bank rows carries the top clock tree, whose
+one between the bank columns 11.98 um, and the channel between the bank rows
+is 11.88 um, because the rows are placed on the 0.27 um row grid. The limit is
+12 um. The channel between the bank rows carries the top clock tree, whose
 root lies where it crosses the channel between the bank columns, with the
 reset and configuration wires. No bus crosses it. The open bus leaves the
 request table at the north end of its east edge and the fragment bus at the
@@ -876,8 +884,8 @@ south end, so each bus must also reach the far row of banks.
 
 The spill staging and the completion buffer of each bank are fenced at the
 end of the east strip that its strip leads to: those of banks 2 and 3 in
-(478.26, 113.18) to (516.32, 147.18) above the buffer memories, those of
-banks 0 and 1 in (478.26, 19.10) to (516.32, 53.10) below them. Each fence
+(440.66, 110.50) to (478.74, 144.50) above the buffer memories, those of
+banks 0 and 1 in (440.66, 16.42) to (478.74, 50.42) below them. Each fence
 holds 1,860 cells of about 675 um² in 1,294 um². The spill select and the
 merger's grant then stay inside the strip, the gated clocks of these buffers
 stay short, and the middle of the strip is left to the merger, the write
@@ -886,8 +894,8 @@ since scan replacement creates new flop instances outside any group.
 
 Inside the request table the eight request-store macros stand in two columns
 of four that abut, 4 x 33.6 = 134.4 um tall. The west column (MY, pins facing
-east) starts at x = 17.42 um and the east column (R0, pins facing west) at
-x = 35.78 um, so the two face a shared 10 um channel in the middle of the
+east) starts at x = 14.07 um and the east column (R0, pins facing west) at
+x = 32.43 um, so the two face a shared 10 um channel in the middle of the
 partition, between the input registers on the west and the slot check and
 channel registers on the east.
 
@@ -1006,7 +1014,13 @@ which are their supply pins (``flow/rcc_bank/pdn.tcl``,
      -
      - straps 1.6 um at a 10 um pitch over the die, supply pins on M9
 
-SRAM supply pins on M4 are reached by the M5 straps over each macro. The top's
+SRAM supply pins on M4 are reached by the M5 straps over each macro. In the
+request table the M5 straps are aligned by query so that a pair stands just
+east of the west store column's halo, at the west end of the channel between
+the columns, where the memory clock buffers and hold buffers sit. Left where
+the pitch put them, the nearest strap was 4.4 um from those BUFx12 cells along
+18 nm rails, and the drop there was 1.0% against 0.5% (reqtab_route_9). The
+grid stage stops if the pair is missing. The top's
 M6 to M7 vias use a 78 nm cut pitch and its M8 to M9 vias 114 nm, because the
 grid generator's own via arrays break the kit's via spacing rules there. The
 M7 straps were added after the first top grid (top_pdn_1), in which the M8

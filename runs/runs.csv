@@ -43,3 +43,5 @@ top_route_2_eco3,rcc_top,final (from eco; trial of the slew split and port-buffe
 bank_route_7_release,rcc_bank,final (from eco; release run top_route_3; same as bank_route_7),4.8,0.0,3.3,0,0,4091.2
 reqtab_route_8_release,rcc_reqtab,final (from eco; release run top_route_3; same as reqtab_route_8),15.8,0.0,6.3,0,0,2157.1
 top_route_3,rcc_top,final (from eco; release run; SIGNOFF PASS),21.5,0.0,7.0,0,0,4040.9
+bank_route_8,rcc_bank,final (from eco; first build at 54%; sign-off FAIL setup -1.3 ps),-1.3,-2.0,1.7,0,0,4101.2
+reqtab_route_9,rcc_reqtab,final (from eco; first build at 52%; sign-off FAIL IR drop 1.00%),8.4,0.0,7.2,0,0,2154.5
