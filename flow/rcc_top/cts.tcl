@@ -549,24 +549,29 @@ foreach branch {north south strip} {
 calibrate $tap_targets
 
 # A tap that is still late without delay stages of its own takes stages off its branch.
-set changed 0
-foreach branch {north south strip} {
-  set late 0
-  foreach tap [branch_taps $branch] {
-    if {[delay_stages [lindex $tap 0]] == 0} {
-      set late [expr {max($late, int(round(([arrival_ps [tap_registers $tap] slow] - $register_target) / $stage_delay)))}]
+proc give_back_late_taps {} {
+  global block register_target stage_delay tap_targets
+  set changed 0
+  foreach branch {north south strip} {
+    set late 0
+    foreach tap [branch_taps $branch] {
+      if {[delay_stages [lindex $tap 0]] == 0} {
+        set late [expr {max($late, int(round(([arrival_ps [tap_registers $tap] slow] - $register_target) / $stage_delay)))}]
+      }
+    }
+    set driver [$block findInst htree_$branch]
+    if {$late > 0 && [delay_stages $driver] > 0} {
+      set late [expr {min($late, [delay_stages $driver])}]
+      set_delay $driver [expr {[delay_stages $driver] - $late}]
+      puts "cts: branch $branch gives back $late delay stages"
+      set changed 1
     }
   }
-  set driver [$block findInst htree_$branch]
-  if {$late > 0} {
-    set_delay $driver [expr {max(0, [delay_stages $driver] - $late)}]
-    puts "cts: branch $branch gives back $late delay stages"
-    set changed 1
+  if {$changed} {
+    calibrate $tap_targets
   }
 }
-if {$changed} {
-  calibrate $tap_targets
-}
+give_back_late_taps
 
 # partition pins
 set leaf_targets {}
@@ -651,6 +656,21 @@ proc report_arrivals {stage} {
 }
 estimate_parasitics -placement
 report_arrivals cts_unplaced
+global_connect
+detailed_placement
+check_placement -verbose
+
+# Legalization moves the tree's buffers in the crowded east fences, and the strip's gated registers came 20
+# ps later than calibrated (mean 510 to 531 ps, latest 538 to 566 ps, in the first top at 54%). The taps and
+# the partition pins are calibrated again on the legalized tree, and the stages that this adds or removes
+# are legalized in turn.
+estimate_parasitics -placement
+report_arrivals cts_legalized
+calibrate $tap_targets
+give_back_late_taps
+calibrate $leaf_targets
+estimate_parasitics -placement
+report_arrivals cts_recalibrated
 global_connect
 detailed_placement
 check_placement -verbose
