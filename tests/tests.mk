@@ -43,3 +43,10 @@ signoff-top: signoff-bank signoff-reqtab top-final top-views top-bumps
 own-checks: signoff-top
 
 views: bank-views reqtab-views top-views bank-final reqtab-final top-final
+
+# release bars on the sign-off's own folders; no pending item may stand
+.PHONY: release
+release: signoff
+	signoff run signoff/rcc_bank.toml -j $(SIGNOFF_J) --release --out $(BUILD)/signoff/rcc_bank.release
+	signoff run signoff/rcc_reqtab.toml -j $(SIGNOFF_J) --release --out $(BUILD)/signoff/rcc_reqtab.release
+	signoff run signoff/rcc_top.toml -j $(SIGNOFF_J) --release --out $(BUILD)/signoff/rcc_top.release
