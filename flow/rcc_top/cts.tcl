@@ -520,9 +520,20 @@ set_delay $leaf 0
 puts [format "result cts delay_stage_ps %.1f" $stage_delay]
 
 # Branches that feed only taps take the delay that all their taps lack in common.
+# The gated registers stand in the crowded east fences, where the routed clock wires put the latest of them
+# 32 ps after the tree's estimate, against about 15 ps for the other registers (top_route_4). Gate taps are
+# therefore aimed 20 ps earlier.
+set gate_target [expr {$register_target - 20.0}]
+proc tap_target {tap} {
+  global register_target gate_target
+  if {[string match *_gates [[lindex $tap 0] getName]]} {
+    return $gate_target
+  }
+  return $register_target
+}
 set tap_targets {}
 dict for {name tap} $taps {
-  lappend tap_targets [lindex $tap 0] [tap_registers $tap] $register_target
+  lappend tap_targets [lindex $tap 0] [tap_registers $tap] [tap_target $tap]
 }
 proc branch_taps {branch} {
   global taps tap_parents
@@ -539,7 +550,7 @@ estimate_parasitics -placement
 foreach branch {north south strip} {
   set common 1e9
   foreach tap [branch_taps $branch] {
-    set common [expr {min($common, ($register_target - [arrival_ps [tap_registers $tap] slow]) / $stage_delay)}]
+    set common [expr {min($common, ([tap_target $tap] - [arrival_ps [tap_registers $tap] slow]) / $stage_delay)}]
   }
   if {$common < 1e9 && $common >= 1} {
     set_delay [$block findInst htree_$branch] [expr {int($common)}]
@@ -550,13 +561,13 @@ calibrate $tap_targets
 
 # A tap that is still late without delay stages of its own takes stages off its branch.
 proc give_back_late_taps {} {
-  global block register_target stage_delay tap_targets
+  global block stage_delay tap_targets
   set changed 0
   foreach branch {north south strip} {
     set late 0
     foreach tap [branch_taps $branch] {
       if {[delay_stages [lindex $tap 0]] == 0} {
-        set late [expr {max($late, int(round(([arrival_ps [tap_registers $tap] slow] - $register_target) / $stage_delay)))}]
+        set late [expr {max($late, int(round(([arrival_ps [tap_registers $tap] slow] - [tap_target $tap]) / $stage_delay)))}]
       }
     }
     set driver [$block findInst htree_$branch]

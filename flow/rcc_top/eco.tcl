@@ -9,8 +9,8 @@ set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 set_global_routing_layer_adjustment M2-$top_routing_layer 0.15
 file mkdir $build/reports
 
-# Splitting a net on its routed wire: the point halfway along the route from the driver to the farthest
-# load, and the loads beyond it.
+# Splitting a net on its routed wire: points at equal steps along the route from the driver to the farthest
+# load, each with the loads of the segment after it.
 proc wire_graph {wire} {
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
@@ -79,7 +79,7 @@ proc nearest_node {graph point} {
   return $best
 }
 
-proc split_point {net} {
+proc split_points {net segments} {
   set graph [wire_graph [$net getWire]]
   set loads {}
   foreach iterm [$net getITerms] {
@@ -115,24 +115,31 @@ proc split_point {net} {
       set far $node
     }
   }
-  set half [expr {[dict get $distance $far] / 2.0}]
+  set total [dict get $distance $far]
+  set step [expr {$total / double($segments)}]
 
-  # the point at half the distance, on the way to the farthest load
-  set node $far
-  while {[dict get $distance [dict get $parent $node]] > $half} {
-    set node [dict get $parent $node]
-  }
-  set up [dict get $parent $node]
-  set fraction [expr {($half - [dict get $distance $up]) / double([dict get $distance $node] - [dict get $distance $up])}]
-  set x [expr {[lindex $up 0] + $fraction * ([lindex $node 0] - [lindex $up 0])}]
-  set y [expr {[lindex $up 1] + $fraction * ([lindex $node 1] - [lindex $up 1])}]
-  set beyond {}
-  foreach load $loads {
-    if {[dict get $distance [lindex $load 1]] > $half} {
-      lappend beyond [lindex $load 0]
+  # points at equal steps on the way to the farthest load, each with the loads of the segment after it
+  set points {}
+  for {set k 1} {$k < $segments} {incr k} {
+    set mark [expr {$k * $step}]
+    set node $far
+    while {[dict get $distance [dict get $parent $node]] > $mark} {
+      set node [dict get $parent $node]
     }
+    set up [dict get $parent $node]
+    set fraction [expr {($mark - [dict get $distance $up]) / double([dict get $distance $node] - [dict get $distance $up])}]
+    set x [expr {[lindex $up 0] + $fraction * ([lindex $node 0] - [lindex $up 0])}]
+    set y [expr {[lindex $up 1] + $fraction * ([lindex $node 1] - [lindex $up 1])}]
+    set segment_loads {}
+    foreach load $loads {
+      set at [dict get $distance [lindex $load 1]]
+      if {$at > $mark && ($k == $segments - 1 || $at <= $mark + $step)} {
+        lappend segment_loads [lindex $load 0]
+      }
+    }
+    lappend points [list $x $y $segment_loads]
   }
-  return [list $x $y [dict get $distance $far] $beyond]
+  return [list $total $points]
 }
 
 proc by_distance {distance a b} {
@@ -179,8 +186,8 @@ foreach port {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
 # the router goes round it on M2 and M3. One net ran 257 um from the channel between the bank rows round
 # u_bank3 to the north strip, a slew of 0.61 ns (top_route_2), while repair_design here estimates it over the
 # partition and sees no miss. Each net over 90% of the limit on the extracted wires, the margin that repair
-# aims at, gets a buffer halfway along its route, driving the loads beyond that point. The library's limit is
-# 320 ps, so the design limit is lowered to 288 ps for the report and put back after it.
+# aims at, is cut into segments along its route by buffers. The library's limit is 320 ps, so the design limit
+# is lowered to 288 ps for the report and put back after it.
 set_max_transition 288 [current_design]
 set slew_report [with_output_to_variable slew_text { report_check_types -max_slew -violators -digits 3 }]
 set_max_transition 320 [current_design]
@@ -197,18 +204,33 @@ if {$slew_pins != [regexp -all {VIOLATED} $slew_text]} {
 }
 set dbu [$block getDbUnitsPerMicron]
 set slew_cells 0
+# One buffer halfway left 175 um of a 349 um net on its driver, and the new buffer's input read 0.44 ns
+# (top_route_4), so a net is cut into segments of 120 um at most. The buffers are inserted from the far end,
+# each driving its segment's loads and the next buffer.
+set segment_um 120.0
 foreach name [dict keys $slew_nets] {
   set net [$block findNet $name]
-  lassign [split_point $net] x y length beyond
-  set pins {}
-  foreach iterm $beyond {
-    lappend pins [get_pins [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+  lassign [split_points $net 2] length
+  set segments [expr {max(2, int(ceil($length / double($dbu) / $segment_um)))}]
+  lassign [split_points $net $segments] length points
+  set next_input {}
+  for {set k [expr {[llength $points] - 1}]} {$k >= 0} {incr k -1} {
+    lassign [lindex $points $k] x y iterms
+    set pins {}
+    foreach iterm $iterms {
+      lappend pins [get_pins [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+    }
+    if {[llength $next_input]} {
+      lappend pins $next_input
+    }
+    if {![llength $pins]} continue
+    puts [format "result eco slew_net %s routed_um %.1f segments %d split_um %.2f,%.2f loads %d" $name \
+      [expr {$length / double($dbu)}] $segments [expr {$x / $dbu}] [expr {$y / $dbu}] [llength $pins]]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+      -buffer_name eco_slew_${slew_cells}_ -net_name eco_slew_net_${slew_cells}_
+    set next_input [get_pins [get_full_name [get_cells eco_slew_${slew_cells}_*]]/A]
+    incr slew_cells
   }
-  puts [format "result eco slew_net %s routed_um %.1f split_um %.2f,%.2f loads %d" $name \
-    [expr {$length / double($dbu)}] [expr {$x / $dbu}] [expr {$y / $dbu}] [llength $pins]]
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
-    -buffer_name eco_slew_$slew_cells -net_name eco_slew_net_$slew_cells
-  incr slew_cells
 }
 puts "result eco slew_pins $slew_pins slew_cells $slew_cells"
 
