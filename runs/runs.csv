@@ -45,3 +45,4 @@ reqtab_route_8_release,rcc_reqtab,final (from eco; release run top_route_3; same
 top_route_3,rcc_top,final (from eco; release run; SIGNOFF PASS),21.5,0.0,7.0,0,0,4040.9
 bank_route_8,rcc_bank,final (from eco; first build at 54%; sign-off FAIL setup -1.3 ps),-1.3,-2.0,1.7,0,0,4101.2
 reqtab_route_9,rcc_reqtab,final (from eco; first build at 52%; sign-off FAIL IR drop 1.00%),8.4,0.0,7.2,0,0,2154.5
+top_route_4,rcc_top,final (from eco; first top at the outline; slew 0.4424 ns and clock table miss),18.1,0.0,6.5,0,0,
