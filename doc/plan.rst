@@ -780,7 +780,7 @@ bank_route_7 and reqtab_route_8), plus the macros. ``flow/scripts/floorplan.tcl`
 computes the outline. The die-area goals of the locked limits (bank 9,300 um²,
 request table 8,900 um², top 78,300 um²) follow from the same targets. The
 figures below are those of the current build (bank_route_9, reqtab_route_10,
-top_route_4).
+top_route_5).
 
 .. list-table::
    :header-rows: 1
