@@ -18,7 +18,8 @@ ROUTED_rcc_reqtab ?= eco
 define backend_stage
 $(BUILD)/$(1)/$(2).sha: $(BUILD)/$(1)/$(3).sha FORCE
 	@$(BACKEND_STAMP) $$@ "$(SIGNOFF_MODE) $(if $(filter eco final,$(2)),$(ROUTED_$(1)),route)" $(BUILD)/$(1)/$(3).sha \
-	  $(BACKEND_SCRIPTS) flow/$(1)/settings.tcl flow/scripts/$(2).tcl constraints/$(1).sdc
+	  $(BACKEND_SCRIPTS) flow/$(1)/settings.tcl flow/scripts/$(2).tcl constraints/$(1).sdc \
+	  $(if $(filter final,$(2)),flow/scripts/final_swap.tcl)
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha | $(BUILD)/$(1)/$(3).odb
 	LEVEL=$(1) STAGE=$(2) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(BACKEND_PLATFORM) FINAL_SOURCE=$(ROUTED_$(1)) \

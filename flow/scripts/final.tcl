@@ -28,6 +28,95 @@ foreach corner $corners {
 read_sdc constraints/$level.sdc
 source $platform/setRC.tcl
 
+report_corner_slack final_routed
+
+# last violations
+# Every signal wire is routed again after the ECO stage's repair, and the new wires left the bank 1.1 ps
+# short of setup on one path and 0.4 ps short of hold at one input (bank_route_9). Cells of such a path only
+# change flavor, LVT to SLVT for setup and SLVT to LVT for hold, which keeps their footprint and pins, so no
+# wire changes and the extraction stands. The swaps are written to a file and made by a second session on the
+# database saved before extraction, since a database written after extraction has other wires. The top is left out, because with both corners loaded its hold
+# between clk and clk_reg reads up to 250 ps worse than it is.
+proc flavor_twin {master from to} {
+  set name [$master getName]
+  if {![string match *_ASAP7_75t_$from $name] || [string match SDF* $name] || [string match ICG* $name] || [string match DFF* $name]} {
+    return ""
+  }
+  set twin [[ord::get_db] findMaster [regsub "_$from\$" $name "_$to"]]
+  return [expr {$twin eq "NULL" ? "" : $twin}]
+}
+proc path_cells {path_end} {
+  set cells {}
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} continue
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell ne "" && [get_property $pin is_clock] == 0 && [get_full_name $cell] ni [lmap c $cells {get_full_name $c}]} {
+      lappend cells $cell
+    }
+  }
+  return $cells
+}
+proc worst_setup_through {cell} {
+  set worst 1e9
+  foreach pin [get_pins -quiet -of_objects $cell -filter "direction==output"] {
+    foreach path_end [find_timing_paths -path_delay max -through $pin -corner slow] {
+      set worst [expr {min($worst, [get_property $path_end slack])}]
+    }
+  }
+  return $worst
+}
+# margins in ps, the constraints' unit
+set setup_margin 3.0
+set hold_margin 2.0
+set swapped_setup 0
+set swapped_hold 0
+set swaps {}
+# Paths are read in full before any swap, since a swap invalidates the paths found before it.
+for {set round 0} {$round < 6 && $level ne "rcc_top"} {incr round} {
+  set changed 0
+  set setup_cells {}
+  foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 100 -endpoint_path_count 1 \
+      -slack_max $setup_margin] {
+    lappend setup_cells {*}[path_cells $path_end]
+  }
+  set hold_cells {}
+  foreach corner $corners {
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 100 -endpoint_path_count 1 \
+        -slack_max $hold_margin] {
+      lappend hold_cells {*}[path_cells $path_end]
+    }
+  }
+  foreach cell $setup_cells {
+    set twin [flavor_twin [[sta::sta_to_db_inst $cell] getMaster] L SL]
+    if {$twin ne ""} {
+      replace_cell $cell [$twin getName]
+      dict set swaps [[sta::sta_to_db_inst $cell] getName] [$twin getName]
+      incr swapped_setup
+      set changed 1
+    }
+  }
+  foreach cell $hold_cells {
+    set twin [flavor_twin [[sta::sta_to_db_inst $cell] getMaster] SL L]
+    if {$twin ne "" && [worst_setup_through $cell] > 30.0} {
+      replace_cell $cell [$twin getName]
+      dict set swaps [[sta::sta_to_db_inst $cell] getName] [$twin getName]
+      incr swapped_hold
+      set changed 1
+    }
+  }
+  if {!$changed} break
+}
+puts "result final flavor_swaps setup $swapped_setup hold $swapped_hold"
+set handle [open $build/reports/final_flavor_swaps.txt w]
+dict for {name master} $swaps {
+  puts $handle [list $name $master]
+}
+close $handle
+if {[dict size $swaps]} {
+  exec openroad -no_init -exit flow/scripts/final_swap.tcl >@ stdout 2>@ stderr
+}
+
 report_figures final
 report_hold_buffers final
 report_clock_tree final
