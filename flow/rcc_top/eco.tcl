@@ -298,8 +298,38 @@ for {set round 0} {$round < 4} {incr round} {
   }
   if {!$count} break
 }
-set_dont_use {HB*xp67_ASAP7*}
 puts "result eco input_hold_cells $input_hold_cells"
+
+# hold between the top's own registers on clk
+# Flat timing read 0.6 ps short of hold at FF from the fill input register to the gated fill output
+# register (top_route_5), whose clock arrives 58 ps later since the gate taps moved. Such paths within 10 ps
+# of hold get a delay cell at the endpoint, while setup stays over 60 ps. Paths on clk_reg are left alone,
+# as above.
+set register_hold_cells 0
+for {set round 0} {$round < 4} {incr round} {
+  set loads {}
+  foreach path [find_timing_paths -path_delay min -corner fast -from [get_clocks clk] -to [get_clocks clk] \
+      -group_path_count 1000 -endpoint_path_count 1 -slack_max 10] {
+    set endpoint [get_property $path endpoint]
+    if {[get_property $endpoint is_port]} continue
+    if {[get_property [get_cells -of_objects $endpoint] ref_name] in $partitions} continue
+    set startpoint [get_property $path startpoint]
+    if {[get_property $startpoint is_port]} continue
+    if {[get_property [get_cells -of_objects $startpoint] ref_name] in $partitions} continue
+    dict set loads [get_full_name $endpoint] $endpoint
+  }
+  set count 0
+  dict for {name load} $loads {
+    if {[get_property $load slack_max] < 60} continue
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins $load -buffer_name eco_register_hold_$register_hold_cells \
+      -net_name eco_register_hold_net_$register_hold_cells
+    incr register_hold_cells
+    incr count
+  }
+  if {!$count} break
+}
+set_dont_use {HB*xp67_ASAP7*}
+puts "result eco register_hold_cells $register_hold_cells"
 
 # slew and load on the extracted wires, setup only where it has fallen under 5 ps
 # No wire length limit here: its repeaters are placed on a straight line over the partitions, which the
