@@ -90,7 +90,7 @@ the file, because no constraint file holds them.
 The MANIFEST names the commit (``git rev-parse --short HEAD``, with
 ``-dirty`` when the tree holds uncommitted changes) and the run name, which is
 set by ``RUN_NAME`` (``unnamed`` unless given), for example
-``make handoff RUN_NAME=top_route_3``. ``HANDOFF_FROM`` names another folder
+``make handoff RUN_NAME=top_route_5``. ``HANDOFF_FROM`` names another folder
 laid out as ``build/`` to collect from, and ``HANDOFF_OUT`` the output folder.
 With a folder other than ``build/``, no layout stage and no clock table is
 run.
@@ -235,10 +235,10 @@ Clock latency budgets
    * - point
      - budget at SS
    * - ``clk`` port to each bank clock pin
-     - 520 ps less the bank's mean insertion (241 ps in bank_route_7), the
+     - 520 ps less the bank's mean insertion (236.6 ps in top_route_5), the
        four within 15 ps
    * - ``clk`` port to the request table clock pin
-     - 520 ps less its mean insertion (205 ps in reqtab_route_8), +/- 15 ps
+     - 520 ps less its mean insertion (205.7 ps in top_route_5), +/- 15 ps
    * - partition clock pin to its registers and SRAM clock pins
      - spread 60 ps (limit 80 ps)
    * - top core and ``clk_reg`` registers
@@ -253,7 +253,7 @@ Clock arrivals
 
 The table gives the clock arrival at every register and SRAM clock pin of
 each instance, from the flat timing sessions of the routed levels of the
-release run top_route_3, ``make clock-table``.
+release run top_route_5, ``make clock-table``.
 The full per-pin table is ``build/own/clock_arrivals.tsv`` (26,243 pins).
 
 .. list-table:: Clock arrival at SS (ps, from the ``clk`` port)
@@ -271,64 +271,71 @@ The full per-pin table is ``build/own/clock_arrivals.tsv`` (26,243 pins).
      - ``clk``
      - 4,516
      - 4
-     - 467.8
-     - 557.8
-     - 521.6
-     - 90.0
+     - 457.9
+     - 536.8
+     - 498.1
+     - 78.9
    * - top
      - ``clk_reg``
      - 122
      - 0
-     - 525.5
-     - 530.7
-     - 527.5
-     - 5.3
+     - 528.5
+     - 536.9
+     - 532.8
+     - 8.4
    * - ``u_bank0``
      - ``clk``
      - 4,842
      - 8
-     - 471.8
-     - 529.5
-     - 499.3
-     - 57.7
+     - 476.3
+     - 518.2
+     - 495.1
+     - 42.0
    * - ``u_bank1``
      - ``clk``
      - 4,842
      - 8
-     - 464.0
-     - 521.8
-     - 491.6
-     - 57.8
+     - 472.7
+     - 514.7
+     - 491.7
+     - 42.0
    * - ``u_bank2``
      - ``clk``
      - 4,842
      - 8
-     - 472.0
-     - 529.7
-     - 499.6
-     - 57.7
+     - 476.4
+     - 518.3
+     - 495.1
+     - 42.0
    * - ``u_bank3``
      - ``clk``
      - 4,842
      - 8
-     - 464.2
-     - 522.1
-     - 491.8
-     - 57.9
+     - 471.8
+     - 513.8
+     - 490.8
+     - 42.0
    * - ``u_reqtab``
      - ``clk``
      - 2,185
      - 16
-     - 479.4
-     - 524.1
-     - 490.6
-     - 44.6
+     - 462.6
+     - 523.6
+     - 486.8
+     - 61.0
 
-The bank clock pins arrive at 248.2 to 259.7 ps (within 11.5 ps) and the
-request table's at 292.0 ps at SS. The latest core register arrives at 557.8 ps,
-under the 595 ps limit, and the skew across levels is 93.8 ps at SS and
-78.0 ps at FF, against 100 ps. At FF every arrival lies between 276.3 and
-354.3 ps.
+
+The bank clock pins arrive at 255.7 to 257.4 ps (within 1.7 ps) and the
+request table's at 287.6 ps at SS. The latest core register arrives at 536.8 ps,
+under the 595 ps limit, and the skew across levels is 78.9 ps at SS and
+53.2 ps at FF, against 100 ps. At SS it is set by the top's own registers at
+both ends, the merger's head registers (457.9 ps) and the completion queue of
+bank 0 in the merger (536.8 ps), which is behind clock gates in the east
+fence. The gate taps of the top's tree are aimed 20 ps under the other taps,
+because the routed clock wires in the crowded fences come later than the
+tree's estimate, and every tap is calibrated again after the tree's cells are
+legalized. A tree that balanced each gated branch on its latest register
+rather than its mean would lower the skew further.
 
 Resets
 ======
@@ -353,3 +360,17 @@ stitched by location after global placement and again after the clock tree,
 one clock net after another, so that neighbours share a clock leaf. No chain
 crosses a level, and the SDFH scan flops have only an inverted output, so each
 chain inverts at every register.
+
+Known limits
+============
+
+The SRAM macros have typical Liberty views only, so every timing, power and
+IR-drop figure that involves an SRAM path is an estimate. The DRC deck runs
+on the windows that sign-off draws (167 of 833 at the top, 36 of 108 in the
+bank and 36 of 96 in the request table in top_route_5), not on the whole
+die. The kit has no LVS deck, so LVS traces the GDS's metal and vias to the
+cells' pins and extracts no device, and the partitions are traced to their
+pins at the top. The worst slew keeps less than the 10% margin that repair
+aims at on two pins: 0.300 ns at FF in the bank (the miss queue's write data
+into ``u_miss_queue/g_entry[12].id[14]``) and 0.2918 ns at SS at the top
+(``_15987_/A``), against 0.32 ns.
