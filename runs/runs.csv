@@ -46,3 +46,6 @@ top_route_3,rcc_top,final (from eco; release run; SIGNOFF PASS),21.5,0.0,7.0,0,0
 bank_route_8,rcc_bank,final (from eco; first build at 54%; sign-off FAIL setup -1.3 ps),-1.3,-2.0,1.7,0,0,4101.2
 reqtab_route_9,rcc_reqtab,final (from eco; first build at 52%; sign-off FAIL IR drop 1.00%),8.4,0.0,7.2,0,0,2154.5
 top_route_4,rcc_top,final (from eco; first top at the outline; slew 0.4424 ns and clock table miss),18.1,0.0,6.5,0,0,
+bank_route_9,rcc_bank,final (from eco with Vt swaps; release run top_route_5; SIGNOFF PASS),14.8,0.0,2.9,0,0,4110.3
+reqtab_route_10,rcc_reqtab,final (from eco; release run top_route_5; SIGNOFF PASS),26.7,0.0,6.5,0,0,2151.0
+top_route_5,rcc_top,final (from eco; release run; register hold cells),26.2,0.0,8.4,0,0,4056.1
