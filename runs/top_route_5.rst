@@ -83,8 +83,8 @@ the partitions' power was not counted, and failed only ``record``::
 
    fail power_mw: 186.39, recorded as 14.435 (within 0.289)
 
-runs/signoff.csv now holds the PASS run's figures, and the ``--release`` run of the top is to be made
-again on them.
+runs/signoff.csv now holds the PASS run's figures, and the top's ``--release`` run made again on them
+gave SIGNOFF PASS with 30 checks (``build/signoff/rcc_top.release``).
 
 Clock table
 -----------
@@ -136,7 +136,7 @@ Figures
    * - verdict
      - PASS, also under ``--release``
      - PASS, also under ``--release``
-     - PASS; ``--release`` open
+     - PASS, also under ``--release``
    * - setup at SS, sign-off (ps)
      - +14.8
      - +26.7

@@ -10,12 +10,11 @@ four instances of one bank partition (`u_bank0` to `u_bank3`) and a top, with 34
 
 The design is **signed off at the specified outline**, and release 1.0 is prepared.
 The release run top_route_5 rebuilt every level on an empty build folder at the specified outline and gave
-SIGNOFF PASS on the bank, the request table and the top in func and shift, the partitions also under
-`signoff run --release`, and every one of the project's own checks passed, flat timing across the levels included. Parts
+SIGNOFF PASS on the bank, the request table and the top in func and shift, each also under `signoff run
+--release`, and every one of the project's own checks passed, flat timing across the levels included. Parts
 of that run were run again after fixes, in the same build folder and from the stamps of the commit that
-each fix names (runs/top_route_5.rst). Two release steps are still open: the top's run under `--release`,
-whose first attempt compared its power figure with a row recorded before the partitions' power was
-counted, and an uninterrupted `make signoff` on an empty build folder at the release commit. The RTL is frozen at commit 9cbc882 (doc/plan.rst, RTL
+each fix names (runs/top_route_5.rst). The one release step still open is an uninterrupted `make signoff`
+on an empty build folder at the release commit. The RTL is frozen at commit 9cbc882 (doc/plan.rst, RTL
 freeze); one later change, in commit 30bd6e2, makes the simulation-only assertions wait for the first
 reset.
 
@@ -42,7 +41,7 @@ the kit's typical-only views and are estimates.
 | channels between partitions | at most 12 um | 11.88 to 11.98 um | top_route_5, make utilization |
 | request table, whole sign-off, func and shift | SIGNOFF PASS | PASS, also under `--release`: setup +26.7 ps, hold +6.5 ps, IR drop 0.42%, worst slew 0.2759 ns | top_route_5 |
 | bank, whole sign-off, func and shift | SIGNOFF PASS | PASS, also under `--release`: setup +14.8 ps, hold +2.9 ps, IR drop 0.36%, worst slew 0.300 ns at FF | top_route_5 |
-| top, whole sign-off, func and shift | SIGNOFF PASS | PASS (`--release` open, see below): setup +26.2 ps at SS, hold +8.4 ps at FF, worst slew 0.2918 ns, DRC clean on 167 of 833 windows, LVS clean, IR drop 1.92% on the bump model, clock slew 46.7 ps | top_route_5 |
+| top, whole sign-off, func and shift | SIGNOFF PASS | PASS, also under `--release`: setup +26.2 ps at SS, hold +8.4 ps at FF, worst slew 0.2918 ns, DRC clean on 167 of 833 windows, LVS clean, IR drop 1.92% on the bump model, clock slew 46.7 ps | top_route_5 |
 | flat timing, func and shift, SS and FF | met | met: worst setup +18.1 ps (func SS), worst hold +5.1 ps (FF, both modes) | top_route_5, make flat-timing |
 | partition spread (skew) | 80 ps | bank 42.0 ps, request table 61.0 ps at SS, SRAM pins included | top_route_5, make clock-table |
 | skew across levels | 100 ps | 81.5 ps at SS, 54.0 ps at FF | top_route_5, make clock-table |
