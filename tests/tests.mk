@@ -42,7 +42,9 @@ signoff-top: signoff-bank signoff-reqtab top-final top-views top-bumps
 
 own-checks: signoff-top
 
-views: bank-views reqtab-views top-views bank-final reqtab-final top-final
+# every view of every level, and the hand-off set made from them (per-mode SDC, clock arrivals, budgets);
+# RUN_NAME names the run in each level's MANIFEST
+views: bank-views reqtab-views top-views bank-final reqtab-final top-final handoff
 
 # release bars on the sign-off's own folders; no pending item may stand
 .PHONY: release

@@ -94,7 +94,8 @@ placement, `signoff run --early` on every level, and the floorplan and scan chec
 | `make fourstate`, `fourstate-selftest` | four-state reset simulation in Icarus; the broken case must fail |
 | `make bank-final`, `reqtab-final`, `top-final` | a level through the tree, global and detailed route, the ECO stage on the routed database and the final stage with GDS |
 | `make layout-pictures`, `top-bumps` | the layout pictures in runs/, and the top's bump model `signoff/rcc_top.power.toml` |
-| `make bank-views`, `reqtab-views`, `views` | the views (GDS, LEF, Liberty a corner, netlist, SPEF) of the partitions and of every level |
+| `make bank-views`, `reqtab-views` | the views (GDS, LEF, Liberty a corner, netlist, SPEF) of a partition |
+| `make views` | the views of every level and the hand-off set made from them (`make handoff`, below) |
 | `make handoff`, `views-check` | the hand-off set in build/handoff/LEVEL/ (views, SDC by mode, SPEF by corner, clock arrivals, budgets, manifest with commit and `RUN_NAME`), and its read-back in OpenROAD, sta and KLayout |
 | `make signoff` | every level to GDS, `signoff run` on each, then the project's own checks (`make own-checks`) |
 | `make release` | `make signoff`, then `signoff run --release` on every level in build/signoff/LEVEL.release |
