@@ -12,9 +12,10 @@ Views
 =====
 
 ``make views`` writes the views of every level from its routed database into
-``build/LEVEL/views/``, beside the level's GDS ``build/LEVEL/final.gds``.
-``make handoff`` collects them, with the constraints of each mode, the clock
-arrivals and the budgets, into one folder a level, ``build/handoff/LEVEL/``.
+``build/LEVEL/views/``, beside the level's GDS ``build/LEVEL/final.gds``, and
+then collects them (``make handoff``), with the constraints of each mode, the
+clock arrivals and the budgets, into one folder a level,
+``build/handoff/LEVEL/``.
 Each Liberty view is written in a session with its corner alone, because with
 several corners loaded the fast view takes the slow clock to output and hides
 hold misses at the level above. The views are written from a copy of the
