@@ -88,10 +88,14 @@ pin from each Liberty view, and the arrivals of each instance and clock from
 the clock table. The budgets of the section Clock latency budgets are not in
 the file, because no constraint file holds them.
 
-The MANIFEST names the commit (``git rev-parse --short HEAD``, with
+The views of release 1.0 are those of the release run top_route_6 at commit
+23b740f, collected with ``RUN_NAME=release_1.0``. Their manifests read
+``23b740f-dirty``, because the sign-off runs had rewritten ``runs/signoff.csv``
+in that checkout before the views were collected. The MANIFEST names the
+commit (``git rev-parse --short HEAD``, with
 ``-dirty`` when the tree holds uncommitted changes) and the run name, which is
 set by ``RUN_NAME`` (``unnamed`` unless given), for example
-``make handoff RUN_NAME=top_route_5``. ``HANDOFF_FROM`` names another folder
+``make handoff RUN_NAME=release_1.0``. ``HANDOFF_FROM`` names another folder
 laid out as ``build/`` to collect from, and ``HANDOFF_OUT`` the output folder.
 With a folder other than ``build/``, no layout stage and no clock table is
 run.
@@ -236,10 +240,10 @@ Clock latency budgets
    * - point
      - budget at SS
    * - ``clk`` port to each bank clock pin
-     - 520 ps less the bank's mean insertion (236.6 ps in top_route_5), the
+     - 520 ps less the bank's mean insertion (236.6 ps in top_route_6), the
        four within 15 ps
    * - ``clk`` port to the request table clock pin
-     - 520 ps less its mean insertion (205.7 ps in top_route_5), +/- 15 ps
+     - 520 ps less its mean insertion (205.7 ps in top_route_6), +/- 15 ps
    * - partition clock pin to its registers and SRAM clock pins
      - spread 60 ps (limit 80 ps)
    * - top core and ``clk_reg`` registers
@@ -254,7 +258,7 @@ Clock arrivals
 
 The table gives the clock arrival at every register and SRAM clock pin of
 each instance, from the flat timing sessions of the routed levels of the
-release run top_route_5, ``make clock-table``.
+release run top_route_6, ``make clock-table``.
 The full per-pin table is ``build/own/clock_arrivals.tsv`` (26,243 pins).
 
 .. list-table:: Clock arrival at SS (ps, from the ``clk`` port)
@@ -272,71 +276,71 @@ The full per-pin table is ``build/own/clock_arrivals.tsv`` (26,243 pins).
      - ``clk``
      - 4,516
      - 4
-     - 457.9
-     - 536.8
-     - 498.1
-     - 78.9
+     - 453.4
+     - 534.3
+     - 494.8
+     - 80.9
    * - top
      - ``clk_reg``
      - 122
      - 0
-     - 528.5
-     - 536.9
-     - 532.8
-     - 8.4
+     - 524.6
+     - 531.1
+     - 527.9
+     - 6.4
    * - ``u_bank0``
      - ``clk``
      - 4,842
      - 8
-     - 476.3
-     - 518.2
-     - 495.1
+     - 473.8
+     - 515.8
+     - 492.6
      - 42.0
    * - ``u_bank1``
      - ``clk``
      - 4,842
      - 8
-     - 472.7
-     - 514.7
-     - 491.7
+     - 469.9
+     - 511.9
+     - 488.9
      - 42.0
    * - ``u_bank2``
      - ``clk``
      - 4,842
      - 8
-     - 476.4
-     - 518.3
-     - 495.1
+     - 473.9
+     - 515.9
+     - 492.7
      - 42.0
    * - ``u_bank3``
      - ``clk``
      - 4,842
      - 8
-     - 471.8
-     - 513.8
-     - 490.8
+     - 469.0
+     - 510.9
+     - 487.9
      - 42.0
    * - ``u_reqtab``
      - ``clk``
      - 2,185
      - 16
-     - 462.6
-     - 523.6
-     - 486.8
+     - 460.2
+     - 521.2
+     - 484.4
      - 61.0
 
 
-The bank clock pins arrive at 255.7 to 257.4 ps (within 1.7 ps) and the
-request table's at 287.6 ps at SS. The latest core register arrives at 536.8 ps,
-under the 595 ps limit, and the skew across levels is 78.9 ps at SS and
-53.2 ps at FF, against 100 ps. At SS it is set by the top's own registers at
-both ends, the merger's head registers (457.9 ps) and the completion queue of
-bank 0 in the merger (536.8 ps), which is behind clock gates in the east
-fence. The gate taps of the top's tree are aimed 20 ps under the other taps,
-because the routed clock wires in the crowded fences come later than the
-tree's estimate, and every tap is calibrated again after the tree's cells are
-legalized. A tree that balanced each gated branch on its latest register
-rather than its mean would lower the skew further.
+The bank clock pins arrive at 253.3 to 254.5 ps (within 1.2 ps) and the
+request table's at 285.2 ps at SS. The latest core register arrives at 534.3 ps,
+under the 595 ps limit, and the skew across levels is 80.9 ps at SS and
+52.1 ps at FF, against 100 ps. At SS it is set by the top's own registers at
+both ends, the merger's head registers (453.4 ps) and the fill input's output
+register for bank 2 (534.3 ps) in the east strip. The gate taps of the top's
+tree are aimed 20 ps under the other taps, because the routed clock wires in
+the crowded fences come later than the tree's estimate, and every tap is
+calibrated again after the tree's cells are legalized. A tree that balanced
+each gated branch on its latest register rather than its mean would lower the
+skew further.
 
 Resets
 ======
@@ -368,10 +372,10 @@ Known limits
 The SRAM macros have typical Liberty views only, so every timing, power and
 IR-drop figure that involves an SRAM path is an estimate. The DRC deck runs
 on the windows that sign-off draws (167 of 833 at the top, 36 of 108 in the
-bank and 36 of 96 in the request table in top_route_5), not on the whole
+bank and 36 of 96 in the request table in top_route_6), not on the whole
 die. The kit has no LVS deck, so LVS traces the GDS's metal and vias to the
 cells' pins and extracts no device, and the partitions are traced to their
 pins at the top. The worst slew keeps less than the 10% margin that repair
 aims at on two pins: 0.300 ns at FF in the bank (the miss queue's write data
-into ``u_miss_queue/g_entry[12].id[14]``) and 0.2918 ns at SS at the top
-(``_15987_/A``), against 0.32 ns.
+into ``u_miss_queue/g_entry[12].id[14]``) and 0.2902 ns at SS at the top
+(``_24841_/A1``), against 0.32 ns.

@@ -779,8 +779,8 @@ bank and 7% in the request table, measured on the placed databases of
 bank_route_7 and reqtab_route_8), plus the macros. ``flow/scripts/floorplan.tcl``
 computes the outline. The die-area goals of the locked limits (bank 9,300 um²,
 request table 8,900 um², top 78,300 um²) follow from the same targets. The
-figures below are those of the current build (bank_route_9, reqtab_route_10,
-top_route_5).
+figures below are those of the release run top_route_6, whose partitions
+repeated bank_route_9 and reqtab_route_10.
 
 .. list-table::
    :header-rows: 1
@@ -1078,13 +1078,14 @@ the top grid must keep the resistance from a pad to the farthest point of its
 tile under 15.8 mV / 5.8 mA = 2.7 ohm on each rail. A pad model at a 60 um
 pitch was estimated at about 2.8% there for 2.4 W/mm². The current per bump
 scales with the tile area and the density, so the 40 um pitch gives about
-2.8% x (40 / 60)² x 2.3 / 2.4 = 1.2%, against the top's 2.5%. No IR-drop
-analysis has been run yet.
+2.8% x (40 / 60)² x 2.3 / 2.4 = 1.2%, against the top's 2.5%. Sign-off's
+static analysis of the release run top_route_6 reads 1.92% at the top on this
+bump model, and 0.36% in the bank and 0.42% in the request table.
 
 LVT is the base flavor and gives the flops and clock buffers. SLVT is used on
-critical paths and stays under 25% of cells at each level. At placement the
-SLVT share is 19.2% in the bank, 18.5% in the request table and 1.9% in the
-top.
+critical paths and stays under 25% of cells at each level. On the final
+databases of the release run top_route_6 the SLVT share is 14.9% in the bank,
+16.5% in the request table and 2.5% in the top (``make slvt``).
 
 Clock and boundary budgets
 ==========================
@@ -1356,6 +1357,17 @@ measures skew and insertion.
 Every level has been routed, and the figures of the last runs stand in the
 README's targets table, with the run that gave each (records in ``runs/``,
 table ``runs/runs.csv``).
+
+Release
+-------
+
+Release 1.0 is commit 23b740f. The release run top_route_6 ran ``make
+signoff`` at that commit on an empty build folder from a clean clone, without
+a stop, and every level gave SIGNOFF PASS in func and shift, also under
+``signoff run --release``, with every script of the table above passing.
+``make views`` wrote the hand-off views of that build, which
+doc/integration.rst lists. The open items and known limits of the release are
+those of the README.
 
 Size
 ====

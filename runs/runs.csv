@@ -49,3 +49,6 @@ top_route_4,rcc_top,final (from eco; first top at the outline; slew 0.4424 ns an
 bank_route_9,rcc_bank,final (from eco with Vt swaps; release run top_route_5; SIGNOFF PASS),14.8,0.0,2.9,0,0,4110.3
 reqtab_route_10,rcc_reqtab,final (from eco; release run top_route_5; SIGNOFF PASS),26.7,0.0,6.5,0,0,2151.0
 top_route_5,rcc_top,final (from eco; release run; register hold cells),26.2,0.0,8.4,0,0,4056.1
+bank_route_10,rcc_bank,final (from eco with Vt swaps; release run top_route_6 at 23b740f; SIGNOFF PASS),14.8,0.0,2.9,0,0,4110.3
+reqtab_route_11,rcc_reqtab,final (from eco; release run top_route_6 at 23b740f; SIGNOFF PASS),26.7,0.0,6.5,0,0,2151.0
+top_route_6,rcc_top,final (from eco; release run at 23b740f; make signoff uninterrupted; SIGNOFF PASS),23.6,0.0,8.9,0,0,4054.9

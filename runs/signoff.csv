@@ -41,15 +41,15 @@ rcc_top,bench_mixed_one_line_throughput_pct,98.4
 rcc_top,bench_mixed_throughput_pct,98.4
 rcc_top,bench_mixed_two_line_throughput_pct,98.9
 rcc_top,bench_rsp_to_cpl_cycles,8
-rcc_top,cell_area_um2,4056.13
+rcc_top,cell_area_um2,4054.95
 rcc_top,core_area_um2,75862.2
 rcc_top,die_area_um2,77243.1
 rcc_top,excepted_endpoints,0
 rcc_top,exceptions,2
-rcc_top,hold_slack_ns,0.008393
+rcc_top,hold_slack_ns,0.008915
 rcc_top,period_ns,1.25
-rcc_top,power_mw,186.389
-rcc_top,setup_slack_ns,0.026206
+rcc_top,power_mw,186.383
+rcc_top,setup_slack_ns,0.023572
 rcc_top,synth_cells,16110
 rcc_top,timed_endpoints,22040
-rcc_top,wire_length_um,667648
+rcc_top,wire_length_um,667787

@@ -8,54 +8,53 @@ four instances of one bank partition (`u_bank0` to `u_bank3`) and a top, with 34
 
 ![rcc_top final layout](runs/rcc_top_layout.png)
 
-The design is **signed off at the specified outline**, and release 1.0 is prepared.
-The release run top_route_5 rebuilt every level on an empty build folder at the specified outline and gave
+Release 1.0 is commit 23b740f, and the design is **signed off at the specified outline**. The release
+run top_route_6 made `make signoff` at that commit on an empty build folder from a clean clone, without a
+stop, in 3 h 42 min: every level was rebuilt from synthesis to GDS, ECO and final stages included, and gave
 SIGNOFF PASS on the bank, the request table and the top in func and shift, each also under `signoff run
---release`, and every one of the project's own checks passed, flat timing across the levels included. Parts
-of that run were run again after fixes, in the same build folder and from the stamps of the commit that
-each fix names (runs/top_route_5.rst). The one release step still open is an uninterrupted `make signoff`
-on an empty build folder at the release commit. The RTL is frozen at commit 9cbc882 (doc/plan.rst, RTL
+--release`, and every one of the project's own checks passed, flat timing across the levels included.
+`make views` wrote every hand-off view of that build and `make views-check` read each one back. Later
+commits change only records and documents. The RTL is frozen at commit 9cbc882 (doc/plan.rst, RTL
 freeze); one later change, in commit 30bd6e2, makes the simulation-only assertions wait for the first
 reset.
 
 ## Targets and results
 
-Figures from the release run top_route_5 (runs/top_route_5.rst), which rebuilt every level on an empty
-build folder at the specified outline, with the flow of commit 8290f04 and the RTL of commit 30bd6e2.
-Its sign-off runs are `build/signoff/rcc_bank`, `rcc_reqtab` and `rcc_top`, whose figures renewed
-runs/signoff.csv, and the project's own checks read the same routed netlists and SPEF. SRAM paths rest on
-the kit's typical-only views and are estimates.
+Figures from the release run top_route_6 (runs/top_route_6.rst), `make signoff` on an empty build folder at
+commit 23b740f. Its sign-off runs are `build/signoff/rcc_bank`, `rcc_reqtab` and `rcc_top`, whose figures
+renewed runs/signoff.csv, and the project's own checks read the same routed netlists and SPEF. SRAM paths
+rest on the kit's typical-only views and are estimates.
 
 | target | specification | measured | from |
 |---|---|---|---|
 | hit throughput | 100% | 100% | bench, workload run |
 | mixed throughput, one request per 16 fragments | at least 97.7% | 98.4% one line, 98.9% two lines | bench, workload run |
 | response to completion | at most 14 cycles | 8 | bench |
-| coverage | 90% of lines and branches | 100% of lines, 98.7% of branches | top_route_5 |
-| mutants caught | 85% of the drawn set | top 100%, bank 90.0%, request table 93.3% | top_route_5 |
-| cells | about 118,000 placed | 145,844 placed over the instances, taps and buffers included (26,480 x 4, request table 16,626, top 23,298) | top_route_5 |
-| bank die | at most 9,300 um² | 171.72 x 53.19 um, 9,133.8 um² | top_route_5 |
-| request table die | at most 8,900 um² | 54.86 x 158.22 um, 8,680.6 um² | top_route_5 |
-| top die | at most 78,300 um², about three times as wide as tall | 480.82 x 160.65 um, 77,243 um², 2.99 to 1 | top_route_5 |
-| utilization, placed | 53 to 55% bank, 51 to 53% request table | 53.78% and 51.94%; final 58.51% and 54.63% (reported only) | top_route_5, make utilization |
-| channels between partitions | at most 12 um | 11.88 to 11.98 um | top_route_5, make utilization |
-| request table, whole sign-off, func and shift | SIGNOFF PASS | PASS, also under `--release`: setup +26.7 ps, hold +6.5 ps, IR drop 0.42%, worst slew 0.2759 ns | top_route_5 |
-| bank, whole sign-off, func and shift | SIGNOFF PASS | PASS, also under `--release`: setup +14.8 ps, hold +2.9 ps, IR drop 0.36%, worst slew 0.300 ns at FF | top_route_5 |
-| top, whole sign-off, func and shift | SIGNOFF PASS | PASS, also under `--release`: setup +26.2 ps at SS, hold +8.4 ps at FF, worst slew 0.2918 ns, DRC clean on 167 of 833 windows, LVS clean, IR drop 1.92% on the bump model, clock slew 46.7 ps | top_route_5 |
-| flat timing, func and shift, SS and FF | met | met: worst setup +18.1 ps (func SS), worst hold +5.1 ps (FF, both modes) | top_route_5, make flat-timing |
-| partition spread (skew) | 80 ps | bank 42.0 ps, request table 61.0 ps at SS, SRAM pins included | top_route_5, make clock-table |
-| skew across levels | 100 ps | 81.5 ps at SS, 54.0 ps at FF | top_route_5, make clock-table |
-| bank clock pins | within 15 ps of each other | 1.5 ps at SS (255.7 to 257.2 ps), 2.4 ps at FF | top_route_5, make clock-table |
-| insertion delay, flat | 595 ps core, 714 ps divided | core up to 536.6 ps, divided up to 536.5 ps at SS | top_route_5, make clock-table |
-| hold buffers | under 8% of cell area a level | bank 2.85%, request table 2.77%, top 1.73% | top_route_5, make hold-share |
-| SLVT share | at most 25% | bank 14.9%, request table 16.5%, top 2.46% | top_route_5, make slvt |
-| static IR drop | 0.5% a partition, 2.5% top | bank 0.36%, request table 0.42%, top 1.92% (bump model) | top_route_5 |
-| scan shift | every chain of every level | every chain of each partition and all 12 chains of the assembled top shift the pattern with no mismatch | top_route_5, make scan-shift |
-| four-state reset | no control output unknown | pass, 400 edges | top_route_5, make fourstate |
-| routing layers | partitions M1-M6, top M1-M7 | held by the flow; sign-off routing check | top_route_5 |
+| coverage | 90% of lines and branches | 100% of lines, 98.7% of branches | top_route_6 |
+| mutants caught | 85% of the drawn set | top 100%, bank 90.0%, request table 93.3% | top_route_6 |
+| cells | about 118,000 placed | 145,822 placed over the instances, taps and buffers included (26,480 x 4, request table 16,626, top 23,276) | top_route_6 |
+| bank die | at most 9,300 um² | 171.72 x 53.19 um, 9,133.8 um² | top_route_6 |
+| request table die | at most 8,900 um² | 54.86 x 158.22 um, 8,680.6 um² | top_route_6 |
+| top die | at most 78,300 um², about three times as wide as tall | 480.82 x 160.65 um, 77,243 um², 2.99 to 1 | top_route_6 |
+| utilization, placed | 53 to 55% bank, 51 to 53% request table | 53.78% and 51.94%; final 58.51% and 54.63% (reported only) | top_route_6, make utilization |
+| channels between partitions | at most 12 um | 11.88 to 11.98 um | top_route_6, make utilization |
+| request table, whole sign-off, func and shift | SIGNOFF PASS | PASS, also under `--release`: setup +26.7 ps, hold +6.5 ps, IR drop 0.42%, worst slew 0.2759 ns | top_route_6 |
+| bank, whole sign-off, func and shift | SIGNOFF PASS | PASS, also under `--release`: setup +14.8 ps, hold +2.9 ps, IR drop 0.36%, worst slew 0.300 ns at FF | top_route_6 |
+| top, whole sign-off, func and shift | SIGNOFF PASS | PASS, also under `--release`: setup +23.6 ps at SS, hold +8.9 ps at FF, worst slew 0.2902 ns, DRC clean on 167 of 833 windows, LVS clean, IR drop 1.92% on the bump model, clock slew 47.4 ps | top_route_6 |
+| flat timing, func and shift, SS and FF | met | met: worst setup +18.1 ps (func SS), worst hold +5.1 ps (FF, both modes) | top_route_6, make flat-timing |
+| partition spread (skew) | 80 ps | bank 42.0 ps, request table 61.0 ps at SS, SRAM pins included | top_route_6, make clock-table |
+| skew across levels | 100 ps | 80.9 ps at SS, 52.1 ps at FF | top_route_6, make clock-table |
+| bank clock pins | within 15 ps of each other | 1.2 ps at SS (253.3 to 254.5 ps), 2.6 ps at FF | top_route_6, make clock-table |
+| insertion delay, flat | 595 ps core, 714 ps divided | core up to 534.3 ps, divided up to 531.1 ps at SS | top_route_6, make clock-table |
+| hold buffers | under 8% of cell area a level | bank 2.85%, request table 2.77%, top 1.69% | top_route_6, make hold-share |
+| SLVT share | at most 25% | bank 14.9%, request table 16.5%, top 2.48% | top_route_6, make slvt |
+| static IR drop | 0.5% a partition, 2.5% top | bank 0.36%, request table 0.42%, top 1.92% (bump model) | top_route_6 |
+| scan shift | every chain of every level | every chain of each partition and all 12 chains of the assembled top shift the pattern with no mismatch | top_route_6, make scan-shift |
+| four-state reset | no control output unknown | pass, 400 edges | top_route_6, make fourstate |
+| routing layers | partitions M1-M6, top M1-M7 | held by the flow; sign-off routing check | top_route_6 |
 
 The SDC sets no clock-path slew limit, so `make clock-slew` has nothing to measure; sign-off's own clock
-slew check (60 ps) passes at 46.7 ps.
+slew check (60 ps) passes at 47.4 ps.
 
 ## Layout of the repository
 
@@ -106,13 +105,13 @@ what changed.
 
 ## Open items
 
-signoff/pending is empty: run top_route_5 meets every target. The following limits of that result are
+signoff/pending is empty: the release run top_route_6 meets every target. The following limits of that result are
 known.
 
 - The bank's worst slew is 0.300 ns at FF against 0.32 (6% margin), at the D pin of
   `u_miss_queue/g_entry[12].id[14]`, on the miss queue's write data. The ECO stage repairs slew with a 10%
   margin on the wires of the route before its own, and the wire that it routes again came out longer. The
-  request table keeps 13.8% (0.2759 ns) and the top 8.8% (0.2918 ns at the input of `_15987_` at SS), where the ECO stage's split, made at 90% of the limit on the wires before its own route, left the re-routed wire just over that margin.
+  request table keeps 13.8% (0.2759 ns) and the top 9.3% (0.2902 ns at `_24841_/A1` at SS), where the ECO stage's split, made at 90% of the limit on the wires before its own route, left the re-routed wire just over that margin.
 - The DRC deck ran on the windows that sign-off draws (167 of 833 at the top, 36 of 108 in the bank and 36
   of 96 in the request table). The kit has no LVS deck, so LVS traced the GDS's metal and vias to the
   cells' pins and extracted no device.
