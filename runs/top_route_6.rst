@@ -32,7 +32,7 @@ Verdicts
      - SIGNOFF PASS, 29 checks, 24 min
    * - rcc_top
      - SIGNOFF PASS, 29 checks (levels included), 45 min
-     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 30 checks, 35 min
 
 Every own check passed: flat timing, the clock table, clock slew (no SDC limit to measure), hold share,
 utilization, SLVT share, scan shift through every chain of each partition and all twelve chains of the
