@@ -420,6 +420,13 @@ zero and changes nothing. Writes to read-only registers are ignored with OKAY.
      - RO
      - 0
      - fragments and fills dropped by the banks
+   * - 0x34
+     - HIGH_WATER
+     - RO
+     - 0
+     - bits 10:0 largest number of outstanding requests since the last core
+       reset or counter clear, bits 31:11 read 0 (release 1.1; release 1.0
+       answers SLVERR here)
 
 Counters are 32 bits and wrap. They count in the core domain, and a read
 returns the value of the ``clk_reg`` edge at which the read address is taken.
@@ -429,6 +436,20 @@ handshake completes at ``clk_reg`` edge W clears every counter at ``clk`` edge
 W + 2, and that clear takes precedence over an increment at the same edge. So
 a handshake at edge W or earlier is cleared, and one at edge W + 1 or later is
 counted.
+HIGH_WATER keeps the peak of the value that STATUS bits 10:0 read. Let S(k)
+be the value that a STATUS read would return if its read address were taken at
+``clk`` edge k. At every ``clk`` edge k that is neither a reset nor a clear
+edge, HIGH_WATER takes the larger of its value and S(k), so a peak that STATUS
+can read at edge k is in HIGH_WATER from edge k + 1, and a read at edge R
+returns the largest S(k) of the edges since the last reset or clear and before
+R. The counter clear of a CTRL write at ``clk_reg`` edge W sets HIGH_WATER to
+0 at ``clk`` edge W + 2, and the clear takes precedence over the update at that
+edge, so the first value taken after a clear is S(W + 3). A core reset
+(``rst_n``) sets it to 0, so a read before any request has been accepted after
+the reset ends returns 0. ``axil_aresetn`` alone leaves it, as it leaves the counters.
+All 1,024 outstanding requests read 0x400. Writes to HIGH_WATER are ignored
+with OKAY, and 0x38 and above answer SLVERR.
+
 With CTRL bit 0 clear, ``req_ready`` stays low. With CTRL bit 1 clear,
 ``rsp_ready`` stays low. A CTRL write takes effect at the ports within 8
 ``clk`` cycles of its write response. REQUESTS and FRAGMENTS count every
