@@ -1,6 +1,6 @@
 # back-end stages after placement, each from the database of the stage before
 # This file is read ahead of flow.mk, so it names its own tools and paths.
-BACKEND_THREADS ?= 6
+override BACKEND_THREADS := 5
 BACKEND_OPENROAD = openroad -threads $(BACKEND_THREADS) -no_init -exit
 BACKEND_STAMP = flow/stamp.sh
 BACKEND_PLATFORM ?= /opt/orfs/flow/platforms/asap7

@@ -9,7 +9,8 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 RTL_FILES_rcc_bank := $(call design_files,$(DESIGN_rcc_bank))
 RTL_FILES_rcc_reqtab := $(call design_files,$(DESIGN_rcc_reqtab))
 RTL_FILES_rcc_top := $(call design_files,$(DESIGN_rcc_top))
-FLOW_THREADS ?= 8
+# Thread counts are pinned, since the tools give other results with other counts.
+override FLOW_THREADS := 5
 FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF_MODE ?= func
 export SIGNOFF_MODE

@@ -1,7 +1,7 @@
 # back-end stages of the top, each from the database of the stage before
 # The top builds its own tree and global route, and shares the detailed route and final stages with the
 # partitions.
-TOP_THREADS ?= 4
+override TOP_THREADS := 8
 TOP_OPENROAD = openroad -threads $(TOP_THREADS) -no_init -exit
 TOP_PLATFORM ?= /opt/orfs/flow/platforms/asap7
 TOP_BUILD = $(BUILD)/rcc_top
@@ -24,9 +24,13 @@ $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).sha | $(TOP_BUILD)/$(2).odb
 endef
 # The tree stage builds the tree in one session, repairs in a second, and ends with a session at the fast
 # corner alone for hold between clk and clk_reg.
+# The tree aims each partition pin from the partition's mean insertion, which its final stage logs, so those
+# lines are an input of the stage too.
 $(TOP_BUILD)/cts.sha: $(TOP_BUILD)/placed.sha FORCE
+	@for level in $(TOP_PARTITIONS); do echo "$$level $$(grep -h "result final slow insertion_mean_ps" \
+	  $(BUILD)/$$level/logs/final.log)"; done > $(TOP_BUILD)/partition_insertion.txt
 	@flow/stamp.sh $@ "$(SIGNOFF_MODE)" $(TOP_BUILD)/placed.sha $(TOP_SCRIPTS) flow/rcc_top/cts.tcl \
-	  flow/rcc_top/cts_repair.tcl flow/rcc_top/crossing_hold.tcl
+	  flow/rcc_top/cts_repair.tcl flow/rcc_top/crossing_hold.tcl $(TOP_BUILD)/partition_insertion.txt
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.sha | $(TOP_BUILD)/placed.odb
 	LEVEL=rcc_top STAGE=cts BUILD_DIR=$(TOP_BUILD) PLATFORM_DIR=$(TOP_PLATFORM) \

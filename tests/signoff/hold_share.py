@@ -7,9 +7,10 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import layout
 
-# repair_timing -hold names every buffer that it inserts hold<N>, in the parent module of the load, and the
-# flow's own endpoint repair names its delay cells hold_endpoint_<N>, and the top's ECO stage eco_hold_<N>
-HOLD_NAME = re.compile(r"^(hold(\d+|_endpoint_\d+)|eco_hold_\d+)$")
+# repair_timing -hold names every buffer that it inserts hold<N>, in the parent module of the load. The
+# flow's own repair names its cells hold_endpoint_<N> and hold_net_<N>, and the ECO stages eco_hold_<N>,
+# eco_register_hold_<N>, eco_function_hold_<N> and eco_crossing_hold_<N>.
+HOLD_NAME = re.compile(r"^(hold(\d+|_endpoint_\d+|_net_\d+)|eco(_[a-z]+)?_hold_\d+)$")
 BUFFER_MASTER = re.compile(r"^(BUF|HB)")
 CLOCK_NAME = re.compile(r"^(clkbuf|clkload|delaybuf|clkgate|cts)")
 
