@@ -37,6 +37,8 @@ $(BUILD)/%/.dir:
 	touch $@
 
 # synthesis
+# The flow's two synthesis steps run in order, since under a parallel make the second one started before the
+# first had written its output.
 # The front end gives the partitions' black-box instances parameters that the partitions never declare, and
 # the netlist reader refuses them, so they are stripped.
 # $(1): level
@@ -47,7 +49,7 @@ $(BUILD)/$(1)/synth.sha: FORCE | $(BUILD)/$(1)/.dir
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sha
 	rm -rf $(BUILD)/$(1)/orfs
-	$(MAKE) -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+	$(MAKE) -j1 -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
 	  WORK_HOME=$(abspath $(BUILD)/$(1)/orfs) \
 	  ROOT=$(FLOW_ROOT) RTL_FILES="$(abspath $(RTL_FILES_$(1)))" \
