@@ -1099,41 +1099,185 @@ request table's clock pin, at the middle of its east edge, lies west of the
 root and is balanced with buffers.
 
 The budgets were first set with 200 ps inside each partition and 320 ps from
-the port to each partition pin. The routed bank takes 248 ps on average
-(bank_route_2), and the request table 205 ps (reqtab_route_3), so the top
-clocks each partition pin at 520 ps less the partition's own mean insertion,
-read from the partition's final stage. Every level's registers then share a
-mean arrival of about 520 ps. The tree is built to 500 ps on its own wire
+the port to each partition pin. The top clocks each partition pin at a common
+target less the partition's own mean insertion, read from the partition's
+final stage, so that every level's registers share one mean arrival. The plan
+put that mean at 520 ps. The routed bank took 248 ps on average (bank_route_2)
+and the request table 205 ps (reqtab_route_3), which gave the plan's pin
+targets of about 272 and 315 ps. The tree is built to 500 ps on its own wire
 estimate, because the extracted wires of top_route_1 put every arrival about
-28 ps later than that estimate, so the routed mean lands near 520 ps.
+28 ps later than that estimate.
+
+In top_route_6 the final stages give a mean insertion of 236.6 ps in the bank
+(bank_route_10) and 205.7 ps in the request table (reqtab_route_11), so the
+tree aimed the bank pins at 263.4 ps and the request table's at 294.3 ps
+(``build/rcc_top/logs/cts.log``). The extracted wires of that run no longer
+add 28 ps. Against the tree's own estimate (the ``cts_tree`` lines of the same
+log), the routed arrivals of the top's register groups and SRAM pins move by
+-12 to +18 ps, and every ``clk`` mean lands between 484.2 and 494.8 ps at SS,
+25 to 36 ps under the plan's 520 ps.
+
+The table keeps the plan's budgets and adds what top_route_6 measured on the
+sign-off extraction of the three levels (``build/own/clock_table.txt``).
 
 .. list-table::
    :header-rows: 1
 
    * - budget
-     - value
+     - plan
+     - top_route_6, SS
+     - top_route_6, FF
    * - ``clk`` port to each bank clock pin
      - 520 ps less the bank's mean insertion (about 272 ps), the four within
        15 ps
+     - 253.3 to 254.5 ps, within 1.2 ps
+     - 150.2 to 152.8 ps, within 2.6 ps
    * - ``clk`` port to the request table clock pin
      - 520 ps less its mean insertion (about 315 ps), +/- 15 ps
+     - 285.2 ps
+     - 177.9 ps
    * - partition clock pin to every register and SRAM clock pin
      - spread 60 ps at most (limit 80 ps)
+     - 42.0 ps in each bank, 61.0 ps in the request table
+     - 27.9 to 28.0 ps in the banks, 39.1 ps in the request table
    * - top core and ``clk_reg`` registers
      - 520 ps +/- 40 ps
+     - 453.4 to 534.3 ps (``clk``), 524.6 to 531.1 ps (``clk_reg``)
+     - 276.8 to 329.0 ps (``clk``), 305.7 to 312.4 ps (``clk_reg``)
    * - any core register or SRAM clock pin, flat
      - 595 ps at most
+     - 534.3 ps
+     - 329.0 ps
    * - any ``clk_reg`` register, flat
      - 714 ps at most
+     - 531.1 ps
+     - 312.4 ps
 
-With a spread of 60 ps a partition's registers arrive between 490 and 550 ps,
-15 ps more for a bank pin that is early or late within its window, and the
-top's between 480 and 560 ps. Arrivals therefore span 475 to 565 ps across
-levels, a skew of 90 ps against the specification's 100 ps, and the latest is
-30 ps under the 595 ps insertion limit. ``clk_reg`` registers are built to the
-top's window as well, 154 ps under their 714 ps limit, which keeps paths
-between the two domains within the same skew. SRAM clock pins are sinks of
-their partition's tree and count in its spread.
+The top's tree is frozen, and the functional ECO keeps it. The windows that it
+meets, read from the clock arrivals of top_route_6
+(``build/own/clock_arrivals.tsv``), therefore stand for the design in place of
+the plan's 520 ps +/- 40 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - clock pins
+     - SS (ps)
+     - SS mean (ps)
+     - FF (ps)
+     - FF mean (ps)
+   * - top core registers (``clk``)
+     - 4,516
+     - 453.4 to 534.3
+     - 494.8
+     - 276.8 to 329.0
+     - 305.7
+   * - of which the merger head registers of banks 1 to 3
+     - 192
+     - 453.4 to 462.5
+     -
+     - 276.8 to 283.8
+     -
+   * - top ``clk_reg`` registers
+     - 122
+     - 524.6 to 531.1
+     - 527.9
+     - 305.7 to 312.4
+     - 309.2
+   * - top SRAM clock pins
+     - 4
+     - 473.7 to 476.4
+     - 475.1
+     - 286.5 to 289.4
+     - 287.9
+   * - u_bank0 registers
+     - 4,842
+     - 473.8 to 514.2
+     - 492.6
+     - 282.1 to 310.0
+     - 293.5
+   * - u_bank1 registers
+     - 4,842
+     - 469.9 to 510.5
+     - 488.8
+     - 278.6 to 306.6
+     - 290.1
+   * - u_bank2 registers
+     - 4,842
+     - 473.9 to 514.3
+     - 492.7
+     - 282.0 to 310.0
+     - 293.5
+   * - u_bank3 registers
+     - 4,842
+     - 469.0 to 509.6
+     - 487.9
+     - 277.5 to 305.4
+     - 289.0
+   * - bank SRAM clock pins, 8 a bank
+     - 32
+     - 492.4 to 515.9
+     - 502.3 to 507.3
+     - 292.0 to 306.9
+     - 298.0 to 302.5
+   * - u_reqtab registers
+     - 2,185
+     - 460.2 to 498.1
+     - 484.2
+     - 280.9 to 310.1
+     - 297.4
+   * - u_reqtab SRAM clock pins
+     - 16
+     - 502.4 to 521.2
+     - 513.0
+     - 304.7 to 320.0
+     - 313.4
+
+The plan derived its skew as follows. With a spread of 60 ps a partition's
+registers arrive between 490 and 550 ps, 15 ps more for a bank pin that is
+early or late within its window, and the top's between 480 and 560 ps.
+Arrivals therefore span 475 to 565 ps across levels, a skew of 90 ps against
+the specification's 100 ps, and the latest is 30 ps under the 595 ps insertion
+limit. ``clk_reg`` registers are built to the top's window as well, 154 ps
+under their 714 ps limit, which keeps paths between the two domains within the
+same skew. SRAM clock pins are sinks of their partition's tree and count in
+its spread.
+
+The measured windows change that derivation. The partitions are narrower than
+planned, except the request table, whose SRAM pins put it 1.0 ps over the
+planned 60 ps and well inside the 80 ps limit. The bank pins lie within 1.2 ps
+of each other. The top's core registers spread over 80.9 ps, and their
+earliest arrives 26.6 ps before the plan's 480 ps. The skew across levels is
+the latest ``clk`` pin of all groups less the earliest. At SS both ends lie in
+the top, 534.3 ps at ``u_fill_input.bank_fill_valid[2]`` and 453.4 ps at
+``u_merger.g_bank[2].u_buffer.head_data[25]``, which gives 80.9 ps, as the
+clock table measures. At FF the same registers give 329.0 - 276.8 = 52.2 ps
+from the rounded window ends. Their arrivals of 328.96 and 276.81 ps differ by
+52.15 ps, which the clock table prints as 52.1 ps. The top's registers alone
+set the skew at both corners, and no partition window reaches either end. The
+latest ``clk`` pin is 60.7 ps under the 595 ps limit, and the latest
+``clk_reg`` register 182.9 ps under 714 ps. The ``clk_reg`` window lies inside
+the ``clk`` window, so paths between the two domains see no more than the
+80.9 ps.
+
+The merger head registers of banks 1 to 3 are a known limit of the release.
+Each head buffer has its own clock gate, and every gated branch of the strip
+hangs on one tap (``htree_tap_strip_gates``), which the tree brings to its
+target on the mean of all 3,664 registers behind it. The branches behind that
+tap end between 453.4 and 520.5 ps at SS, while no branch spreads more than
+20.9 ps within itself. The three head branches are the earliest, and they
+were already early in the tree's own estimate (gated registers from 451.2 ps,
+``cts_tree`` in ``build/rcc_top/logs/cts.log``). A tree that gives every gated
+branch its own delay and balances it on its latest register rather than on the
+mean, with that register anywhere from 499.4 to 534.3 ps, would bring the
+top's earliest register up to the 478.5 ps of its ungated registers. The top's
+own window would shrink from 80.9 to 55.8 ps at SS, and from 52.2 to about
+41.7 ps at FF. The skew across levels would gain less, because the partitions'
+earliest registers then set its lower end. It would fall by 6.8 ps to 74.1 ps
+at SS (the request table's register at 460.2 ps) and by 0.6 ps to 51.5 ps at FF
+(bank 3's register at 277.5 ps). This was not done, since the tree is frozen
+and 80.9 ps meets the 100 ps limit.
 
 The bank tree is built once and is the same in every placement. The top
 absorbs all differences between instances.
@@ -1154,10 +1298,18 @@ absorbs all differences between instances.
        between pins
      - 15% (188 ps)
 
-The last share covers 40 ps of setup uncertainty, 5% derate on both clock
-paths from the root (at most 565 - 125 = 440 ps each, with about 125 ps from
-the port to the root), or 2 x 22 = 44 ps, and up to 30 ps between the mean
-arrivals of two partitions. That is 114 ps, and 74 ps remain. The partition
+In the plan, the last share covers 40 ps of setup uncertainty, 5% derate on
+both clock paths from the root (at most 565 - 125 = 440 ps each, with about
+125 ps from the port to the root), or 2 x 22 = 44 ps, and up to 30 ps between
+the mean arrivals of two partitions. That is 114 ps, and 74 ps remain. With the
+arrivals of top_route_6 the derate takes 2 x 5% of 534.3 - 125 = 409 ps, or
+41 ps, and the mean arrivals of two partitions differ by 8.3 ps at most (484.4
+ps in the request table and 492.7 ps in u_bank2, SRAMs included), which leaves
+99 ps. A bank's completion path into the early merger head registers sees up
+to 492.7 - 453.4 = 39.3 ps instead, which leaves 68 ps. The 125 ps to the root
+is the plan's figure and was not measured again. The flat timing of
+top_route_6 gives the bank-to-merger paths 234.4 ps of setup slack at worst
+(``u_bank0_to_merger``, ``build/own/flat_timing.txt``). The partition
 constraints set the output and input shares as external delays from the mean
 clock arrival.
 
@@ -1165,20 +1317,30 @@ Boundary hold is closed inside the partitions, so the top adds no hold buffers
 between them. A partition output holds its value for at least 70 ps after its
 mean clock arrival at FF (an output delay of -60 ps with the 10 ps hold
 uncertainty), and a partition input tolerates data that change 0 ps after its
-own mean arrival. The largest difference between two levels' mean arrivals is
-that between a bank, at 320 - 7.5 + 200 = 512.5 ps, and a top merger register
-at 560 ps, about 50 ps. With the 10 ps hold uncertainty that is 60 ps, under
-the 70 ps. The request table against a top register at 560 ps gives
-560 - 505 = 55 ps, and 65 ps with the uncertainty. The arrivals above are SS
-figures, and the differences shrink at FF, which leaves room for the clock
-derate there.
+own mean arrival. The plan took the largest difference between two levels'
+mean arrivals as that between a bank, at 320 - 7.5 + 200 = 512.5 ps, and a top
+merger register at 560 ps, about 50 ps, or 60 ps with the 10 ps hold
+uncertainty, under the 70 ps. The request table against a top register at
+560 ps gave 560 - 505 = 55 ps, and 65 ps with the uncertainty. Those were SS
+figures. At FF in top_route_6 the latest top register arrives at 329.0 ps,
+which bounds every top register that captures a partition output. Against the
+earliest partition mean, 289.0 ps in u_bank3, that is 40.0 ps, or 50.0 ps with
+the uncertainty, and against the request table's 297.5 ps it is 31.5 ps, or
+41.5 ps. Both are under the 70 ps. The boundary paths of the flat timing keep
+77.6 ps of hold slack at FF at worst (``u_bank3_to_merger``).
 
-The hold-buffer allowance is 8% of each level's placed cell area: 8% of
-2,692.0 = 215 um² in the top, 8% of 3,479.8 = 278 um² in each bank and 8% of
-1,920.1 = 154 um² in the request table. The inputs of the top's SRAMs and its
-scan paths take the greater part of the top's share. Its SRAMs may be clocked
-up to 30 ps ahead of the registers that drive them, within the top's +/- 40 ps,
-to cut their hold buffers.
+The hold-buffer allowance is 8% of each level's placed cell area. On the placed
+databases of top_route_6 that is 8% of 2,974.5 = 238 um² in the top, 8% of
+3,700.5 = 296 um² in each bank and 8% of 1,930.1 = 154 um² in the request
+table. The final databases of that run hold 127.4 um² of hold cells in a bank,
+93.6 um² in the request table and 70.0 um² in the top, 3.1%, 4.4% and 1.7% of
+their final cell area, with every delay cell that hold repair names counted.
+The hold-share check (``build/own/hold_share.txt``) leaves out the
+``hold_net_*`` and ``eco_register_hold_*`` cells and reports 2.85%, 2.77% and
+1.69%. In the top, 452 of the 888 hold cells are delay cells on paths from its
+input ports (``eco_hold_*``). Its SRAMs may be clocked up to 30 ps ahead of the
+registers that drive them to cut their hold buffers. In top_route_6 they arrive
+at 473.7 to 476.4 ps at SS, 19.7 ps ahead of the mean of the top's registers.
 
 Sign-off
 ========
@@ -1369,8 +1531,76 @@ a stop, and every level gave SIGNOFF PASS in func and shift, also under
 doc/integration.rst lists. The open items and known limits of the release are
 those of the README.
 
+Release 1.1 ECO
+---------------
+
+Release 1.1 adds the read-only register HIGH_WATER at 0x34, the peak of the
+outstanding count, as a functional ECO on release 1.0's routed top. Release
+1.0's RTL, tests and scripts stay as they are, so ``make`` still rebuilds and
+signs off 1.0. The RTL, model and testbench changes are the patches in
+``eco/``, which ``flow/scripts/eco_tree.py`` applies to a copy under
+``build/eco``. The change stays in the top, and no partition, port, pin, LEF
+or clock changes.
+
+The ECO takes the fan-in cones of the registers whose next state changes from
+the patched top's synthesis and copies them into the released database. These
+are the 11 new ``u_counters.high_water`` registers and 13 registers of the
+AXI4-Lite slave, ``axil_rdata`` bits 10:0 (their read multiplexer gains
+HIGH_WATER), and ``axil_rresp[1]`` and ``axil_bresp[1]`` (0x34 no longer answers
+SLVERR), which ``eco/high_water_registers.txt`` lists. Gates of the old cones
+that are left driving nothing are removed. Every other register keeps its
+cone, and sign-off's equivalence check proves that against the patched
+synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - estimate
+     - basis
+   * - cone logic
+     - 245
+     - cells in the fan-in of the 24 registers in the patched synthesis
+   * - registers
+     - 11
+     - ``high_water[10:0]``, as scan flops
+   * - repair buffers
+     - 30
+     - repeaters on the ``outstanding`` bits, which run from the request
+       table's pins on the west side to the register block, and buffers on
+       the cones' high-fanout decode nets, which synthesis left unbuffered
+   * - delay cells
+     - 0
+     - the new paths start and end at registers of the register block
+   * - added, total
+     - 286
+     - at most 572 (twice the estimate) is the ECO's own goal
+   * - removed
+     - about 130
+     - the old cones of the 13 changed registers
+
+The estimate was set from the cone extraction and from trial runs of the
+edit session on the released database, before the first ECO run that was
+routed and signed off.
+
 Size
 ====
+
+The counts are those of the release run top_route_6 and of its partition runs
+bank_route_10 and reqtab_route_11. ``flow/scripts/cell_counts.py`` made the
+placed and final counts from that run's databases (``build/rcc_*/placed.odb``
+and ``build/rcc_*/final.odb``), and the synthesis counts are those of the same
+run's ``build/rcc_*/synth_stat.txt``::
+
+   openroad -threads 1 -python -exit flow/scripts/cell_counts.py \
+     rcc_bank=build/rcc_bank/placed.odb rcc_bank=build/rcc_bank/final.odb \
+     rcc_reqtab=build/rcc_reqtab/placed.odb \
+     rcc_reqtab=build/rcc_reqtab/final.odb \
+     rcc_top=build/rcc_top/placed.odb rcc_top=build/rcc_top/final.odb
+
+A count is of standard cells. It leaves out the SRAMs, the partition
+instances, the taps and the fill, which are listed apart below. The block
+counts the bank four times.
 
 .. list-table::
    :header-rows: 1
@@ -1379,72 +1609,179 @@ Size
      - cells (estimate)
      - cells (synthesis)
      - cells (placed)
+     - cells (final)
      - cell area placed (um²)
-     - source
    * - rcc_bank, each, ``MISS_DEPTH`` = 23
      - 22,000
-     - 21,685
-     - 21,758
-     - 3,479.8
-     - ``build/rcc_bank/synth_stat.txt``, bank_placed_2
-   * - rcc_bank, ``MISS_DEPTH`` = 16
-     - 22,000
-     - 18,104
-     - 18,378
-     - 2,883.1
-     - bank_placed_1
-   * - rcc_bank miss queue, 23 entries
-     - about 3,500 for 16 entries
-     - 10,272
-     -
-     -
-     - ``build/rcc_bank/synth_stat.txt``
+     - 23,836
+     - 23,453
+     - 26,480
+     - 3,700.5
    * - rcc_reqtab
      - 18,000
      - 14,312
-     - 14,557
-     - 1,920.1
-     - ``build/rcc_reqtab/synth_stat.txt``, reqtab_placed_2
+     - 14,662
+     - 16,626
+     - 1,930.1
    * - rcc_top
      - 12,000
-     - 14,955
-     - 16,039
-     - 2,692.0
-     - ``build/rcc_top/synth_stat.txt``, top_placed_3
+     - 16,110
+     - 18,105
+     - 23,276
+     - 2,974.5
    * - unique logic
      - 52,000
-     - 50,952
-     - 52,354
+     - 54,258
+     - 56,220
+     - 66,382
      -
-     -
-   * - placed total
+   * - block
      - 118,000
-     - 116,007
-     - 117,628
+     - 125,766
+     - 126,579
+     - 145,822
      -
-     -
 
-Cell counts are standard cells. The synthesis reports count the memories and
-partitions as cells too, so they give 21,691 for the bank (with 6 memories),
-14,320 for the request table (with 8) and 14,962 for the top (with 2 memories
-and the 5 partition instances). The synthesis is that of the flow
-(OpenROAD-flow-scripts, ``make bank-place`` and its equivalents). Placed
-counts include the port buffers and the repair of placement. The totals count
-the bank four times.
+The script sorts every instance into one class by its master and its name as
+the flow gives it, and stops with an error on a database that it cannot read
+or on a cell that fits no class. Each entry below gives the placed and the
+final count.
 
-``MISS_DEPTH`` was set from the first synthesis, which gave the bank 18,110
-cells (with its memories) at 16 entries. The generic Yosys count grew by 654
-cells an entry, which put 23 entries nearest the 22,000-cell estimate. The
-flow's synthesis at 23 entries gives 21,691, 309 under the estimate, so the
-flow's synthesis grows by (21,691 - 18,110) / 7 = 512 cells an entry. The
-accepted range of 8 to 24 entries then spans about 16 x 512 = 8,200 cells, a
-bank of about 14,000 to 22,200 cells. The miss queue holds 10,272 of the
-bank's cells at 23 entries, about 450 an entry, far above the planned 216,
-because every entry is compared with the fill at the buffer head and with each
-miss, and carries the list links and state of its transfer.
+.. list-table::
+   :header-rows: 1
 
-The request table comes out 20% under its estimate, because its store is in
-SRAMs and its logic is smaller than estimated. The top comes out 25% over its
-estimate. Most of its 4,474 flip-flops are the completion buffers
-(4 x 8 x 64 = 2,048 bits) and the spill staging buffers (4 x 4 x 97 = 1,552
-bits). No level is padded toward its estimate.
+   * - class
+     - contents
+     - rcc_bank, each
+     - rcc_reqtab
+     - rcc_top
+     - block
+   * - logic from synthesis
+     - combinational cells named by synthesis (``_N_``), resized and swapped
+       in place
+     - 16,965 / 16,963
+     - 10,884 / 10,882
+     - 10,357 / 10,355
+     - 89,101 / 89,089
+   * - flip-flops
+     - ``SDF*``, every one a scan flop
+     - 4,842 / 4,842
+     - 2,185 / 2,185
+     - 4,638 / 4,638
+     - 26,191 / 26,191
+   * - clock gates
+     - ``ICG*``
+     - 42 / 42
+     - 4 / 4
+     - 53 / 53
+     - 225 / 225
+   * - tie cells
+     - ``TIEHI*``, ``TIELO*``
+     - 5 / 4
+     - 9 / 9
+     - 2 / 190
+     - 31 / 215
+   * - port buffers
+     - ``input*``, ``output*``, ``port_buffer_*``
+     - 461 / 461
+     - 389 / 389
+     - 549 / 541
+     - 2,782 / 2,774
+   * - repair buffers
+     - ``place*``, ``wire*``, ``rebuffer*``, ``split*``, ``load_slew*``,
+       ``max_length*``, ``eco_slew_*``
+     - 1,138 / 1,436
+     - 1,191 / 1,412
+     - 2,506 / 5,540
+     - 8,249 / 12,696
+   * - clock tree
+     - ``clkbuf*``, ``clkload*``, ``delaybuf*``, ``htree_*`` and any other
+       cell that drives a clock net
+     - 0 / 1,041
+     - 0 / 460
+     - 0 / 1,071
+     - 0 / 5,695
+   * - hold cells
+     - ``hold*``, ``hold_endpoint_*``, ``hold_net_*``, ``eco_hold_*``,
+       ``eco_register_hold_*``, mostly HB delay cells
+     - 0 / 1,691
+     - 0 / 1,285
+     - 0 / 888
+     - 0 / 8,937
+   * - cells
+     - the sum of the classes above
+     - 23,453 / 26,480
+     - 14,662 / 16,626
+     - 18,105 / 23,276
+     - 126,579 / 145,822
+   * - taps
+     - ``TAPCELL*``, row ends and well taps, not counted
+     - 1,367 / 1,367
+     - 3,256 / 3,256
+     - 5,774 / 5,774
+     - 14,498 / 14,498
+   * - fill
+     - ``FILLER*``, not counted
+     - 0 / 117,249
+     - 0 / 110,858
+     - 0 / 814,313
+     - 0 / 1,394,167
+   * - macros and partitions
+     - not counted
+     - 6 SRAMs
+     - 8 SRAMs
+     - 2 SRAMs, 5 partitions
+     - 34 SRAMs
+
+Scan adds no cell. Synthesis writes plain DFFHQNx1 flops, and the scan stage
+swaps each for an SDFHx1 in place and stitches the chains without a cell of
+its own, so synthesis, placement and the final netlist hold the same number
+of flops. The synthesis reports count the memories and partitions as cells
+too, so they give 23,842 for the bank (with 6 memories), 14,320 for the
+request table (with 8) and 16,117 for the top (with 2 memories and the 5
+partition instances).
+
+Placement takes most of the synthesis buffers out. Timing-driven global
+placement buffers the nets again, and the placed bank keeps 3 of the 1,985
+buffers of its synthesis, the request table 2 of 1,232 and the top 36 of
+1,096. That removes 10,218 cells from the block, while the port buffers and
+the repair buffers of placement add 11,031. The stages after placement add the
+clock trees, the hold cells and the repair of routing and of the ECO stage,
+and the top's ECO gives tied pins their own tie cells. The README's 145,822
+cells are this final count, which the hold-share and SLVT checks use as well.
+It counts neither taps nor fill.
+
+The estimate of about 118,000 placed cells counted only the logic that
+synthesis gives each level. It left out every cell that the flow adds after
+synthesis, so the placed block comes out 8,579 cells (7.3%) over it and the
+final block 27,822 (23.6%) over. Synthesis alone is 7,766 cells over, because
+each bank synthesizes to 1,836 cells more than estimated and the top to 4,110
+more, while the request table is 3,688 under. Placement then adds 813 cells
+net (the port and repair buffers less the synthesis buffers removed). After
+placement the clock trees add 5,695 cells, the hold cells 8,937, further
+repair buffers 4,447 and tie cells 184, while 20 port buffers and logic cells
+go.
+
+``MISS_DEPTH`` was set from the first synthesis (bank_placed_1), which gave the
+bank 18,110 cells with its memories at 16 entries. The generic Yosys count grew
+by 654 cells an entry, which put 23 entries nearest the 22,000-cell estimate.
+The synthesis of top_route_6 at 23 entries (``build/rcc_bank/synth_stat.txt``)
+gives 23,842 cells with the memories, or 23,836 standard cells, 1,836 over the
+estimate. The RTL has also changed since the first synthesis, and the bank grew
+at a fixed depth of 23 entries (21,691 cells in bank_placed_2, 22,489 in
+bank_placed_3 after two RTL changes), so the growth from 18,110 can no longer
+be divided among the 7 added entries. The cost of an entry is read from the
+miss queue instead, which holds 10,730 of the bank's cells at 23 entries in the
+design hierarchy of the same report. That is at most 467 cells an entry, since
+the queue's shared logic is counted with the entries, and far above the planned
+216, because every entry is compared with the fill at the buffer head and with
+each miss, and carries the list links and state of its transfer. The accepted
+range of 8 to 24 entries then spans at most about 16 x 467 = 7,470 cells, a
+bank of about 16,800 to 24,300 cells.
+
+The request table comes out 20% under its estimate (14,312 against 18,000
+cells), because its store is in SRAMs and its logic is smaller than estimated.
+The top comes out 34% over its estimate (16,110 against 12,000 cells). Most of
+its 4,638 flip-flops are the completion buffers (4 x 8 x 64 = 2,048 bits) and
+the spill staging buffers (4 x 4 x 97 = 1,552 bits). No level is padded toward
+its estimate.
