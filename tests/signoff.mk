@@ -1,5 +1,11 @@
 BUILD ?= build
-OWN := $(BUILD)/own
+
+# The top is rcc_top or a variant named by its sign-off run (rcc_top-eco). The variant's database folder
+# spells the name with underscores, and its outputs go to a folder of their own (build/own_eco).
+OWN_TOP ?= rcc_top
+$(if $(filter rcc_top rcc_top-%,$(OWN_TOP)),,$(error OWN_TOP must be rcc_top or rcc_top-NAME, not $(OWN_TOP)))
+OWN_TOP_FOLDER := $(subst -,_,$(OWN_TOP))
+OWN := $(BUILD)/$(patsubst rcc_top%,own%,$(OWN_TOP_FOLDER))
 OWN_PYTHON := env PYTHONDONTWRITEBYTECODE=1 $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 OWN_ODB := env PYTHONDONTWRITEBYTECODE=1 openroad -threads 1 -python -exit
 OWN_SELFTEST := tests/signoff/selftest.sh
@@ -7,16 +13,23 @@ OWN_QUIET := sed -u -e '/^\[WARNING ORD-0039\]/d' -e '/^OpenROAD [0-9]/d' -e '/^
 
 # databases and netlists to judge; OWN_STAGE=placed judges the placed levels
 OWN_STAGE ?= final
-OWN_FROM ?= auto
 OWN_JOBS ?= 2
+
+# A variant top has no views of its own, so it is judged on its sign-off run only. It keeps the released
+# clock tree, and its new buffers are counted against the released top's cts.odb.
+OWN_FROM ?= $(if $(filter rcc_top,$(OWN_TOP)),auto,signoff)
 OWN_LEVELS := rcc_bank rcc_reqtab rcc_top
-own_databases = $(foreach level,$(OWN_LEVELS),$(level)=$(BUILD)/$(level)/$(1).odb)
-own_before = $(if $(filter-out cts,$(OWN_STAGE)),$(foreach level,$(OWN_LEVELS),$(if $(wildcard $(BUILD)/$(level)/cts.odb),--before $(level)=$(BUILD)/$(level)/cts.odb)))
+own_name = $(if $(filter rcc_top,$(1)),$(OWN_TOP),$(1))
+own_folder = $(if $(filter rcc_top,$(1)),$(OWN_TOP_FOLDER),$(1))
+own_databases = $(foreach level,$(OWN_LEVELS),$(call own_name,$(level))=$(BUILD)/$(call own_folder,$(level))/$(1).odb)
+own_before = $(if $(filter-out cts,$(OWN_STAGE)),$(foreach level,$(OWN_LEVELS),$(if $(wildcard $(BUILD)/$(level)/cts.odb),--before $(call own_name,$(level))=$(BUILD)/$(level)/cts.odb)))
+OWN_DESIGN = --from $(OWN_FROM) --build $(BUILD) --top-name $(OWN_TOP)
 
 OWN_CHECKS := flat-timing clock-table clock-slew hold-share utilization slvt scan-shift
+OWN_ECO_CHECKS := flat-timing clock-table clock-slew hold-share slvt scan-shift-top
 OWN_SELFTESTS := $(addsuffix -selftest,$(OWN_CHECKS)) views-check-selftest
 
-.PHONY: own-checks own-selftests $(OWN_CHECKS) $(OWN_SELFTESTS) scan-shift-bank scan-shift-reqtab scan-shift-top
+.PHONY: own-checks own-checks-eco own-selftests $(OWN_CHECKS) $(OWN_SELFTESTS) scan-shift-bank scan-shift-reqtab scan-shift-top
 
 $(OWN)/.dir:
 	mkdir -p $(OWN)
@@ -24,7 +37,7 @@ $(OWN)/.dir:
 
 # flat timing across both levels, one corner a session
 flat-timing: | $(OWN)/.dir
-	@set -o pipefail; $(OWN_PYTHON) tests/signoff/flat_timing.py --out $(OWN)/flat --from $(OWN_FROM) --jobs $(OWN_JOBS) \
+	@set -o pipefail; $(OWN_PYTHON) tests/signoff/flat_timing.py --out $(OWN)/flat $(OWN_DESIGN) --jobs $(OWN_JOBS) \
 	  2>&1 | tee $(OWN)/flat_timing.txt
 
 flat-timing-selftest: | $(OWN)/.dir
@@ -33,7 +46,7 @@ flat-timing-selftest: | $(OWN)/.dir
 
 # clock arrivals from the flat func sessions
 clock-table: | $(OWN)/.dir
-	@$(OWN_PYTHON) tests/signoff/flat_timing.py --run-only --out $(OWN)/flat --from $(OWN_FROM) --jobs $(OWN_JOBS)
+	@$(OWN_PYTHON) tests/signoff/flat_timing.py --run-only --out $(OWN)/flat $(OWN_DESIGN) --jobs $(OWN_JOBS)
 	@set -o pipefail; $(OWN_PYTHON) tests/signoff/clock_table.py --table $(OWN)/clock_arrivals.tsv \
 	  --summary $(OWN)/clock_table.txt SS=$(OWN)/flat/func_SS/arrivals.tsv FF=$(OWN)/flat/func_FF/arrivals.tsv
 
@@ -45,7 +58,8 @@ clock-table-selftest: | $(OWN)/.dir
 
 # clock-tree slew, wherever an SDC limits it
 clock-slew: | $(OWN)/.dir
-	@set -o pipefail; $(OWN_PYTHON) tests/signoff/clock_slew.py --flat $(OWN)/flat 2>&1 | tee $(OWN)/clock_slew.txt
+	@set -o pipefail; $(OWN_PYTHON) tests/signoff/clock_slew.py --flat $(OWN)/flat $(OWN_DESIGN) --jobs $(OWN_JOBS) \
+	  2>&1 | tee $(OWN)/clock_slew.txt
 
 clock-slew-selftest: | $(OWN)/.dir
 	@$(OWN_SELFTEST) clock-slew tests/cases/clock_slew_bad $(OWN)/selftest/clock_slew.txt \
@@ -84,7 +98,7 @@ slvt-selftest: | $(OWN)/.dir
 
 # scan shift on the routed netlists of each partition and of the assembled top
 scan-shift-bank scan-shift-reqtab scan-shift-top: scan-shift-%: | $(OWN)/.dir
-	@set -o pipefail; $(OWN_PYTHON) tests/signoff/scan_shift.py --level rcc_$* --from $(OWN_FROM) \
+	@set -o pipefail; $(OWN_PYTHON) tests/signoff/scan_shift.py --level rcc_$* $(OWN_DESIGN) \
 	  --out $(OWN)/scan/rcc_$* 2>&1 | tee $(OWN)/scan_shift_$*.txt
 
 scan-shift: | $(OWN)/.dir
@@ -102,6 +116,12 @@ own-checks:
 	@failed=; for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	  if [ -n "$$failed" ]; then echo "own-checks: FAIL at$$failed"; exit 1; fi; echo "own-checks: PASS"
+
+# the same checks on the ECO top, with the released partitions
+own-checks-eco:
+	@failed=; for check in $(OWN_ECO_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check OWN_TOP=rcc_top-eco || failed="$$failed $$check"; done; \
+	  if [ -n "$$failed" ]; then echo "own-checks-eco: FAIL at$$failed"; exit 1; fi; echo "own-checks-eco: PASS"
 
 own-selftests:
 	@failed=; for check in $(OWN_SELFTESTS); do \

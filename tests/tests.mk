@@ -6,7 +6,7 @@ SIGNOFF_ARGS ?=
 
 test: ci
 
-ci: bench-signoff bank-place early check-floorplan
+ci: bench-signoff bench-eco bank-place early check-floorplan
 
 bench-signoff:
 	signoff run signoff/rcc_top.toml -j $(SIGNOFF_J) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci-bench

@@ -1,16 +1,19 @@
 #!/usr/bin/env bash
-# usage: tests/fourstate/run.sh [--out DIR] [--case DIR [--expect-unknown]]
+# usage: tests/fourstate/run.sh [--out DIR] [--tree DIR] [--case DIR [--expect-unknown]]
 # exit 0 pass, 1 unknown control output, 2 the check could not run
 set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=build/fourstate/rcc_top
+rtl=rtl
+sim=sim
 case_dir=
 expect_unknown=0
 
 while [ $# -gt 0 ]; do
   case "$1" in
     --out) out=$2; shift 2 ;;
+    --tree) rtl=$2/rtl; sim=$2/sim; shift 2 ;;
     --case) case_dir=$2; shift 2 ;;
     --expect-unknown) expect_unknown=1; shift ;;
     *) echo "fourstate: unknown option $1" >&2; exit 2 ;;
@@ -23,10 +26,14 @@ rm -f "$out"/rcc_fourstate.vvp "$out"/compile.log "$out"/sim.log
 start=$(date +%s)
 
 # sources, with any file of the case taking the place of the RTL file of that name
-sources=(rtl/rcc_pkg.sv)
+if [ ! -f "$rtl/rcc_pkg.sv" ] || ! compgen -G "$sim/*.sv" > /dev/null; then
+  echo "fourstate: no RTL in $rtl or no models in $sim"
+  exit 2
+fi
+sources=("$rtl/rcc_pkg.sv")
 replaced=0
-for file in rtl/*.sv; do
-  [ "$file" = rtl/rcc_pkg.sv ] && continue
+for file in "$rtl"/*.sv; do
+  [ "$file" = "$rtl/rcc_pkg.sv" ] && continue
   name=$(basename "$file")
   if [ -n "$case_dir" ] && [ -f "$case_dir/$name" ]; then
     sources+=("$case_dir/$name")
@@ -35,7 +42,7 @@ for file in rtl/*.sv; do
     sources+=("$file")
   fi
 done
-sources+=(sim/*.sv tests/fourstate/rcc_fourstate_tb.sv)
+sources+=("$sim"/*.sv tests/fourstate/rcc_fourstate_tb.sv)
 
 if [ -n "$case_dir" ] && [ "$replaced" -eq 0 ]; then
   echo "fourstate: case $case_dir replaces no RTL file"

@@ -1,4 +1,5 @@
-# python3 tests/signoff/clock_slew.py [--sdc LEVEL=SDC]... [--flat DIR] [MODE_CORNER=SLEWS]...
+# python3 tests/signoff/clock_slew.py [--sdc LEVEL=SDC]... [--flat DIR [--from SOURCE] [--build DIR] [--top-name NAME]]
+#   [MODE_CORNER=SLEWS]...
 import argparse
 import os
 import re
@@ -52,6 +53,10 @@ def main():
     parser.add_argument("slews", nargs="*")
     parser.add_argument("--sdc", action="append", default=[])
     parser.add_argument("--flat")
+    parser.add_argument("--from", dest="source", default="auto", choices=["auto", "signoff", "views"])
+    parser.add_argument("--build")
+    parser.add_argument("--top-name")
+    parser.add_argument("--jobs", type=int, default=2)
     args = parser.parse_args()
     plan = flat.targets()
     instances = plan["levels"]["instances"]
@@ -59,6 +64,22 @@ def main():
     sdcs = dict(item.split("=", 1) for item in args.sdc)
     for level in levels:
         sdcs.setdefault(level, os.path.join("constraints", "%s.sdc" % level))
+
+    # The sessions run even when no SDC sets a limit, so that a design without its netlists or parasitics
+    # fails here and does not pass on the SDCs alone. Their output is shown only when they fail.
+    if not args.slews and args.flat:
+        command = [sys.executable, os.path.join(flat.HERE, "flat_timing.py"), "--run-only", "--out", args.flat,
+                   "--from", args.source, "--jobs", str(args.jobs)]
+        if args.build:
+            command += ["--build", args.build]
+        if args.top_name:
+            command += ["--top-name", args.top_name]
+        result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        if result.returncode != 0:
+            print(result.stdout[-3000:].rstrip("\n"))
+            raise flat.Unreadable("the flat sessions under %s did not run" % args.flat)
+        args.slews = ["%s_%s=%s" % (mode, corner, os.path.join(args.flat, "%s_%s" % (mode, corner), "clock_slews.tsv"))
+                      for mode in plan["timing"]["modes"] for corner in plan["timing"]["corners"]]
 
     # The SDC is in ps, as the kit's views are, and a limit binds the clock tree of its own level.
     limits = {}
@@ -72,13 +93,6 @@ def main():
         print("clock_slew: PASS (no limit)")
         return 0
 
-    if not args.slews and args.flat:
-        status = subprocess.call([sys.executable, os.path.join(flat.HERE, "flat_timing.py"), "--run-only",
-                                  "--out", args.flat])
-        if status != 0:
-            raise flat.Unreadable("the flat sessions under %s did not run" % args.flat)
-        args.slews = ["%s_%s=%s" % (mode, corner, os.path.join(args.flat, "%s_%s" % (mode, corner), "clock_slews.tsv"))
-                      for mode in plan["timing"]["modes"] for corner in plan["timing"]["corners"]]
     if not args.slews:
         raise flat.Unreadable("a limit is set, and no clock slews were given")
     expected = {"%s_%s" % (mode, corner) for mode in plan["timing"]["modes"] for corner in plan["timing"]["corners"]}

@@ -41,14 +41,17 @@ def corner_file(candidates, corner):
     return None
 
 
-def level_views(root, level, corners, source):
+def level_views(build, level, corners, source, name=None):
     """the netlist and the parasitics of one level, from the sign-off run or from the level's views"""
+    # A variant of a level is named by its sign-off run (rcc_top-eco), and its database folder spells the
+    # name with underscores (rcc_top_eco).
+    name = name or level
     if source == "signoff":
-        base = os.path.join(root, "build/signoff", level)
+        base = os.path.join(build, "signoff", name)
         netlist = os.path.join(base, "layout/final.v")
         candidates = glob.glob(os.path.join(base, "parasitics/*.spef"))
     else:
-        base = os.path.join(root, "build", level, "views")
+        base = os.path.join(build, name.replace("-", "_"), "views")
         netlists = [path for path in glob.glob(os.path.join(base, "*.v")) if not path.endswith((".pg.v", "_pg.v"))]
         netlist = netlists[0] if len(netlists) == 1 else os.path.join(base, "%s.v" % level)
         candidates = glob.glob(os.path.join(base, "*.spef"))
@@ -59,18 +62,19 @@ def level_views(root, level, corners, source):
     return found, missing
 
 
-def design_inputs(root, corners, source):
+def design_inputs(build, corners, source, top_name=None):
     """netlists and parasitics of every level; auto takes the sign-off run's when every level has them"""
     plan = targets()["levels"]
     levels = [plan["top"]] + plan["partitions"]
+    names = {plan["top"]: top_name or plan["top"]}
     choices = ["signoff", "views"] if source == "auto" else [source]
     problems = []
     for choice in choices:
         views = {}
         missing = []
         for level in levels:
-            views[level], absent = level_views(root, level, corners, choice)
-            missing += ["%s %s" % (level, item) for item in absent]
+            views[level], absent = level_views(build, level, corners, choice, names.get(level))
+            missing += ["%s %s" % (names.get(level, level), item) for item in absent]
         if not missing:
             return choice, levels, views
         problems.append("%s: no %s" % (choice, ", ".join(missing)))

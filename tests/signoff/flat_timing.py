@@ -1,4 +1,5 @@
-# python3 tests/signoff/flat_timing.py --out DIR [--from auto|signoff|views] [--case DIR] [--run-only]
+# python3 tests/signoff/flat_timing.py --out DIR [--from auto|signoff|views] [--build DIR] [--top-name NAME]
+#   [--case DIR] [--run-only]
 import argparse
 import json
 import os
@@ -25,7 +26,7 @@ def design(args, plan):
                 "sdc": local(case["sdc"]), "modes": case["modes"], "corners": case["corners"],
                 "boundaries": [tuple(item) for item in case["boundaries"]], "typical_only": [],
                 "partitions": list(case["instances"])}
-    source, levels, views = flat.design_inputs(ROOT, corners, args.source)
+    source, levels, views = flat.design_inputs(args.build, corners, args.source, args.top_name)
     instances = plan["levels"]["instances"]
     ends = plan["timing"]["boundary"]
     boundaries = []
@@ -161,10 +162,13 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
     parser.add_argument("--from", dest="source", default="auto", choices=["auto", "signoff", "views"])
+    parser.add_argument("--build", default=os.path.join(ROOT, "build"))
+    parser.add_argument("--top-name")
     parser.add_argument("--case")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--run-only", action="store_true")
     args = parser.parse_args()
+    args.build = os.path.abspath(args.build)
     plan = flat.targets()
     setup = design(args, plan)
     os.makedirs(args.out, exist_ok=True)

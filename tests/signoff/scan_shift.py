@@ -1,4 +1,5 @@
-# python3 tests/signoff/scan_shift.py --out DIR (--level LEVEL [--from auto|signoff|views] | --top MODULE NETLIST...) [--chains 0,1]
+# python3 tests/signoff/scan_shift.py --out DIR (--level LEVEL [--from auto|signoff|views] [--build DIR] [--top-name NAME]
+#   | --top MODULE NETLIST...) [--chains 0,1]
 import argparse
 import collections
 import json
@@ -252,14 +253,15 @@ def best_fit(inputs, outputs, chain, limit):
     return best
 
 
-def level_netlists(level, source):
+def level_netlists(level, source, build, top_name):
     """a level's routed netlist, and for the top those of the partitions too, from one source"""
     levels = flat.targets()["levels"]
     needed = [level] if level != levels["top"] else levels["partitions"] + [level]
+    names = {levels["top"]: top_name}
     choices = ["signoff", "views"] if source == "auto" else [source]
     problems = []
     for choice in choices:
-        found = [flat.level_views(ROOT, name, [], choice)[0]["netlist"] for name in needed]
+        found = [flat.level_views(build, name, [], choice, names.get(name))[0]["netlist"] for name in needed]
         missing = [path for path in found if not os.path.isfile(path)]
         if not missing:
             print("scan_shift: netlists from %s: %s" % (choice, " ".join(found)))
@@ -274,13 +276,15 @@ def main():
     parser.add_argument("--top")
     parser.add_argument("--level")
     parser.add_argument("--from", dest="source", default="auto", choices=["auto", "signoff", "views"])
+    parser.add_argument("--build", default=os.path.join(ROOT, "build"))
+    parser.add_argument("--top-name")
     parser.add_argument("--out", required=True)
     parser.add_argument("--chains")
     parser.add_argument("--model", action="append", default=[])
     args = parser.parse_args()
     plan = flat.targets()["scan"]
     if args.level:
-        args.top, args.netlists = level_netlists(args.level, args.source)
+        args.top, args.netlists = level_netlists(args.level, args.source, os.path.abspath(args.build), args.top_name)
     if not args.top or not args.netlists:
         raise flat.Unreadable("give --level, or --top with its netlists")
     chains = [int(item) for item in args.chains.split(",")] if args.chains else plan["chains"][args.top]
