@@ -27,7 +27,7 @@ OWN_DESIGN = --from $(OWN_FROM) --build $(BUILD) --top-name $(OWN_TOP)
 
 OWN_CHECKS := flat-timing clock-table clock-slew hold-share utilization slvt scan-shift
 OWN_ECO_CHECKS := flat-timing clock-table clock-slew hold-share slvt scan-shift-top
-OWN_SELFTESTS := $(addsuffix -selftest,$(OWN_CHECKS)) views-check-selftest
+OWN_SELFTESTS := $(addsuffix -selftest,$(OWN_CHECKS)) views-check-selftest views-compare-selftest
 
 .PHONY: own-checks own-checks-eco own-selftests $(OWN_CHECKS) $(OWN_SELFTESTS) scan-shift-bank scan-shift-reqtab scan-shift-top
 

@@ -1,4 +1,5 @@
-# python3 tests/signoff/views_check.py --out DIR --platform KIT --vt VTS --top TOP [--jobs N] HANDOFF LEVEL...
+# python3 tests/signoff/views_check.py --out DIR --platform KIT --vt VTS --top TOP [--jobs N] [--variant FOLDER=TOP]...
+#   HANDOFF LEVEL...
 import argparse
 import hashlib
 import os
@@ -70,9 +71,10 @@ def tcl_value(value):
     return "{%s}" % value
 
 
-def sessions_of(level, args, kit, partitions):
+def sessions_of(folder, level, args, kit, partitions):
     view = lambda owner, suffix: os.path.join(args.handoff, owner, owner + suffix)
-    netlist = view(level, ".v")
+    own_view = lambda suffix: os.path.join(args.handoff, folder, level + suffix)
+    netlist = own_view(".v")
     cell_lefs = kit["SC_LEF"] + kit["ADDITIONAL_LEFS"] + kit["memory_lefs"]
     parts = partitions if level == args.top else []
     corner_libraries = {"ss": kit["WC_NLDM_LIB_FILES"] + kit["memory_libraries"],
@@ -81,15 +83,15 @@ def sessions_of(level, args, kit, partitions):
                            "ff": [view(part, "_fast.lib") for part in parts]}
     common = {"level": level, "tech_lef": kit["TECH_LEF"][0]}
     found = {
-        "abstract": ("openroad", dict(common, step="abstract", level_lef=view(level, ".lef"),
-                                      level_libraries={corner: view(level, "_%s.lib" % corner) for corner in CORNERS})),
+        "abstract": ("openroad", dict(common, step="abstract", level_lef=own_view(".lef"),
+                                      level_libraries={corner: own_view("_%s.lib" % corner) for corner in CORNERS})),
         "link": ("openroad", dict(common, step="link", cell_lefs=cell_lefs, netlist=netlist,
                                   partition_lefs=[view(part, ".lef") for part in parts],
                                   kit_libraries=corner_libraries, partition_libraries=partition_libraries)),
     }
     for mode in MODES:
-        found["sdc_%s" % mode] = ("sta", dict(common, step="sdc", mode=mode, netlist=netlist, sdc=view(level, "_%s.sdc" % mode),
-                                              spef=view(level, "_slow.spef") if mode == MODES[0] else "",
+        found["sdc_%s" % mode] = ("sta", dict(common, step="sdc", mode=mode, netlist=netlist, sdc=own_view("_%s.sdc" % mode),
+                                              spef=own_view("_slow.spef") if mode == MODES[0] else "",
                                               kit_libraries={"-": corner_libraries["ss"]},
                                               partition_libraries={"-": partition_libraries["ss"]}))
     return found
@@ -172,7 +174,7 @@ def digest(path):
     return sha.hexdigest()
 
 
-def check_manifest(folder, level):
+def check_manifest(folder, level, variant):
     path = flat.need(os.path.join(folder, "MANIFEST"))
     fields = {}
     rows = {}
@@ -195,7 +197,8 @@ def check_manifest(folder, level):
             rows[words[0]] = (words[1], int(words[2]))
         elif len(words) >= 2:
             fields[words[0]] = line.split(None, 1)[1]
-    for key in ("level", "run", "commit", "source"):
+    # A variant's manifest names its release and the database it came from.
+    for key in ("level", "run", "commit", "source") + (("release", "database") if variant else ()):
         if key not in fields:
             raise flat.Unreadable("%s has no %s line" % (path, key))
     if not rows:
@@ -303,6 +306,7 @@ def main():
     parser.add_argument("--platform", required=True)
     parser.add_argument("--vt", required=True)
     parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--variant", action="append", default=[], metavar="FOLDER=TOP")
     parser.add_argument("--timeout", type=float, default=1800.0)
     args = parser.parse_args()
     if args.top not in args.levels:
@@ -311,16 +315,23 @@ def main():
         if shutil.which(tool) is None:
             raise flat.Unreadable("no %s on PATH" % tool)
     partitions = [level for level in args.levels if level != args.top]
+    # hand-off folders with the design each holds, a variant of the top checked as the top
+    sets = [(level, level) for level in args.levels]
+    for variant in args.variant:
+        folder, _, design = variant.partition("=")
+        if design != args.top or not folder or folder in args.levels:
+            raise flat.Unreadable("variant %s is not FOLDER=%s with a folder of its own" % (variant, args.top))
+        sets.append((folder, design))
     kit = kit_views(args.platform, args.vt)
-    for level in args.levels:
+    for folder, level in sets:
         for name in expected_files(level) + ["MANIFEST"]:
-            flat.need(os.path.join(args.handoff, level, name))
+            flat.need(os.path.join(args.handoff, folder, name))
     print("views_check: hand-off %s, kit %s (%s)" % (args.handoff, args.platform, args.vt))
 
     sessions = []
-    for level in args.levels:
-        for name, (tool, values) in sessions_of(level, args, kit, partitions).items():
-            out = os.path.join(os.path.abspath(args.out), level, name)
+    for folder, level in sets:
+        for name, (tool, values) in sessions_of(folder, level, args, kit, partitions).items():
+            out = os.path.join(os.path.abspath(args.out), folder, name)
             os.makedirs(out, exist_ok=True)
             for stale in os.listdir(out):
                 os.remove(os.path.join(out, stale))
@@ -328,7 +339,7 @@ def main():
             inputs = os.path.join(out, "inputs.tcl")
             with open(inputs, "w") as handle:
                 handle.write("".join("set %s %s\n" % (key, tcl_value(value)) for key, value in values.items()))
-            sessions.append((level, name, tool, inputs, os.path.join(out, "session.log")))
+            sessions.append((folder, name, tool, inputs, os.path.join(out, "session.log")))
     run_sessions([(name, tool, inputs, log) for _, name, tool, inputs, log in sessions], max(1, min(args.jobs, 3)), args.timeout)
 
     lines = []
@@ -339,17 +350,17 @@ def main():
         print(text)
         sys.stdout.flush()
 
-    for level in args.levels:
-        folder = os.path.join(args.handoff, level)
-        outs = {name: os.path.dirname(log) for owner, name, _, _, log in sessions if owner == level}
+    for set_name, level in sets:
+        folder = os.path.join(args.handoff, set_name)
+        outs = {name: os.path.dirname(log) for owner, name, _, _, log in sessions if owner == set_name}
         phases = {name: read_session(os.path.join(out, "session.log")) for name, out in outs.items()}
         found = []
 
         def report(view, text, problems):
-            say("views_check: %-10s %-9s %s" % (level, view, text if not problems else "MISS"))
+            say("views_check: %-10s %-9s %s" % (set_name, view, text if not problems else "MISS"))
             found.extend(problems)
 
-        summary, problems = check_manifest(folder, level)
+        summary, problems = check_manifest(folder, level, set_name != level)
         report("manifest", summary, problems)
 
         abstract = phases["abstract"]
@@ -408,7 +419,7 @@ def main():
         summary, problems = check_gds(os.path.join(folder, "%s.gds" % level), level,
                                       partitions if level == args.top else [], size)
         report("gds", summary, problems)
-        misses += ["%s %s" % (level, problem) for problem in found]
+        misses += ["%s %s" % (set_name, problem) for problem in found]
 
     for text in NOT_CHECKED:
         say("views_check: not checked: %s" % text)

@@ -1,0 +1,5 @@
+create_clock -name clk -period 1250 [get_ports clk]
+set_input_delay -clock clk -max 500 [get_ports {a b}]
+set_input_delay -clock clk -min 0 [get_ports {a b}]
+set_output_delay -clock clk -max 500 [get_ports y]
+set_output_delay -clock clk -min 0 [get_ports y]

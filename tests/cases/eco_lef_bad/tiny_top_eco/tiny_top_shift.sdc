@@ -1,0 +1,5 @@
+create_clock -name clk -period 10000 [get_ports clk]
+set_input_delay -clock clk -max 2500 [get_ports a]
+set_input_delay -clock clk -min 0 [get_ports a]
+set_output_delay -clock clk -max 2500 [get_ports y]
+set_output_delay -clock clk -min 0 [get_ports y]
