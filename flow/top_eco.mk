@@ -40,7 +40,7 @@ eco-synth: $(ECO_BUILD)/1_synth.v
 .PHONY: eco-tree eco-synth
 
 # the cones of the added and changed registers, on the released top's netlist
-ECO_START = $(TOP_BUILD)/final.odb
+ECO_START = $(TOP_BUILD)/eco.odb
 ECO_LEF = $(PLATFORM_DIR)/lef
 ECO_SCRIPTS = $(TOP_SCRIPTS) flow/rcc_top/function_eco.tcl flow/rcc_top/function_eco_route.tcl flow/scripts/final.tcl
 
@@ -90,8 +90,12 @@ eco-route: $(ECO_BUILD)/eco.odb
 eco-final: $(ECO_BUILD)/final.gds
 .PHONY: eco-cones eco-route eco-final
 
+# the frozen check's table, from the names that the ECO stage lets go
+signoff/rcc_top_eco.frozen.toml: $(ECO_BUILD)/eco.odb flow/scripts/eco_frozen.py
+	python3 flow/scripts/eco_frozen.py --except-file $(ECO_BUILD)/frozen_except.txt --start $(TOP_BUILD)/final.odb --out $@
+
 # sign-off of the ECO top, after the released levels' own
-signoff-eco: signoff-top eco-final eco-tree
+signoff-eco: signoff-top eco-final eco-tree signoff/rcc_top_eco.frozen.toml
 	signoff run signoff/rcc_top_eco.toml -j $(SIGNOFF_J) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/rcc_top-eco
 
 # the patched design's bench and mutants, for CI

@@ -1,15 +1,16 @@
-include = ["signoff/rcc_top.limits.toml", "signoff/rcc_top.power.toml"]
+include = ["signoff/rcc_top.limits.toml", "signoff/rcc_top.power.toml", "signoff/rcc_top_eco.frozen.toml"]
 name = "rcc_top-eco"
 design = "$eco/design.json"
 patience = 4
 
 [vars]
 eco = "build/eco"
+eco_build = "build/rcc_top_eco"
 
 [files]
-synth = "build/rcc_top_eco/1_synth.v"
-odb = "build/rcc_top_eco/final.odb"
-gds = "build/rcc_top_eco/final.gds"
+synth = "$eco_build/1_synth.v"
+odb = "$eco_build/final.odb"
+gds = "$eco_build/final.gds"
 
 [[mode]]
 name = "func"
@@ -68,3 +69,12 @@ name = "rcc_bank"
 lef = "build/rcc_bank/views/rcc_bank.lef"
 gds = "build/rcc_bank/final.gds"
 lib = { slow = "build/rcc_bank/views/rcc_bank_slow.lib", fast = "build/rcc_bank/views/rcc_bank_fast.lib", typical = "build/rcc_bank/views/rcc_bank_typical.lib" }
+
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 572

@@ -54,8 +54,6 @@ proc idle_cells {} {
 }
 set idle_at_start [idle_cells]
 puts "result eco idle_at_start [dict size $idle_at_start]"
-global_route -start_incremental
-
 # cells and nets of the new cones
 # The added registers take the scan twin of the flop that synthesis gave them, as every register of the
 # level did at the scan stage.
@@ -477,7 +475,6 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
-global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
 global_connect
 
 # hold at the new and changed registers
@@ -488,9 +485,7 @@ set endpoint_names {}
 foreach name [concat $eco_added_registers [lmap item $eco_redrive {lindex $item 0}]] {
   lappend endpoint_names "$name/D"
 }
-# It is judged on the global routes, which the start's own wires follow.
-estimate_parasitics -global_routing
-global_route -start_incremental
+estimate_parasitics -placement
 unset_dont_use {HB1xp67_ASAP7_75t_L}
 set eco_hold_cells 0
 for {set round 0} {$round < 4} {incr round} {
@@ -514,7 +509,7 @@ for {set round 0} {$round < 4} {incr round} {
     incr count
   }
   if {!$count} break
-  estimate_parasitics -global_routing
+  estimate_parasitics -placement
 }
 set_dont_use {HB*xp67_ASAP7*}
 puts "result eco hold_cells $eco_hold_cells"
@@ -534,7 +529,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
-global_route -end_incremental -congestion_report_file $build/reports/eco_congestion_hold.rpt
+
 
 
 # figures against the start
@@ -563,13 +558,20 @@ set handle [open $build/added_cells.txt w]
 puts $handle [join [lsort $added] "\n"]
 close $handle
 puts "result eco cells_added [llength $added]"
+
+# the start cells that the frozen check must let go: the swept gates, and the added registers as new sinks
+# of the tree, by the names that sign-off prints
+set handle [open $build/frozen_except.txt w]
+puts $handle [join [lsort [concat [lmap name $removed {string map {\\ ""} $name}] \
+  [lmap name $eco_added_registers {string map {\\ ""} $name}]]] "\n"]
+close $handle
 set handle [open $build/touched_nets.txt w]
 puts $handle [join [lsort [dict keys $touched]] "\n"]
 close $handle
 puts "result eco nets_touched [dict size $touched]"
 
-# timing on the global routes
-estimate_parasitics -global_routing
+# timing on estimated wires
+estimate_parasitics -placement
 report_corner_slack eco_edit
 set endpoints {}
 foreach name [concat $eco_added_registers [lmap item $eco_redrive {lindex $item 0}]] {

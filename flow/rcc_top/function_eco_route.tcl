@@ -17,9 +17,9 @@ set names [split [string trim [read $handle]] "\n"]
 close $handle
 
 # hold between clk and clk_reg at the new and changed registers
-# Judged on the global routes at the fast corner alone, with the margin of the release's own crossing hold
+# Judged on estimated wires at the fast corner alone, with the margin of the release's own crossing hold
 # repair, 10 ps. Setup at the slow corner is judged at sign-off.
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 set endpoints [lmap name [concat $eco_added_registers [lmap item $eco_redrive {lindex $item 0}]] {sta::find_pin "$name/D"}]
 proc crossing_hold {endpoints} {
   set worst {}
@@ -36,7 +36,6 @@ proc crossing_hold {endpoints} {
   return [expr {$worst eq "" ? "none" : [format %.1f $worst]}]
 }
 puts "result eco_route_before fast eco_crossing_hold_ps [crossing_hold $endpoints]"
-global_route -start_incremental
 unset_dont_use {HB1xp67_ASAP7_75t_L}
 set hold_cells 0
 for {set round 0} {$round < 4} {incr round} {
@@ -55,7 +54,7 @@ for {set round 0} {$round < 4} {incr round} {
       -net_name eco_crossing_hold_net_$hold_cells
     incr hold_cells
   }
-  estimate_parasitics -global_routing
+  estimate_parasitics -placement
 }
 set_dont_use {HB*xp67_ASAP7*}
 puts "result eco_route hold_cells $hold_cells"
@@ -75,16 +74,22 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
-global_route -end_incremental -congestion_report_file $build/reports/eco_congestion_crossing.rpt
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 puts "result eco_route fast eco_crossing_hold_ps [crossing_hold $endpoints]"
 
-# detailed route
-# The router cannot take back a wire that an earlier session made. With only the touched nets' wires taken
-# off, it stalled at 757 shorts and spacing errors after five iterations, and at 575 with the nets whose
-# guides cover a new cell taken off as well, so every signal wire is taken off and routed again along the
-# guides, as the release's own repair stage does.
+# global and detailed route
+# Every net is routed globally again and every signal wire is taken off and routed along the new guides, as
+# from the release's own global route stage. The released guides are cleared first, since the global router
+# keeps a net's guides and writes only those that it makes, and the detailed router routes only nets with
+# guides. With only the touched nets' wires taken off, the detailed router stalled at 757 markers, and at 575
+# to 581 when the edit session had routed incrementally.
 set names [lsort -unique $names]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    $net clearGuides
+  }
+}
+global_route -congestion_report_file $build/reports/eco_route_congestion.rpt -verbose
 set destroyed 0
 foreach net [$block getNets] {
   set wire [$net getWire]
@@ -102,4 +107,15 @@ if {[file exists $build/reports/eco_drc.rpt]} {
   close $handle
 }
 puts "result eco_route drc $markers"
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
+}
+puts "result eco_route nets_unrouted $unrouted"
+if {$unrouted} {
+  error "eco route: $unrouted nets have no wire"
+}
 save_design eco
