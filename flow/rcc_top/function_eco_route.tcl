@@ -79,17 +79,11 @@ puts "result eco_route fast eco_crossing_hold_ps [crossing_hold $endpoints]"
 
 # global and detailed route
 # Every net is routed globally again and every signal wire is taken off and routed along the new guides, as
-# from the release's own global route stage. The released guides are cleared first, since the global router
-# keeps a net's guides and writes only those that it makes, and the detailed router routes only nets with
-# guides. With only the touched nets' wires taken off, the detailed router stalled at 757 markers, and at 575
+# from the release's own global route stage. The wires are taken off and the released guides cleared
+# first, since the global router leaves a net that has a wire, and the detailed router then routes only the
+# nets that it has guides for. With only the touched nets' wires taken off, the detailed router stalled at 757 markers, and at 575
 # to 581 when the edit session had routed incrementally.
 set names [lsort -unique $names]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    $net clearGuides
-  }
-}
-global_route -congestion_report_file $build/reports/eco_route_congestion.rpt -verbose
 set destroyed 0
 foreach net [$block getNets] {
   set wire [$net getWire]
@@ -99,6 +93,12 @@ foreach net [$block getNets] {
   }
 }
 puts "result eco_route nets_touched [llength $names] wires_removed $destroyed"
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    $net clearGuides
+  }
+}
+global_route -congestion_report_file $build/reports/eco_route_congestion.rpt -verbose
 detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
 set markers 0
 if {[file exists $build/reports/eco_drc.rpt]} {
