@@ -42,7 +42,8 @@ eco-synth: $(ECO_BUILD)/1_synth.v
 # the cones of the added and changed registers, on the released top's netlist
 ECO_START = $(TOP_BUILD)/eco.odb
 ECO_LEF = $(PLATFORM_DIR)/lef
-ECO_SCRIPTS = $(TOP_SCRIPTS) flow/rcc_top/function_eco.tcl flow/rcc_top/function_eco_route.tcl flow/scripts/final.tcl
+ECO_SCRIPTS = $(TOP_SCRIPTS) flow/rcc_top/function_eco.tcl flow/rcc_top/function_eco_hold.tcl \
+  flow/rcc_top/function_eco_route.tcl flow/scripts/final.tcl
 
 $(ECO_BUILD)/cones.sha: $(ECO_BUILD)/synth.sha $(TOP_BUILD)/final.sha FORCE | $(ECO_BUILD)/1_synth.v $(TOP_BUILD)/final.odb
 	@$(STAMP) $@ "" $(ECO_BUILD)/synth.sha $(TOP_BUILD)/final.sha flow/scripts/eco_cones.py eco/high_water_registers.txt
@@ -56,8 +57,9 @@ $(ECO_BUILD)/cones.tcl: $(ECO_BUILD)/cones.sha
 	  --out $@ > $(ECO_BUILD)/logs/cones.log 2>&1 || { cat $(ECO_BUILD)/logs/cones.log; rm -f $@; exit 1; }
 	@cat $(ECO_BUILD)/logs/cones.log
 
-# The edit session works on both corners, the route session on the fast corner alone, since hold between
-# clk and clk_reg reads up to 250 ps worse with both loaded; final is the released top's own stage.
+# The edit and route sessions work on both corners, the hold session between them on the fast corner alone,
+# since hold between clk and clk_reg reads up to 250 ps worse with both loaded; final is the released top's
+# own stage.
 $(ECO_BUILD)/eco.sha: $(ECO_BUILD)/cones.sha FORCE
 	@$(STAMP) $@ "$(SIGNOFF_MODE)" $(ECO_BUILD)/cones.sha $(ECO_SCRIPTS)
 
@@ -67,6 +69,10 @@ $(ECO_BUILD)/eco.odb: $(ECO_BUILD)/eco.sha | $(ECO_BUILD)/cones.tcl
 	  { tail -30 $(ECO_BUILD)/logs/eco_edit.log; exit 1; }
 	@grep -h "^result " $(ECO_BUILD)/logs/eco_edit.log || true
 	LEVEL=rcc_top VIEW_CORNER=fast BUILD_DIR=$(ECO_BUILD) PLATFORM_DIR=$(TOP_PLATFORM) \
+	  $(ECO_OPENROAD) flow/rcc_top/function_eco_hold.tcl > $(ECO_BUILD)/logs/eco_hold.log 2>&1 || \
+	  { tail -30 $(ECO_BUILD)/logs/eco_hold.log; exit 1; }
+	@grep -h "^result " $(ECO_BUILD)/logs/eco_hold.log || true
+	LEVEL=rcc_top BUILD_DIR=$(ECO_BUILD) PLATFORM_DIR=$(TOP_PLATFORM) \
 	  $(ECO_OPENROAD) flow/rcc_top/function_eco_route.tcl > $(ECO_BUILD)/logs/eco_route.log 2>&1 || \
 	  { tail -30 $(ECO_BUILD)/logs/eco_route.log; exit 1; }
 	@grep -h "^result " $(ECO_BUILD)/logs/eco_route.log || true

@@ -1,81 +1,16 @@
 source flow/scripts/open.tcl
 source flow/scripts/backend.tcl
 set ::clock_tree_built 1
-open_design eco_edit
+open_design eco_hold
 set block [ord::get_db_block]
-if {$corners ne "fast"} {
-  error "eco route: run with VIEW_CORNER=fast, so that clk_reg takes the fast latency up to its gate"
-}
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 set_global_routing_layer_adjustment M2-$top_routing_layer 0.15
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFHQN* TIEHI* TIELO*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFHQN* TIEHI* TIELO* HB*xp67_ASAP7*}
 file mkdir $build/reports
-source $build/cones.tcl
 set handle [open $build/touched_nets.txt]
 set names [split [string trim [read $handle]] "\n"]
 close $handle
-
-# hold between clk and clk_reg at the new and changed registers
-# Judged on estimated wires at the fast corner alone, with the margin of the release's own crossing hold
-# repair, 10 ps. Setup at the slow corner is judged at sign-off.
-estimate_parasitics -placement
-set endpoints [lmap name [concat $eco_added_registers [lmap item $eco_redrive {lindex $item 0}]] {sta::find_pin "$name/D"}]
-proc crossing_hold {endpoints} {
-  set worst {}
-  foreach {from to} {clk clk_reg clk_reg clk} {
-    foreach path [find_timing_paths -path_delay min -from [get_clocks $from] -to $endpoints -group_path_count 100 \
-        -endpoint_path_count 1] {
-      if {[get_full_name [get_property $path endpoint_clock]] ne $to} continue
-      set slack [get_property $path slack]
-      if {$worst eq "" || $slack < $worst} {
-        set worst $slack
-      }
-    }
-  }
-  return [expr {$worst eq "" ? "none" : [format %.1f $worst]}]
-}
-puts "result eco_route_before fast eco_crossing_hold_ps [crossing_hold $endpoints]"
-unset_dont_use {HB1xp67_ASAP7_75t_L}
-set hold_cells 0
-for {set round 0} {$round < 4} {incr round} {
-  set loads {}
-  foreach {from to} {clk clk_reg clk_reg clk} {
-    foreach path [find_timing_paths -path_delay min -from [get_clocks $from] -to $endpoints -group_path_count 100 \
-        -endpoint_path_count 1 -slack_max 10] {
-      if {[get_full_name [get_property $path endpoint_clock]] ne $to} continue
-      set endpoint [get_property $path endpoint]
-      dict set loads [get_full_name $endpoint] $endpoint
-    }
-  }
-  if {![dict size $loads]} break
-  dict for {name load} $loads {
-    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins $load -buffer_name eco_crossing_hold_$hold_cells \
-      -net_name eco_crossing_hold_net_$hold_cells
-    incr hold_cells
-  }
-  estimate_parasitics -placement
-}
-set_dont_use {HB*xp67_ASAP7*}
-puts "result eco_route hold_cells $hold_cells"
-foreach inst [$block getInsts] {
-  if {[string match eco_crossing_hold_* [$inst getName]]} {
-    foreach iterm [$inst getITerms] {
-      lappend names [[$iterm getNet] getName]
-    }
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-check_placement -verbose
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-estimate_parasitics -placement
-puts "result eco_route fast eco_crossing_hold_ps [crossing_hold $endpoints]"
 
 # global and detailed route
 # Every net is routed globally again and every signal wire is taken off and routed along the new guides, as
@@ -99,6 +34,34 @@ foreach net [$block getNets] {
   }
 }
 global_route -congestion_report_file $build/reports/eco_route_congestion.rpt -verbose
+
+# slew and load on the new global routes
+# Routed again, a few long nets took other ways than in the release, and a trial left four pins up to
+# 0.3486 ns against the 0.32 ns limit (wire8975/A). The margins are those of the release's own global route
+# stage, on the same estimates. A start cell may change only to one of its own footprint, so none moves, and
+# the new buffers are legalized with every other cell locked and routed globally with the rest.
+estimate_parasitics -global_routing
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+set cells_before [llength [$block getInsts]]
+repair_design -max_wire_length 120 -slew_margin 20 -cap_margin 20 -match_cell_footprint
+detailed_placement
+check_placement -verbose
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+puts "result eco_route repair_cells [expr {[llength [$block getInsts]] - $cells_before}]"
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    $net clearGuides
+  }
+}
+global_route -congestion_report_file $build/reports/eco_route_congestion_repair.rpt
 detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
 set markers 0
 if {[file exists $build/reports/eco_drc.rpt]} {
