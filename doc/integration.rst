@@ -8,6 +8,20 @@ hardened partitions. The chip sees only the top's ports, which are specified
 in the interface specification. This note gives what is needed to place the
 block, close timing around it and check it in flat sign-off.
 
+Release 1.1
+===========
+
+Release 1.1 adds the register HIGH_WATER (interface specification,
+Registers) as a functional ECO on the routed top of release 1.0, built by the
+fixed flow of doc/plan.rst (Release 1.1 ECO). Only the top changes. The
+partitions, their views and every port, pin and clock of the top stay as they
+are, and the top's LEF is the same file. The chip replaces the top's GDS,
+netlist, Liberty views, SPEF, SDC, clock arrival table and budgets with those
+of ``build/handoff/rcc_top_eco/``, whose files keep the design's names
+(``rcc_top.gds`` and so on), and keeps every other view. ``make
+views-compare`` lists which views differ from release 1.0's top and fails if
+the LEF does.
+
 Views
 =====
 

@@ -1531,6 +1531,13 @@ a stop, and every level gave SIGNOFF PASS in func and shift, also under
 doc/integration.rst lists. The open items and known limits of the release are
 those of the README.
 
+A later build of the same flow gave the top another layout, because the
+placer's mirroring step tried its cells in an order that follows memory
+addresses (runs/top_repeat_1.rst). The top no longer runs that step, so the
+top of release 1.0 that ``make`` now builds, and on which release 1.1's ECO
+is made, differs from top_route_6's in placement, tree and routes, with the
+same RTL, floorplan and partitions. Its figures are those of the README.
+
 Release 1.1 ECO
 ---------------
 

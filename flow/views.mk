@@ -31,8 +31,9 @@ endef
 $(eval $(call layout_picture,rcc_bank,1000,))
 $(eval $(call layout_picture,rcc_reqtab,400,))
 $(eval $(call layout_picture,rcc_top,1400,$(TOP_PARTITIONS)))
+$(eval $(call layout_picture,rcc_top_eco,1400,$(TOP_PARTITIONS)))
 
-layout-pictures: runs/rcc_bank_layout.png runs/rcc_reqtab_layout.png runs/rcc_top_layout.png
+layout-pictures: runs/rcc_bank_layout.png runs/rcc_reqtab_layout.png runs/rcc_top_layout.png runs/rcc_top_eco_layout.png
 .PHONY: layout-pictures
 
 # views of the release 1.1 top, on its database as it stands (make eco-final)
