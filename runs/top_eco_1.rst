@@ -1,0 +1,85 @@
+top_eco_1
+=========
+
+The release 1.1 ECO: HIGH_WATER at 0x34 (interface specification, Registers), made on the routed top of
+release 1.0 as the fixed flow builds it (runs/top_repeat_1.rst), in the release 1.1 build (``/var/cache``
+clone at commit e7c6658, ``make eco-final``). The patches in ``eco/`` were applied to a copy under
+``build/eco`` and the patched top synthesized with the released top's settings (15,897 cells against
+16,110, since the whole top is synthesized again). ``flow/scripts/eco_cones.py`` took the fan-in cones of the
+11 new registers and of the 13 changed ones from that netlist and mapped their 164 leaves onto the routed
+netlist: 151 register, partition and memory pins, 2 input ports (behind their buffers) and the 11 new
+registers.
+
+Edits
+-----
+
+::
+
+   result eco cells_created 256 nets_created 256 registers_redriven 13
+   result eco cells_swept 133 nets_swept 133
+   result eco register_block_um 222.3 134.2 279.3 168.5
+   result eco loads_moved_to_nearer_copies 7
+   result eco chain 10 registers 4516 added 11 before u_counters.req_errors\[5\]$_SDFF_PP0_ 2.5
+   result eco hold_cells 0
+   result eco cells_moved 0 cells_resized 0
+   result eco_hold fast eco_crossing_hold_ps 46.4
+   result eco_route nets_touched 479 wires_removed 24082
+   result eco_route repair_cells 258
+   result eco_route drc 0
+   result eco_route nets_unrouted 0
+
+The 245 cone cells and the 11 registers (scan flops, as every register of the top) were placed beside the
+register block with every start cell locked, and spread so that no 2 um bin holds a pile. The registers take
+their clock from the nearest leaf of the top's tree (``clknet_4_12``, ``_4_6`` and ``_4_3`` of the north
+registers, 5.0 to 7.0 um away) and join the core clock's scan chain between two of its registers, which
+makes that chain 4,527 long. 22 repeaters went on the ``outstanding`` bits, which run from the request table
+on the west side to the register block. No delay cell was needed: the new and changed registers keep 55.8 ps
+of hold within their clocks and 46.4 ps between ``clk`` and ``clk_reg`` at the fast corner alone.
+
+Routing
+-------
+
+Three ways of routing were tried on the same edits, on top_route_6's database before the fix:
+
+.. list-table::
+   :header-rows: 1
+
+   * - routing
+     - result
+   * - the touched nets' wires taken off, guides of the edit session's incremental global route
+     - stalled at 757 markers after five iterations, 943 of 2,285 of them in a column of new cells at the
+       register block's west edge
+   * - the same, with the new cells spread and the nets whose guides cover a new cell taken off too
+     - stalled at 575 to 581 markers; the estimator found no route to over 1,000 pins of untouched nets
+   * - every wire taken off, guides cleared, every net routed globally and in detail
+     - clean after five iterations, but four pins up to 0.3486 ns of slew (limit 0.32 ns) on nets that
+       took other ways than in the release
+
+The ECO therefore routes every net again, as the release's own repair stage does, and repairs slew and load
+on the new global routes with the margins of the release's global-route stage (20%, wires of 120 um at
+most), which added 258 buffers, before the detailed route. No start cell was moved or resized.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - estimate (doc/plan.rst)
+     - this run
+   * - cells added
+     - 286, at most 572
+     - 536 (245 cone, 11 registers, 22 repeaters, 258 route repair)
+   * - cells removed
+     - about 130
+     - 133
+   * - cells moved, resized
+     - 0
+     - 0, 0
+   * - nets routed again
+     -
+     - every net (24,082 wires taken off)
+   * - top cells, final
+     -
+     - 23,702 against 23,299
