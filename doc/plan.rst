@@ -1590,6 +1590,11 @@ The estimate was set from the cone extraction and from trial runs of the
 edit session on the released database, before the first ECO run that was
 routed and signed off.
 
+The ECO run top_eco_1 added 536 cells, within the goal but above the
+estimate, because the route session routes every net again and its slew
+repair added 258 buffers that the estimate left out (runs/top_eco_1.rst).
+It removed 133 gates and moved or resized no start cell.
+
 Size
 ====
 

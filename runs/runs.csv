@@ -52,3 +52,5 @@ top_route_5,rcc_top,final (from eco; release run; register hold cells),26.2,0.0,
 bank_route_10,rcc_bank,final (from eco with Vt swaps; release run top_route_6 at 23b740f; SIGNOFF PASS),14.8,0.0,2.9,0,0,4110.3
 reqtab_route_11,rcc_reqtab,final (from eco; release run top_route_6 at 23b740f; SIGNOFF PASS),26.7,0.0,6.5,0,0,2151.0
 top_route_6,rcc_top,final (from eco; release run at 23b740f; make signoff uninterrupted; SIGNOFF PASS),23.6,0.0,8.9,0,0,4054.9
+top_repeat_1,rcc_top,final (fixed flow without mirroring; release build and a second build on the same partitions equal; SIGNOFF PASS),25.9,0.0,7.3,0,0,4061.0
+top_eco_1,rcc_top_eco,final (HIGH_WATER ECO on top_repeat_1; every net routed again; release 1.1; SIGNOFF FAIL on one clock pin slew at TT),18.3,0.0,2.9,0,0,4148.2

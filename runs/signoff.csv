@@ -41,15 +41,33 @@ rcc_top,bench_mixed_one_line_throughput_pct,98.4
 rcc_top,bench_mixed_throughput_pct,98.4
 rcc_top,bench_mixed_two_line_throughput_pct,98.9
 rcc_top,bench_rsp_to_cpl_cycles,8
-rcc_top,cell_area_um2,4054.95
+rcc_top,cell_area_um2,4061.04
 rcc_top,core_area_um2,75862.2
 rcc_top,die_area_um2,77243.1
 rcc_top,excepted_endpoints,0
 rcc_top,exceptions,2
-rcc_top,hold_slack_ns,0.008915
+rcc_top,hold_slack_ns,0.007251
 rcc_top,period_ns,1.25
-rcc_top,power_mw,186.383
-rcc_top,setup_slack_ns,0.023572
+rcc_top,power_mw,186.405
+rcc_top,setup_slack_ns,0.025876
 rcc_top,synth_cells,16110
 rcc_top,timed_endpoints,22040
-rcc_top,wire_length_um,667787
+rcc_top,wire_length_um,667734
+rcc_top-eco,bench_cycles,37857
+rcc_top-eco,bench_hit_throughput_pct,100
+rcc_top-eco,bench_mixed_one_line_throughput_pct,98.4
+rcc_top-eco,bench_mixed_throughput_pct,98.4
+rcc_top-eco,bench_mixed_two_line_throughput_pct,98.9
+rcc_top-eco,bench_rsp_to_cpl_cycles,8
+rcc_top-eco,cell_area_um2,4148.2
+rcc_top-eco,core_area_um2,75862.2
+rcc_top-eco,die_area_um2,77243.1
+rcc_top-eco,excepted_endpoints,0
+rcc_top-eco,exceptions,2
+rcc_top-eco,hold_slack_ns,0.002947
+rcc_top-eco,period_ns,1.25
+rcc_top-eco,power_mw,186.426
+rcc_top-eco,setup_slack_ns,0.018266
+rcc_top-eco,synth_cells,15890
+rcc_top-eco,timed_endpoints,22084
+rcc_top-eco,wire_length_um,672705

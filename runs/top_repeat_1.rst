@@ -93,4 +93,27 @@ for byte::
    result final cells 23299
 
 The fixed flow gives neither of the two earlier outcomes: its ECO stage cuts 23 slew nets and adds 444
-input-port and 37 register delay cells. The sign-off figures of both builds are in the next section.
+input-port and 37 register delay cells.
+
+Sign-off of the two builds
+--------------------------
+
+``signoff run signoff/rcc_top.toml`` on each build (``-j 4``, side by side) gave the same 19 figures, among
+them setup +25.876 ps at SS, hold +7.251 ps at FF, cell area 4,061.04 um², wire length 667,734 um and power
+14.451 mW, and 28 passing checks each. Both failed ``levels``: the second build's ``make top-final`` had
+written the partitions' GDS again through its links, since the GDS rule of a partition depends on
+``flow/scripts/gds.py`` by date and that file was newer in the second clone. The new files differed from the
+ones that the partitions' own runs had judged only in the write time that the GDS records carry, and that
+left the top without the partitions' power too. The two files were given back the write times of their first
+build (a search over the seconds of the build found the one whose sha256 equals the input that each
+partition's run lists) and the release build's top was signed off again: SIGNOFF PASS, 29 checks, setup
++25.9 ps at SS, hold +7.3 ps at FF, power 186.4 mW. That a date rule can rewrite a partition's GDS under a
+linked build folder stays a weakness of the flow.
+
+Against top_route_6 the top's figures moved a little: setup +25.9 ps (+23.6), hold +7.3 ps (+8.9), cell area
+4,061.0 um² (4,054.9), wire length 667,734 um (667,787). Flat timing across the levels on the views of this
+build: func SS setup +18.06 ps and hold +22.98 ps, func FF +195.74 and +5.07 ps, shift SS +6,840.78 and
++22.98 ps, shift FF +7,058.26 and +5.07 ps. Skew across levels 81.9 ps at SS (80.9) and 59.4 ps at FF
+(52.1), bank clock pins within 2.4 ps, latest core register 533.9 ps and ``clk_reg`` register 526.8 ps.
+Every own check passed (``make own-checks`` from the views, since the sign-off folder was being written
+again at the time).
