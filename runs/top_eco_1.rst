@@ -83,3 +83,54 @@ Figures
    * - top cells, final
      -
      - 23,702 against 23,299
+
+Sign-off
+--------
+
+``signoff run signoff/rcc_top_eco.toml --record`` (``rcc_top-eco``, ``-j 5``), after the partitions' GDS had
+been made current again (runs/top_repeat_1.rst): SIGNOFF FAIL, 29 checks passing and one failing::
+
+   FAIL  clocks       14 of 16 items passed, 952 s
+           fail slew/func/TT: 62.658 ps (at most 60), u_spill_buffer.spill_data[43]$_DFFE_PP_/CLK; 1 of 4649 pins over
+           fail slew/shift/TT: 62.658 ps (at most 60), u_spill_buffer.spill_data[43]$_DFFE_PP_/CLK; 1 of 4649 pins over
+   PASS  frozen       7 of 7 items passed
+   PASS  goals        6 of 6 items passed (cells_moved 0, at most 0; cells_added 536, at most 572)
+
+The route session takes off and routes again every signal wire, clock nets included, so a clock leaf of the
+spill buffer came out with a longer wire than in release 1.0, whose clock slew check passed at 47.4 ps. The
+miss stands in signoff/pending. The next run keeps the wires of every clock net that gained no sink (all but
+the three north-register leaves that clock the new registers) and routes only the others again; it was not
+made in this run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 top, fixed flow (before)
+     - ECO top (after)
+   * - setup at SS, hold at FF
+     - +25.9 ps, +7.3 ps
+     - +18.3 ps, +2.9 ps
+   * - worst slew
+     -
+     - 0.2967 ns at ``_18925_/B``, SS (7.3% under the limit)
+   * - IR drop, VDD
+     - 1.92%
+     - 1.92%
+   * - power at TT
+     - 186.4 mW
+     - 186.4 mW
+   * - cell area, cells
+     - 4,061.0 um², 23,299
+     - 4,148.2 um², 23,702
+   * - wire length
+     - 667,734 um
+     - 672,710 um
+   * - frozen check
+     -
+     - 536 added, 133 removed, 0 resized, 0 moved, 20,417 nets rerouted
+
+Equivalence of the ECO netlist with the patched synthesis (``equiv``) and with the patched RTL (``rtl``),
+structure, crossings, gate simulation of all twelve bench runs, coverage (100% of lines, 98.7% of
+branches), mutants (30 of 30 and 20 of 20), routing, LVS by tracing, DRC on 167 of 833 windows, grid and IR
+drop passed. ``--release`` was not run, since the configuration does not pass.
