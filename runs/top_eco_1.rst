@@ -134,3 +134,33 @@ Equivalence of the ECO netlist with the patched synthesis (``equiv``) and with t
 structure, crossings, gate simulation of all twelve bench runs, coverage (100% of lines, 98.7% of
 branches), mutants (30 of 30 and 20 of 20), routing, LVS by tracing, DRC on 167 of 833 windows, grid and IR
 drop passed. ``--release`` was not run, since the configuration does not pass.
+
+Own checks on the ECO top
+-------------------------
+
+``make own-checks-eco`` (own-checks-eco: PASS) on the ECO top's sign-off netlist and SPEF with the released partitions, and
+``tests/fourstate/run.sh --tree build/eco/tree`` on the patched RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flat timing
+     - PASS: func SS setup +18.06 ps, hold +22.99 ps; func FF +200.53 and +2.95 ps; shift SS +6,840.08 and
+       +22.99 ps; shift FF +7,079.32 and +2.95 ps
+   * - clock table, the 11 new registers included (4,527 top ``clk`` registers)
+     - PASS: latest core register 540.7 ps, ``clk_reg`` 528.6 ps; skew across levels 87.7 ps at SS and
+       66.6 ps at FF; bank clock pins within 7.3 ps at SS and 3.6 ps at FF; spread bank 42.0 ps, request
+       table 60.9 ps
+   * - hold share, SLVT share
+     - PASS: 1.68% and 2.90% of the top
+   * - scan shift, every chain of the assembled top, the core chain 11 registers longer
+     - PASS: all 12 chains with no mismatch, chain 10 with 4,527 registers
+   * - four-state reset, patched RTL
+     - pass, 400 edges, every control output known
+
+The clock nets were routed again with the rest, and the bank clock pins, within 2.4 ps in release 1.0's top
+as the fixed flow builds it, came out within 7.3 ps, and the skew across levels at 87.7 ps against 81.9 ps.
+Both stay within their limits. Views of the ECO top (``make views``, ``views-check`` and ``views-compare``)
+were not run on this build.
