@@ -6,7 +6,7 @@ four banks of 256 context lines, and writes one completion when the last byte la
 cycle. It is built hierarchically in the ASAP7 PDK at 800 MHz: one request-table partition (`u_reqtab`),
 four instances of one bank partition (`u_bank0` to `u_bank3`) and a top, with 34 SRAMs.
 
-![rcc_top final layout](runs/rcc_top_layout.png)
+![release 1.1 top, final layout (top_eco_1)](runs/rcc_top_eco_layout.png)
 
 Release 1.1 adds the read-only register HIGH_WATER at 0x34, the peak of the outstanding count since the
 last core reset or counter clear, as a functional ECO on the routed top of release 1.0 (runs/top_eco_1.rst).
