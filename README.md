@@ -31,8 +31,11 @@ The release build (runs/top_eco_1.rst, runs/top_repeat_1.rst) was made in steps 
 started empty, each at the commit that then held the flow: the partitions at 1a0cd21 and 64e98e1, the top at
 01e6a1c, the ECO at e7c6658. Stages rebuild on the content of their inputs, and none of the partitions' or
 the top's inputs changed between those commits, so the result is the one that `make signoff` at e7c6658 gives,
-but that command was not run from an empty folder without a stop. The sign-off runs were those of `make
-signoff` (`signoff run --record` on each configuration) and are listed with the own checks below.
+but that command was not run from an empty folder without a stop. A second build of the top, linked to the
+same partitions, rewrote the partitions' GDS by a date rule, and they were given back the bytes that the
+partitions' own runs had judged before the top and the ECO top were signed off again (runs/top_repeat_1.rst).
+The sign-off runs were those of `make signoff` (`signoff run --record` on each configuration) and are listed
+with the own checks below.
 
 ## Targets and results
 
