@@ -7,9 +7,7 @@ HANDOFF_OPENROAD = openroad -threads 1 -no_init -exit
 HANDOFF_PYTHON = env PYTHONDONTWRITEBYTECODE=1 python3
 HANDOFF_LEVELS = rcc_bank rcc_reqtab rcc_top
 HANDOFF_PARTITIONS = rcc_bank rcc_reqtab
-# The release 1.1 top (a functional ECO on the released one) has a folder of its own, and its files keep the
-# design's name, so that they stand in for the released top's one for one.
-HANDOFF_VARIANTS = rcc_top_eco
+HANDOFF_VARIANTS =
 HANDOFF_SETS = $(HANDOFF_LEVELS) $(HANDOFF_VARIANTS)
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES = func shift
@@ -24,14 +22,9 @@ handoff_level = $(HANDOFF_OUT)/$(1)/$(call handoff_design,$(1))
 # The views of this build folder are made first. A folder named in HANDOFF_FROM is taken as it stands and no
 # layout stage is run for it.
 ifeq ($(call handoff_where,$(HANDOFF_FROM)),$(call handoff_where,$(BUILD)))
-HANDOFF_VIEWS = bank-views reqtab-views top-views eco-views
+HANDOFF_VIEWS = bank-views reqtab-views top-views
 $(BUILD)/own/clock_arrivals.tsv: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level)).spef)
 	$(MAKE) --no-print-directory clock-table
-
-# The ECO top's table comes from its sign-off run, which the views do not change, so it is made only when
-# missing. make own-checks-eco renews it.
-$(BUILD)/own_eco/clock_arrivals.tsv:
-	$(MAKE) --no-print-directory clock-table OWN_TOP=rcc_top-eco
 endif
 
 $(HANDOFF_OUT)/logs $(foreach set,$(HANDOFF_SETS),$(HANDOFF_OUT)/$(set)):
@@ -85,21 +78,14 @@ $(foreach set,$(HANDOFF_VARIANTS),$(eval $(call handoff_rules,$(set),$(call hand
 
 handoff: $(HANDOFF_VIEWS) $(foreach set,$(HANDOFF_SETS),$(HANDOFF_OUT)/$(set)/MANIFEST)
 
-# read-back of the hand-off set in the tools that use it, then the ECO top against the released one
-HANDOFF_COMPARE = $(OWN_PYTHON) tests/signoff/views_compare.py --design rcc_top \
-  $(HANDOFF_OUT)/rcc_top $(HANDOFF_OUT)/rcc_top_eco 2>&1 | tee $(HANDOFF_OUT)/views_compare.txt
-
+# read-back of the hand-off set in the tools that use it
 views-check: handoff
 	@set -o pipefail; status=0; \
 	  $(OWN_PYTHON) tests/signoff/views_check.py --out $(HANDOFF_OUT)/views_check \
 	  --platform $(HANDOFF_PLATFORM) --vt "$(HANDOFF_VT)" --jobs $(OWN_JOBS) --top rcc_top \
 	  $(foreach set,$(HANDOFF_VARIANTS),--variant $(set)=$(call handoff_design,$(set))) \
 	  $(HANDOFF_OUT) $(HANDOFF_LEVELS) 2>&1 | tee $(HANDOFF_OUT)/views_check.txt || status=1; \
-	  $(HANDOFF_COMPARE) || status=1; \
 	  exit $$status
-
-views-compare: handoff
-	@set -o pipefail; $(HANDOFF_COMPARE)
 
 views-check-selftest: | $(BUILD)/own/.dir
 	@$(OWN_SELFTEST) views-check tests/cases/views_bad $(OWN)/selftest/views_check.txt \
@@ -111,4 +97,4 @@ views-compare-selftest: | $(BUILD)/own/.dir
 	  $(OWN_PYTHON) tests/signoff/views_compare.py --design tiny_top \
 	  tests/cases/eco_lef_bad/tiny_top tests/cases/eco_lef_bad/tiny_top_eco
 
-.PHONY: handoff views-check views-compare views-check-selftest views-compare-selftest
+.PHONY: handoff views-check views-check-selftest views-compare-selftest

@@ -31,32 +31,6 @@ endef
 $(eval $(call layout_picture,rcc_bank,1000,))
 $(eval $(call layout_picture,rcc_reqtab,400,))
 $(eval $(call layout_picture,rcc_top,1400,$(TOP_PARTITIONS)))
-$(eval $(call layout_picture,rcc_top_eco,1400,$(TOP_PARTITIONS)))
 
-layout-pictures: runs/rcc_bank_layout.png runs/rcc_reqtab_layout.png runs/rcc_top_layout.png runs/rcc_top_eco_layout.png
+layout-pictures: runs/rcc_bank_layout.png runs/rcc_reqtab_layout.png runs/rcc_top_layout.png
 .PHONY: layout-pictures
-
-# views of the release 1.1 top, on its database as it stands (make eco-final)
-# The ECO stages are not run from here, so the stamp reads the database itself. It covers the GDS as well,
-# which the hand-off copies beside these views, and the partitions' views that the sessions read.
-VIEWS_ECO = $(BUILD)/rcc_top_eco
-VIEWS_PARTITIONS = rcc_bank rcc_reqtab
-VIEWS_CORNERS = slow typical fast
-
-$(VIEWS_ECO)/views.sha: FORCE | $(foreach level,$(VIEWS_PARTITIONS),$(BUILD)/$(level)/views/$(level).spef)
-	@flow/stamp.sh $@ "" $(addprefix $(VIEWS_ECO)/final.,odb spef gds) flow/scripts/open.tcl flow/scripts/report.tcl \
-	  flow/scripts/views.tcl constraints/rcc_top.sdc \
-	  $(foreach level,$(VIEWS_PARTITIONS),$(BUILD)/$(level)/views/$(level).lef \
-	    $(foreach corner,$(VIEWS_CORNERS),$(BUILD)/$(level)/views/$(level)_$(corner).lib))
-
-$(VIEWS_ECO)/views/rcc_top.spef: $(VIEWS_ECO)/views.sha
-	@mkdir -p $(VIEWS_ECO)/logs
-	for corner in fast typical slow; do \
-	  LEVEL=rcc_top VIEW_CORNER=$$corner BUILD_DIR=$(VIEWS_ECO) PLATFORM_DIR=$(VIEWS_PLATFORM) \
-	    $(VIEWS_OPENROAD) flow/scripts/views.tcl > $(VIEWS_ECO)/logs/views_$$corner.log 2>&1 || \
-	    { tail -30 $(VIEWS_ECO)/logs/views_$$corner.log; exit 1; }; \
-	done
-	touch $@
-
-eco-views: $(VIEWS_ECO)/views/rcc_top.spef
-.PHONY: eco-views

@@ -27,6 +27,8 @@ COUNTER_NAMES = [
     "BANK_ERRORS",
 ]
 COUNTER_ADDRESS = {name: 0x10 + 4 * index for index, name in enumerate(COUNTER_NAMES)}
+REG_HIGH_WATER = 0x34
+REG_LAST = REG_HIGH_WATER
 BLOCK_ID = 0x52434301
 CTRL_RESET = 0x00000003
 
@@ -136,6 +138,10 @@ class Model:
     Fills are answered at the next drain, which is how the cases are built: a
     fill latency longer than any burst, so every fragment of a burst that misses
     joins the replays of one fill.
+
+    HIGH_WATER is taken at each request, which gives the block's value only
+    while the transfers of a case do not overlap in time, so the cases read it
+    where nothing is outstanding.
     """
 
     def __init__(self):
@@ -153,6 +159,7 @@ class Model:
         self.lines = {}
         self.pending = {}
         self.counters = {name: 0 for name in COUNTER_NAMES}
+        self.high_water = 0
         self.completions = []
         self.memory = {}
         self.dropped = set()
@@ -198,6 +205,7 @@ class Model:
             self.count("REQ_ERRORS")
             return
         self.slots[slot] = tid
+        self.high_water = max(self.high_water, len(self.slots))
         self.install(tid, Line(length, count, queue, flags))
 
     def fragment(self, word):
@@ -282,6 +290,8 @@ class Model:
             return self.scratch, OKAY
         if address == REG_STATUS:
             return len(self.slots) & 0x7FF, OKAY
+        if address == REG_HIGH_WATER:
+            return self.high_water & 0x7FF, OKAY
         for name, counter_address in COUNTER_ADDRESS.items():
             if counter_address == address:
                 return self.counters[name], OKAY
@@ -298,12 +308,14 @@ class Model:
             if value & 0x100:
                 for name in COUNTER_NAMES:
                     self.counters[name] = 0
+                # the first value taken after a clear is the occupancy, which holds still in the cases
+                self.high_water = len(self.slots)
             self.ctrl = value & 0x3
             return OKAY
         if address == REG_SCRATCH:
             self.scratch = (self.scratch & ~mask) | (data & mask)
             return OKAY
-        if address <= COUNTER_ADDRESS["BANK_ERRORS"]:
+        if address <= REG_LAST:
             return OKAY
         return SLVERR
 
@@ -556,7 +568,7 @@ def errors_case():
 def registers_case():
     """Every register, byte strobes, unmapped addresses, read-only writes and the counter clear."""
     case = Case("registers", 3)
-    for address in range(0, 0x34, 4):
+    for address in range(0, REG_LAST + 4, 4):
         case.read(address)
     for strobe in range(16):
         case.write(REG_SCRATCH, case.random.getrandbits(32), strobe)
@@ -564,12 +576,15 @@ def registers_case():
     case.write(REG_SCRATCH | 3, 0xCAFEF00D)
     case.read(REG_SCRATCH | 1)
     case.read(REG_ID | 2)
-    for address in range(0, 0x34, 4):
+    for address in range(0, REG_LAST + 4, 4):
         if address not in (REG_CTRL, REG_SCRATCH):
             case.write(address, 0xFFFFFFFF)
-    for address in range(0, 0x34, 4):
+    for address in range(0, REG_LAST + 4, 4):
         case.read(address)
-    for address in range(0x34, 0x100, 4):
+    for strobe in range(16):
+        case.write(REG_HIGH_WATER, case.random.getrandbits(32), strobe)
+    case.read(REG_HIGH_WATER)
+    for address in range(REG_LAST + 4, 0x100, 4):
         case.write(address, 0x5555AAAA)
         case.read(address)
     case.read(REG_SCRATCH)
@@ -587,9 +602,11 @@ def registers_case():
     case.write(REG_CTRL, 0x100, 0x2)
     case.read(REG_CTRL)
     case.read_counters()
+    case.read(REG_HIGH_WATER)
     case.write(REG_CTRL, 0x103)
     case.read(REG_CTRL)
     case.read_counters()
+    case.read(REG_HIGH_WATER)
     case.write(REG_CTRL, 0x1, 0x1)
     case.read(REG_CTRL)
     case.write(REG_CTRL, 0x3, 0x1)

@@ -41,6 +41,7 @@ package rcc_pkg;
   localparam logic [7:0] REG_FILLS = 8'h28;
   localparam logic [7:0] REG_REQ_ERRORS = 8'h2C;
   localparam logic [7:0] REG_BANK_ERRORS = 8'h30;
+  localparam logic [7:0] REG_HIGH_WATER = 8'h34;
   localparam logic [31:0] BLOCK_ID = 32'h52434301;
 
   // transfer-ID hash: bank = hash[1:0], set = hash[7:2]

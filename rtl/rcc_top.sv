@@ -72,6 +72,7 @@ module rcc_top
   logic                    event_stale;
   logic                    event_req_error;
   logic [10:0]             outstanding;
+  logic [10:0]             high_water;
 
   logic [3:0]              bank_fill_valid;
   logic [FILL_W-1:0]       bank_fill_data;
@@ -339,6 +340,7 @@ module rcc_top
     .event_fill(event_fill),
     .event_req_error(event_req_error),
     .event_bank_error(event_bank_error),
+    .outstanding(outstanding),
     .requests(requests),
     .fragments(fragments),
     .completions(completions),
@@ -347,7 +349,8 @@ module rcc_top
     .spills(spills),
     .fills(fills),
     .req_errors(req_errors),
-    .bank_errors(bank_errors)
+    .bank_errors(bank_errors),
+    .high_water(high_water)
   );
 
   // Register domain. rst_n leaves it alone, because clk_reg stops during a core reset and
@@ -409,7 +412,8 @@ module rcc_top
     .spills(spills),
     .fills(fills),
     .req_errors(req_errors),
-    .bank_errors(bank_errors)
+    .bank_errors(bank_errors),
+    .high_water(high_water)
   );
 
   // the top's own chains are stitched in the netlist

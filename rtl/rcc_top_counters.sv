@@ -12,6 +12,7 @@ module rcc_top_counters (
   input  logic        event_fill,
   input  logic        event_req_error,
   input  logic [3:0]  event_bank_error,
+  input  logic [10:0] outstanding,
 
   output logic [31:0] requests,
   output logic [31:0] fragments,
@@ -21,7 +22,8 @@ module rcc_top_counters (
   output logic [31:0] spills,
   output logic [31:0] fills,
   output logic [31:0] req_errors,
-  output logic [31:0] bank_errors
+  output logic [31:0] bank_errors,
+  output logic [10:0] high_water
 );
 
   logic       clear_seen;
@@ -95,6 +97,15 @@ module rcc_top_counters (
       fills <= fills + 32'(fill_pulse);
       req_errors <= req_errors + 32'(req_error_pulse);
       bank_errors <= bank_errors + 32'(bank_error_sum);
+    end
+  end
+
+  // peak of the outstanding count, cleared with the counters
+  always_ff @(posedge clk) begin
+    if (!reset_n || clear) begin
+      high_water <= '0;
+    end else if (outstanding > high_water) begin
+      high_water <= outstanding;
     end
   end
 

@@ -26,7 +26,8 @@ module rcc_top_register_file
   input  logic [31:0] spills,
   input  logic [31:0] fills,
   input  logic [31:0] req_errors,
-  input  logic [31:0] bank_errors
+  input  logic [31:0] bank_errors,
+  input  logic [10:0] high_water
 );
 
   logic [31:0] scratch;
@@ -34,8 +35,8 @@ module rcc_top_register_file
   logic        write_scratch;
 
   // address decode, word addresses
-  assign write_error = write_address > REG_BANK_ERRORS[7:2];
-  assign read_error = read_address > REG_BANK_ERRORS[7:2];
+  assign write_error = write_address > REG_HIGH_WATER[7:2];
+  assign read_error = read_address > REG_HIGH_WATER[7:2];
   assign write_ctrl = write_enable && write_address == REG_CTRL[7:2];
   assign write_scratch = write_enable && write_address == REG_SCRATCH[7:2];
 
@@ -77,6 +78,7 @@ module rcc_top_register_file
       REG_FILLS: read_data = fills;
       REG_REQ_ERRORS: read_data = req_errors;
       REG_BANK_ERRORS: read_data = bank_errors;
+      REG_HIGH_WATER: read_data = {21'd0, high_water};
       default: read_data = '0;
     endcase
   end

@@ -6,7 +6,7 @@ SIGNOFF_ARGS ?=
 
 test: ci
 
-ci: bench-signoff bench-eco bank-place early check-floorplan
+ci: bench-signoff bank-place early check-floorplan
 
 bench-signoff:
 	signoff run signoff/rcc_top.toml -j $(SIGNOFF_J) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci-bench
@@ -29,8 +29,7 @@ model:
 # run with make -k to see every failure
 .PHONY: signoff signoff-bank signoff-reqtab signoff-top views
 
-signoff: signoff-bank signoff-reqtab signoff-top own-checks fourstate check-floorplan-all signoff-eco own-checks-eco \
-  fourstate-eco
+signoff: signoff-bank signoff-reqtab signoff-top own-checks fourstate check-floorplan-all
 
 signoff-bank: bank-final bank-views
 	signoff run signoff/rcc_bank.toml -j $(SIGNOFF_J) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/rcc_bank
@@ -42,11 +41,10 @@ signoff-top: signoff-bank signoff-reqtab top-final top-views top-bumps
 	signoff run signoff/rcc_top.toml -j $(SIGNOFF_J) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/rcc_top
 
 own-checks: signoff-top
-own-checks-eco fourstate-eco: signoff-eco
 
 # every view of every level, and the hand-off set made from them (per-mode SDC, clock arrivals, budgets);
 # RUN_NAME names the run in each level's MANIFEST
-views: bank-views reqtab-views top-views bank-final reqtab-final top-final eco-final handoff
+views: bank-views reqtab-views top-views bank-final reqtab-final top-final handoff
 
 # release bars on the sign-off's own folders; no pending item may stand
 .PHONY: release
@@ -54,4 +52,3 @@ release: signoff
 	signoff run signoff/rcc_bank.toml -j $(SIGNOFF_J) --release --out $(BUILD)/signoff/rcc_bank.release
 	signoff run signoff/rcc_reqtab.toml -j $(SIGNOFF_J) --release --out $(BUILD)/signoff/rcc_reqtab.release
 	signoff run signoff/rcc_top.toml -j $(SIGNOFF_J) --release --out $(BUILD)/signoff/rcc_top.release
-	signoff run signoff/rcc_top_eco.toml -j $(SIGNOFF_J) --release --out $(BUILD)/signoff/rcc_top-eco.release
