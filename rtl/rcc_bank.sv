@@ -138,6 +138,7 @@ module rcc_bank
   logic                            fill_checked;
   logic                            fill_pending;
   logic [3:0]                      open_queue_lock;
+  logic                            open_queue_wait;
   logic [3:0]                      fill_queue_lock;
   logic [$clog2(MISS_DEPTH+1)-1:0] queue_count;
   logic                            resolve_valid;
@@ -192,6 +193,7 @@ module rcc_bank
     .fill_checked(fill_checked),
     .fill_pending(fill_pending),
     .open_queue_lock(open_queue_lock),
+    .open_queue_wait(open_queue_wait),
     .fill_queue_lock(fill_queue_lock),
     .queue_count(queue_count),
     .resolve_valid(resolve_valid),
@@ -296,6 +298,8 @@ module rcc_bank
     .open_set(open_head[OPEN_W-1 -: 6]),
     .fill_set(fill_head[FILL_W-1 -: 6]),
     .open_lock(open_queue_lock),
+    .open_slot(open_head[SLOT_W-1:0]),
+    .open_wait(open_queue_wait),
     .fill_lock(fill_queue_lock),
     .count(queue_count),
     .event_miss(event_miss)

@@ -26,6 +26,7 @@ module rcc_bank_lookup
   input  logic                            fill_checked,
   input  logic                            fill_pending,
   input  logic [3:0]                      open_queue_lock,
+  input  logic                            open_queue_wait,
   input  logic [3:0]                      fill_queue_lock,
   input  logic [$clog2(MISS_DEPTH+1)-1:0] queue_count,
   output logic                            resolve_valid,
@@ -240,6 +241,7 @@ module rcc_bank_lookup
   logic fill_ready;
   logic fill_ok;
   logic fill_twr_block;
+  logic open_hold;
   logic open_ok;
   logic open_twr_block;
   logic frag_ok;
@@ -258,8 +260,10 @@ module rcc_bank_lookup
   assign fill_none = fill_pending & !fill_present;
   assign fill_ok = fill_ready & (!fill_install | cand_ok[1]);
   assign fill_twr_block = fill_ready & fill_install & cand_twr_block[1];
-  assign open_ok = open_valid & cand_ok[0];
-  assign open_twr_block = open_valid & cand_twr_block[0];
+  // the queue covers misses from E5 on, and this stage's fragment may still miss
+  assign open_hold = open_queue_wait | (s4_frag & (s4_id[SLOT_W-1:0] == open_id[SLOT_W-1:0]));
+  assign open_ok = open_valid & !open_hold & cand_ok[0];
+  assign open_twr_block = open_valid & !open_hold & cand_twr_block[0];
   // New fragments wait while ready replays are queued, because a fragment
   // must not pass earlier fragments of its own transfer.
   assign frag_ok = frag_valid & !open_valid & !replay_queued & cpl_ok & queue_ok;

@@ -39,6 +39,8 @@ module rcc_bank_miss_queue
   input  logic [5:0]                      fill_set,
   output logic [3:0]                      open_lock,
   output logic [3:0]                      fill_lock,
+  input  logic [SLOT_W-1:0]               open_slot,
+  output logic                            open_wait,
 
   output logic [$clog2(MISS_DEPTH+1)-1:0] count,
   output logic                            event_miss
@@ -385,6 +387,22 @@ module rcc_bank_miss_queue
       fill_lock = fill_lock | way_mask(replay_line[7:6]);
     end
   end
+
+  // An open waits while a miss of its slot is queued, staged for replay or being entered. A miss
+  // of the new transfer then never joins the list of an earlier transfer with the same ID, whose
+  // fill answers for the earlier line. Only excess fragments of a finished transfer can leave such
+  // a miss, so the wait is off the normal path.
+  logic [MISS_DEPTH-1:0] open_match;
+
+  always_comb begin
+    for (int i = 0; i < MISS_DEPTH; i++) begin
+      open_match[i] = entry_valid[i] & (entry_id[i][SLOT_W-1:0] == open_slot);
+    end
+  end
+
+  assign open_wait = (|open_match)
+                   | (insert & (s5_id[SLOT_W-1:0] == open_slot))
+                   | (replay_valid & (replay_id[SLOT_W-1:0] == open_slot));
 
   always_ff @(posedge clk) begin
     if (!rst_port_n) begin

@@ -41,6 +41,12 @@ module rcc_reqtab_response
   logic               head_valid;
   logic [63:0]        head_data;
   logic               head_take;
+  logic               input_fresh;
+  logic               input_late;
+  logic               input_late_next;
+  logic               skid_late;
+  logic               skid_late_next;
+  logic               head_late;
 
   logic               check_valid;
   logic [63:0]        check_data;
@@ -54,6 +60,7 @@ module rcc_reqtab_response
   logic               check_hold;
   logic               check_leave;
   logic               check_pass;
+  logic               check_late;
 
   logic [3:0]         credit_return;
   logic [3:0]         credit_available;
@@ -89,6 +96,31 @@ module rcc_reqtab_response
   always_ff @(posedge clk) begin
     if (!skid_valid) begin
       skid_data <= input_data;
+    end
+  end
+
+  // A fragment is checked against its slot as it stood one edge after its handshake. A slot set
+  // later, while the fragment waits here or in the check stage, can only come from a request
+  // accepted at or after that handshake, so the fragment is marked late and dropped as stale.
+  assign input_late_next = input_late | (!input_fresh & store_write_enable & (store_write_slot == input_data[SLOT_W-1:0]));
+  assign skid_late_next = skid_late | (store_write_enable & (store_write_slot == skid_data[SLOT_W-1:0]));
+  assign head_late = skid_valid ? skid_late_next : input_late_next;
+
+  always_ff @(posedge clk) begin
+    if (rsp_ready) begin
+      input_fresh <= 1'b1;
+      input_late <= 1'b0;
+    end else begin
+      input_fresh <= 1'b0;
+      input_late <= input_late_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!skid_valid) begin
+      skid_late <= input_late_next;
+    end else begin
+      skid_late <= skid_late_next;
     end
   end
 
@@ -129,7 +161,9 @@ module rcc_reqtab_response
       lookup_member <= 32'(1) << head_data[SLOT_W/2-1:0];
       check_forward <= store_write_enable && store_write_slot == head_data[SLOT_W-1:0];
       check_forward_match <= store_write_generation == head_data[ID_W-1:SLOT_W];
+      check_late <= head_late;
     end else if (check_hold) begin
+      check_late <= check_late | check_rewrite;
       check_forward <= 1'b1;
       check_forward_match <= check_rewrite ? store_write_generation == check_generation : generation_match;
     end
@@ -139,7 +173,7 @@ module rcc_reqtab_response
   assign check_bank = check_hash[1:0];
   assign check_hold = check_valid & (check_open_pending | !credit_available[check_bank]);
   assign check_leave = check_valid & !check_hold;
-  assign check_pass = check_slot_valid & generation_match;
+  assign check_pass = check_slot_valid & generation_match & !check_late;
   assign send = check_leave && check_pass ? 4'(1) << check_bank : '0;
 
   // fragment credits
