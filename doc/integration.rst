@@ -185,8 +185,12 @@ against ``clk_reg`` at the top (1,250 ps each way). In shift mode
 Port budgets
 ============
 
-The top's port delays are the specification's and are measured from the
-``clk`` port. Inside the top, each partition is constrained by a share of the
+The top's port delays are the specification's. Each counts from the clock
+arrival at the reference register named in the hand-off SDC (``-reference_pin``),
+the register whose arrival is nearest the mean of its clock's registers, and not
+from the ``clk`` port. In the released top that arrival is @CLK_SS@ ps after the
+port at SS and @CLK_FF@ ps at FF for ``clk``, and @REG_SS@ ps and @REG_FF@ ps for
+``clk_reg`` (@RUN@). Inside the top, each partition is constrained by a share of the
 period from its own mean clock arrival, so that the partition can be closed
 alone.
 
@@ -208,10 +212,10 @@ alone.
    * - ``spill_*``, ``fill_*``
      - 680 / 0
      - 680 / 0
-   * - ``axil_*`` (on ``clk_reg``)
+   * - ``axil_*``, ``axil_aresetn`` included (on ``clk_reg``)
      - 1,250 / 0
      - 1,250 / 0
-   * - ``rst_n``, ``axil_aresetn``, ``clk_reg_phase``, scan ports
+   * - ``rst_n``, ``clk_reg_phase``, scan ports
      - 625 / 0
      - 625 / 0
    * - every port in shift mode (10 ns period)
@@ -363,8 +367,8 @@ Both resets are synchronous and active low. At power-up both are asserted
 together. ``rst_n`` is held for at least 16 ``clk`` cycles and released
 first, and ``axil_aresetn`` is held until 4 rising edges of ``clk_reg`` have
 passed after ``rst_n`` rises, because the register domain takes its reset only
-while ``clk_reg`` runs and ``clk_reg`` restarts at the second ``clk`` edge
-after release. Nothing may be offered on any port until both resets have
+while ``clk_reg`` runs. The first ``clk_reg`` edge after a core reset is the
+third ``clk`` edge that samples ``rst_n`` high. Nothing may be offered on any port until both resets have
 ended. The top registers ``rst_n`` once and every partition registers it
 again, so the core reset reaches every register within three ``clk`` edges.
 The interface specification gives what each reset alone does.

@@ -210,9 +210,11 @@ Order
    A response fragment that is accepted after the request of its transfer is
    always applied to that transfer, however many cycles separate them,
    including a fragment accepted in the cycle after the request.
-   Fragments of one transfer may be applied in any order, since subtraction
-   commutes, and the completion reports the same line whatever the order.
-   Fragments that wait for a fill are applied in the order in which they were
+   A fragment is checked against its slot as the slot stood at the edge after
+   its handshake. A request accepted at an earlier edge counts, and one
+   accepted at the same edge or later does not, however long the fragment
+   then waits in the block.
+   Fragments of one transfer are applied in the order in which they were
    accepted, so a fragment beyond the length that arrived last is the one
    dropped.
    Completions of different transfers leave in an order that the block chooses.
@@ -238,7 +240,8 @@ Capacity
    bank sends a fill request for the transfer unless one is pending. The
    memory side returns the line on ``fill_*`` in any order relative to other
    fill requests, and the bank replays the queued fragments after installing
-   it.
+   it. A fill requested for an earlier transfer with the same ID never serves
+   a later one.
 
 Replacement
    A line's way within its set is chosen by tree pseudo-LRU. Each set has
@@ -260,7 +263,9 @@ Context memory
    fill request exactly once, with the line (present = 1) or, if it holds none
    for that ID, with present = 0. A line returned with present = 1 is no longer
    held by the memory side. A fill request for an ID always leaves after
-   the spill of that ID's line, on the same port.
+   the spill of that ID's line, on the same port, so the memory side must
+   answer each fill request from the lines it held when the request arrived
+   on ``spill_*``.
 
 Resource collisions
 ===================
@@ -276,9 +281,11 @@ Resource collisions
      - every update is applied, one per cycle
    * - request and its first fragment in consecutive cycles
      - the fragment is applied after the line is opened
-   * - request and a fragment of its transfer accepted at the same edge
-     - the fragment is taken as earlier than the request: it is dropped as
-       stale and ``STALE_FRAGMENTS`` counts it
+   * - request and a fragment of its transfer accepted at the same edge, or
+       the fragment accepted earlier
+     - the fragment is taken as earlier than the request, also when it waits
+       in the block for a stalled bank. It is dropped as stale and
+       ``STALE_FRAGMENTS`` counts it
    * - fragment of a transfer while its open waits in the bank for a free way
        or a spill credit
      - the bank takes no fragment until the open has left its input buffer,
@@ -290,6 +297,11 @@ Resource collisions
      - every fragment is applied once, at any offset between the two
    * - open into a set whose four ways are locked
      - the open waits until a way unlocks; fills and replays go ahead
+   * - request reusing the ID of a finished transfer whose excess fragment
+       still waits in the bank for its fill
+     - the open waits in the bank until that fill is answered and the
+       excess fragment is dropped, and the bank takes no fragment meanwhile.
+       The new transfer's misses then send a fill request of their own
    * - completions of several banks in one cycle
      - merged one per cycle onto ``cpl_*``, order free
    * - spill of line X and a fill request for X
@@ -363,7 +375,8 @@ zero and changes nothing. Writes to read-only registers are ignored with OKAY.
      - RW
      - 0x00000003
      - bit 0 accepts requests, bit 1 accepts fragments; writing 1 to bit 8
-       clears every counter (reads 0)
+       clears every counter (reads 0); every other bit reads 0 and ignores
+       writes
    * - 0x08
      - SCRATCH
      - RW
@@ -425,13 +438,22 @@ zero and changes nothing. Writes to read-only registers are ignored with OKAY.
      - RO
      - 0
      - bits 10:0 largest number of outstanding requests since the last core
-       reset or counter clear, bits 31:11 read 0 (release 1.1; release 1.0
+       reset or counter clear, bits 31:11 read 0 (from release 1.1; release 1.0
        answers SLVERR here)
 
 Counters are 32 bits and wrap. They count in the core domain, and a read
-returns the value of the ``clk_reg`` edge at which the read address is taken.
-A request, fragment or fill handshake at ``clk`` edge k is in REQUESTS,
-FRAGMENTS or FILLS from edge k + 2. A CTRL write with bit 8 set whose AW and W
+returns the value that the register held just before the ``clk_reg`` edge at
+which its read address is taken. A request, fragment or fill handshake at
+``clk`` edge k is in REQUESTS, FRAGMENTS or FILLS from edge k + 2, so a read
+first returns it when its address is taken at edge k + 3. COMPLETIONS counts a
+completion from edge k + 2 of its handshake on ``cpl_*``, and REQ_ERRORS a
+dropped request from edge k + 4 of its handshake on ``req_*``.
+STALE_FRAGMENTS, MISSES, SPILLS and BANK_ERRORS count an event when the request
+table or a bank acts on it, which has no fixed delay from a port. STATUS
+counts an accepted request from edge k + 2 of its handshake on ``req_*`` and
+stops counting its transfer at edge k + 3 of the completion's handshake on
+``cpl_*``. A request dropped for length 0 or as a duplicate is never counted
+there. A CTRL write with bit 8 set whose AW and W
 handshake completes at ``clk_reg`` edge W clears every counter at ``clk`` edge
 W + 2, and that clear takes precedence over an increment at the same edge. So
 a handshake at edge W or earlier is cleared, and one at edge W + 1 or later is
@@ -463,17 +485,23 @@ is high during the ``clk`` cycle that ends with a ``clk_reg`` edge. The
 AXI4-Lite master is clocked by ``clk`` and changes its outputs and samples its
 inputs only at edges that end a cycle in which ``clk_reg_phase`` is high, so it
 runs at the phase of ``clk_reg``. While ``rst_n`` is low, ``clk_reg`` and
-``clk_reg_phase`` stop low and the master stops with them.
+``clk_reg_phase`` stop low and the master stops with them. The phase register
+takes the core reset through its reset register, so ``clk_reg_phase`` is low
+from the second ``clk`` edge that samples ``rst_n`` low, and ``clk_reg`` can
+still rise at that edge.
 
 Resets
 ======
 
 Both resets are synchronous and active low. A handshake may still complete at
 the first two edges at which a reset is sampled low, and is then lost in the
-reset. From the third such edge until the logic behind a port leaves reset,
-every ready and valid output of that domain is low, so no port accepts a
-transfer while the logic behind it is in reset. After release the outputs rise
-again within 4 cycles of the domain's clock.
+reset. A counter clear whose CTRL write completes at the first ``clk_reg`` edge
+that samples ``axil_aresetn`` low still clears the counters. From the third
+such edge until the logic behind a port leaves reset, every ready and valid
+output of that domain is low, so no port accepts a transfer while the logic
+behind it is in reset. After release the outputs rise again by the fourth edge
+of the domain's clock that samples the reset high (``req_ready`` and
+``rsp_ready`` at that fourth edge, ``fill_ready`` at the first).
 
 .. list-table::
    :header-rows: 1
@@ -494,8 +522,9 @@ again within 4 cycles of the domain's clock.
        a transaction in progress is abandoned
    * - both
      - 16 ``clk`` cycles for ``rst_n``, then ``axil_aresetn`` until 4 rising
-       edges of ``clk_reg`` have passed after ``rst_n`` rises (``clk_reg``
-       restarts at the second ``clk`` edge after release)
+       edges of ``clk_reg`` have passed after ``rst_n`` rises (the first
+       ``clk_reg`` edge after a core reset is the third ``clk`` edge that
+       samples ``rst_n`` high)
      - power-up: both are asserted together and ``rst_n`` is released first,
        because the register domain takes its reset only while ``clk_reg`` runs
 
@@ -505,8 +534,11 @@ offered on any port until both resets have ended, because CTRL is unknown
 until the register domain has taken its reset. The memory side must not return
 a fill after ``rst_n`` rises for a fill request sent before it; a bank that
 receives one regardless discards it as an unexpected fill if no request for
-that ID is pending. A core reset loses every outstanding transfer, so the get
-engine issues them again.
+that ID is pending. The memory side forgets every line it holds when
+``rst_n`` is asserted. A core reset loses every outstanding transfer, so the get
+engine issues them again, with a new generation (ID[31:10]), or with the same
+IDs only once no fragment of the lost transfers can still arrive, because the
+block cannot tell such a fragment from one of the new transfer.
 
 Scan
 ====

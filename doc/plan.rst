@@ -239,6 +239,13 @@ fragment leaves the request table ahead of its own open. A fragment accepted at
 the same edge as its request is checked before the slot valid bit is set, and
 is dropped as stale, as the interface specification requires.
 
+A fragment can wait in the response input register, the skid register or the
+check stage while its bank has no fragment credit. Each of the three carries a
+late bit, set when the store is written for the fragment's slot after the edge
+that follows its handshake (E0 + 1). A late fragment fails the slot check. The
+slot check therefore sees the slot as it stood at E0 + 1 however long the
+fragment waits, and a request accepted at E0 or later never takes it.
+
 A bank takes opens ahead of fragments, so the order holds inside the bank too.
 The one exception, an open that cannot proceed in the bank, is covered under
 Miss, spill and fill.
@@ -644,6 +651,13 @@ oldest.
        edge at which the fill is taken.
      - A lookup made one cycle before the install never requests a second
        fill or installs a second line.
+   * - An open waits while a miss of its slot (ID[9:0]) is in the miss queue,
+       in the replay register, in E5 or, as a fragment, in E4. Fragments wait
+       behind it, and fills and replays go ahead.
+     - A transfer issued again with the ID of a finished one never has its
+       misses join the finished transfer's list, whose fill is answered for
+       the earlier line. Only excess fragments of a finished transfer can
+       leave such a miss, so normal traffic never waits here.
    * - A fill is taken one cycle after it reaches the head of the fill
        buffer, once the miss queue has matched its ID.
      - The match of the fill's ID over the ``MISS_DEPTH`` entries is

@@ -1,5 +1,5 @@
 # floorplan
-set utilization 0.54
+set utilization 0.545
 # 189 rows keep the top about three times as wide as tall
 set core_height 51.03
 set core_margin 1.08
