@@ -11,6 +11,8 @@ module rcc_tb;
   import rcc_pkg::BLOCK_ID;
   import rcc_pkg::id_hash;
   import rcc_pkg::CPL_CREDITS;
+  import rcc_pkg::CMD_CREDITS;
+  import rcc_pkg::MISS_DEPTH;
 
   localparam logic [7:0] REG_HIGH_WATER = 8'h34;
   localparam logic [7:0] REG_FIRST_UNMAPPED = 8'h38;
@@ -1646,6 +1648,14 @@ module rcc_tb;
         end
         fail($sformatf("drain timed out: %0d completions missing (%s), %0d fills waiting, rsp_ready %b, cpl_valid %b",
                        done_waiting, missing, fills_waiting(), rsp_ready_s, cpl_valid_s));
+        // the missing transfers count as lost, so that later drains of the run do not wait for them again
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          if (slot_state[slot] == SLOT_DONE) begin
+            slot_state[slot] = SLOT_OPEN;
+            slot_poisoned[slot] = 1'b1;
+          end
+        end
+        done_waiting = 0;
         return;
       end
       step();
@@ -2549,6 +2559,11 @@ module rcc_tb;
     cpl_ready_percent = 60;
     run_traffic(3000);
     check_counters("random opens");
+
+    // a fragment that waits in the request table for a stopped bank, against its request
+    cpl_ready_mode = 1;
+    tracking_stale();
+    check_counters("fragments held for a stopped bank");
   endtask
 
   task automatic test_fillrace();
@@ -5830,6 +5845,233 @@ module rcc_tb;
     port_log_on = 1'b0;
     check_counters("model cases");
     test_directed();
+  endtask
+
+  // transfer tracking: the slot state that a waiting fragment is checked against
+
+  localparam int STALL_NONE = 0;
+  localparam int STALL_COMPLETIONS = 1;
+  localparam int STALL_MISS_QUEUE = 2;
+  localparam int HELD_EDGES = 400;
+
+  function automatic string stall_name(int stall);
+    case (stall)
+      STALL_COMPLETIONS: return "bank held by waiting completions";
+      STALL_MISS_QUEUE: return "bank held by a full miss queue";
+      default: return "no stall";
+    endcase
+  endfunction
+
+  // Bank 2 stops taking fragments, and filler fragments use up the request table's fragment
+  // credits for the bank. Fragment F of transfer T is then taken offset edges before T's request
+  // (after it when offset is negative), with ahead more fillers in front of it, and waits in the
+  // request table. Four fragments of W in bank 0 follow F, so that the response port shows the wait.
+  task automatic tracking_held(int stall, int offset, int ahead);
+    string where;
+    logic [31:0] fillers [$];
+    logic [31:0] lines [4];
+    logic [31:0] opener;
+    logic [31:0] line_t;
+    logic [31:0] line_w;
+    logic [31:0] none [$];
+    logic [31:0] all_lines [$];
+    logic [31:0] victims [$];
+    logic [95:0] request;
+    logic [63:0] expected;
+    logic [127:0] completion;
+    longint start;
+    longint feed_at;
+    longint fragment_at;
+    longint request_at;
+    longint own_at;
+    int fragment_step;
+    int request_step;
+    int last_step;
+    int w_taken;
+    int completions;
+    int errors_before;
+    int delta;
+    int slot;
+    bit stale;
+
+    stale = offset >= 0;
+    if (offset == 0) begin
+      where = "fragment at the edge of its request";
+    end else if (offset == 1) begin
+      where = "fragment 1 edge before its request";
+    end else if (offset == -1) begin
+      where = "fragment 1 edge after its request";
+    end else if (stale) begin
+      where = $sformatf("fragment %0d edges before its request", offset);
+    end else begin
+      where = $sformatf("fragment %0d edges after its request", -offset);
+    end
+    where = $sformatf("%s, %s, %0d ahead", where, stall_name(stall), ahead);
+    errors_before = errors;
+    model_snapshot();
+    port_log.delete();
+    request_seen.delete();
+    start = cycle;
+
+    line_t = new_transfer({6'd0, 2'd2}, 50, 2);
+    line_w = new_transfer({6'd40, 2'd0}, 4, 4);
+    issue(line_w);
+    slot = int'(line_t[9:0]);
+    request = planned_request[line_t];
+    completions = 2;
+
+    // what stops bank 2
+    if (stall == STALL_COMPLETIONS) begin
+      for (int i = 0; i < CPL_CREDITS + CMD_CREDITS + ahead; i++) begin
+        fillers.push_back(new_transfer({6'(1 + i), 2'd2}, 3, 1));
+        issue(fillers[i]);
+      end
+      completions += fillers.size();
+      wait_queues();
+      step(QUIET_EDGES);
+      cpl_ready_mode = 0;
+    end else if (stall == STALL_MISS_QUEUE) begin
+      model_fill_set({6'd20, 2'd2}, 64, lines);
+      opener = new_transfer({6'd20, 2'd2}, 64, 64);
+      if (case_peek(opener, none) != lines[0]) begin
+        precondition_failed(where, "the fifth open does not evict the first line");
+      end
+      issue(opener);
+      wait_queues();
+      drain();
+      if (!memory_line.exists(lines[0])) begin
+        precondition_failed(where, $sformatf("line %h not spilled", lines[0]));
+      end
+      for (int i = 0; i < MISS_DEPTH + CMD_CREDITS + ahead; i++) begin
+        fillers.push_back(lines[0]);
+      end
+      for (int i = 1; i < 4; i++) begin
+        all_lines.push_back(lines[i]);
+      end
+      all_lines.push_back(opener);
+      victims.push_back(lines[0]);
+      completions += 5;
+      fill_hold = 1'b1;
+    end
+    wait_queues();
+    step(QUIET_EDGES);
+
+    // one fragment per edge: the fillers, then F and T's request at their offset, then W
+    fragment_step = fillers.size() + (offset < 0 ? -offset : 0);
+    request_step = fillers.size() + (offset > 0 ? offset : 0);
+    last_step = fragment_step + 4 > request_step ? fragment_step + 4 : request_step;
+    feed_at = cycle;
+    for (int i = 0; i <= last_step; i++) begin
+      if (i < fillers.size()) begin
+        push_rsp(fillers[i], stall == STALL_COMPLETIONS ? 32'd3 : 32'd1);
+      end
+      if (i == fragment_step) begin
+        push_rsp(line_t, 32'd50);
+      end
+      if (i == request_step) begin
+        issue(line_t);
+      end
+      if (i > fragment_step && i <= fragment_step + 4) begin
+        push_rsp(line_w, 32'd1);
+      end
+      rsp_with_request = i == fragment_step && i == request_step;
+      step();
+    end
+    rsp_with_request = 1'b0;
+
+    // the bank stays stopped, then lets go
+    if (stall != STALL_NONE) begin
+      while (cycle - feed_at < HELD_EDGES) begin
+        step();
+      end
+      w_taken = count_events(PORT_FRAGMENT, line_w, start);
+      if (w_taken == 4) begin
+        precondition_failed(where, "every fragment behind F was taken, so F did not wait in the request table");
+      end
+      if (count_events(PORT_COMPLETION, line_t, start) != 0) begin
+        precondition_failed(where, $sformatf("%h completed while bank 2 was stopped", line_t));
+      end
+    end
+    if (stall == STALL_COMPLETIONS) begin
+      cpl_ready_mode = 1;
+    end else if (stall == STALL_MISS_QUEUE) begin
+      release_fills();
+    end
+    wait_queues();
+    drain();
+
+    fragment_at = first_event(PORT_FRAGMENT, line_t, start);
+    request_at = first_event(PORT_REQUEST, line_t, start);
+    if (fragment_at < 0 || request_at < 0 || request_at - fragment_at != offset) begin
+      precondition_failed(where, $sformatf("F taken at %0d and T's request at %0d, not %0d edges apart", fragment_at,
+                                           request_at, offset));
+    end
+
+    // a stale F leaves T open with its 50 bytes, which its own fragment then brings
+    own_at = -1;
+    if (stale && count_events(PORT_COMPLETION, line_t, start) != 0) begin
+      completion = first_data(PORT_COMPLETION, line_t, start);
+      fail($sformatf("%s: %h completed with %h at %0d, before its own bytes were sent, so F taken at %0d was applied to the request of %0d",
+                     where, line_t, completion[63:0], first_event(PORT_COMPLETION, line_t, start), fragment_at, request_at));
+      // the block has let the slot go, and so does the scoreboard
+      slot_state[slot] = SLOT_RETIRE;
+      slot_cpl_cycle[slot] = first_event(PORT_COMPLETION, line_t, start);
+      slot_planned[slot] = 1'b0;
+    end else if (stale) begin
+      if (slot_state[slot] != SLOT_OPEN || slot_id[slot] != line_t || slot_remaining[slot] != 50) begin
+        fail($sformatf("%s: scoreboard holds %h with %0d bytes remaining, expected 50", where, line_t, slot_remaining[slot]));
+      end
+      own_at = cycle;
+      push_rsp(line_t, 32'd50);
+      wait_queues();
+      drain();
+    end
+    if (stall == STALL_MISS_QUEUE) begin
+      fill_latency_min = 4;
+      fill_latency_max = 4;
+      model_finish(all_lines, victims);
+      fill_latency_min = 8;
+      fill_latency_max = 40;
+    end
+
+    expected = {request[95:88], request[87:80], 16'd1, line_t};
+    completion = first_data(PORT_COMPLETION, line_t, start);
+    if (count_events(PORT_COMPLETION, line_t, start) != 1 || completion[63:0] != expected) begin
+      fail($sformatf("%s: %0d completions for %h, the first %h, expected one with %h", where,
+                     count_events(PORT_COMPLETION, line_t, start), line_t, completion[63:0], expected));
+    end else if (first_event(PORT_COMPLETION, line_t, start) < own_at) begin
+      fail($sformatf("%s: %h completed at %0d, before its own bytes were sent at %0d", where, line_t,
+                     first_event(PORT_COMPLETION, line_t, start), own_at));
+    end
+    expect_delta(where, C_STALE, stale ? 1 : 0, stale ? 1 : 0, delta);
+    expect_delta(where, C_BANK_ERRORS, 0, 0, delta);
+    expect_delta(where, C_REQ_ERRORS, 0, 0, delta);
+    expect_delta(where, C_COMPLETIONS, completions, completions, delta);
+    if (stall == STALL_NONE) begin
+      $display("tracking %s: T %h, F at %0d, request at %0d, completion at %0d: %s", where, line_t, fragment_at, request_at,
+               first_event(PORT_COMPLETION, line_t, start), errors == errors_before ? "ok" : "failed");
+    end else begin
+      $display("tracking %s: T %h, F at %0d, request at %0d, %0d of 4 fragments behind F taken while held, completion at %0d: %s",
+               where, line_t, fragment_at, request_at, w_taken, first_event(PORT_COMPLETION, line_t, start),
+               errors == errors_before ? "ok" : "failed");
+    end
+  endtask
+
+  task automatic tracking_stale();
+    int offsets [7];
+    offsets = '{0, 1, 2, 3, 4, -1, -2};
+    port_log_on = 1'b1;
+    foreach (offsets[i]) begin
+      tracking_held(STALL_COMPLETIONS, offsets[i], 0);
+    end
+    tracking_held(STALL_COMPLETIONS, 0, 1);
+    foreach (offsets[i]) begin
+      tracking_held(STALL_MISS_QUEUE, offsets[i], 0);
+    end
+    tracking_held(STALL_MISS_QUEUE, 0, 1);
+    tracking_held(STALL_NONE, 0, 0);
+    tracking_held(STALL_NONE, -1, 0);
+    port_log_on = 1'b0;
   endtask
 
   // main sequence
