@@ -59,6 +59,7 @@ OP_FILL_LATENCY = 0x0D
 OP_CORE_RESET = 0x0E
 OP_MEM_HOLD = 0x0F
 OP_MEM_RELEASE = 0x10
+OP_WAIT_MEMORY = 0x11
 
 
 def id_hash(tid):
@@ -96,6 +97,14 @@ class Line:
         self.outstanding = outstanding
         self.queue = queue
         self.flags = flags
+
+
+class FillRequest:
+    """Fragments of one transfer queued for a fill, and the line the memory held when the request left."""
+
+    def __init__(self, line):
+        self.line = line
+        self.queued = []
 
 
 class CacheSet:
@@ -139,6 +148,21 @@ class Model:
     fill latency longer than any burst, so every fragment of a burst that misses
     joins the replays of one fill.
 
+    A fragment is checked against the slots as the operations before it left
+    them, and never again, however long it would wait in the block. The
+    testbench offers a fragment only after every queued request to its slot,
+    so a case cannot place a fragment at or before the edge of its request.
+    The directed tests of the testbench cover that order.
+
+    Misses are queued per transfer, not per ID, so a transfer issued again with
+    the ID of a finished one never joins the fill of the earlier transfer. The
+    memory answers each fill from what it held when the request left, which is
+    taken at the first miss.
+
+    While cpl_ready is low, completions wait and their slots stay outstanding,
+    so a fragment beyond the length still reaches the bank, misses and is
+    dropped by its fill with present = 0.
+
     HIGH_WATER is taken at each request, which gives the block's value only
     while the transfers of a case do not overlap in time, so the cases read it
     where nothing is outstanding.
@@ -151,10 +175,14 @@ class Model:
         self.held = []
         self.scratch = 0
         self.ctrl = CTRL_RESET
+        self.cpl_ready = True
         self.core_reset()
 
     def core_reset(self):
         self.slots = {}
+        self.serials = {}
+        self.serial = 0
+        self.unsent = []
         self.sets = [[CacheSet() for _ in range(SETS)] for _ in range(BANKS)]
         self.lines = {}
         self.pending = {}
@@ -205,6 +233,8 @@ class Model:
             self.count("REQ_ERRORS")
             return
         self.slots[slot] = tid
+        self.serial += 1
+        self.serials[slot] = self.serial
         self.high_water = max(self.high_water, len(self.slots))
         self.install(tid, Line(length, count, queue, flags))
 
@@ -216,13 +246,16 @@ class Model:
         if self.slots.get(slot) != tid:
             self.count("STALE_FRAGMENTS")
             return
-        if tid in self.pending:
+        transfer = (tid, self.serials[slot])
+        if transfer in self.pending:
             self.count("MISSES")
-            self.pending[tid].append(nbytes)
+            self.pending[transfer].queued.append(nbytes)
             return
         if tid not in self.lines:
             self.count("MISSES")
-            self.pending[tid] = [nbytes]
+            request = FillRequest(self.memory.pop(tid, None))
+            request.queued.append(nbytes)
+            self.pending[transfer] = request
             return
         self.apply(tid, nbytes)
 
@@ -237,28 +270,42 @@ class Model:
         line.outstanding = (line.outstanding - 1) & 0xFFFF
         if line.remaining == 0:
             self.completions.append(cpl_word(tid, line.outstanding, line.queue, line.flags))
-            self.count("COMPLETIONS")
             self.free(tid)
+            self.unsent.append(tid)
+            self.send_completions()
+
+    def send_completions(self):
+        if not self.cpl_ready:
+            return
+        for tid in self.unsent:
+            self.count("COMPLETIONS")
             del self.slots[tid & 0x3FF]
+        self.unsent = []
+
+    def set_cpl_ready(self, ready):
+        self.cpl_ready = ready
+        self.send_completions()
 
     def answer_fills(self):
         if self.hold:
             self.held.extend(sorted(self.pending))
             self.pending = {}
             return
-        # fills return in any order, so two of one set in flight would make the victims unknown
-        touched = [id_hash(tid) for tid in self.pending]
+        # fills return in any order, so two installs into one set in flight would make the victims unknown
+        touched = [id_hash(tid) for (tid, _), request in self.pending.items() if request.line is not None]
         assert len(touched) == len(set(touched)), "two fills of one set at one drain"
-        for tid in sorted(self.pending):
-            queued = self.pending.pop(tid)
+
+        # a bank has one fill request out per ID, so the fills of one ID come back in transfer order
+        for transfer in sorted(self.pending):
+            tid = transfer[0]
+            request = self.pending.pop(transfer)
             self.count("FILLS")
-            line = self.memory.pop(tid, None)
-            if line is None:
-                for _ in queued:
+            if request.line is None:
+                for _ in request.queued:
                     self.count("BANK_ERRORS")
                 continue
-            self.install(tid, line)
-            for nbytes in queued:
+            self.install(tid, request.line)
+            for nbytes in request.queued:
                 if tid in self.lines:
                     self.apply(tid, nbytes)
                 else:
@@ -275,7 +322,7 @@ class Model:
     def inject_fill(self, word):
         tid = word & MASK32
         self.count("FILLS")
-        if tid not in self.pending:
+        if not any(pending_id == tid for pending_id, _ in self.pending):
             self.count("BANK_ERRORS")
 
     # registers
@@ -359,6 +406,17 @@ class Case:
     def wait(self, cycles):
         self.emit(OP_WAIT, a=cycles)
 
+    def wait_memory(self, tid):
+        assert tid in self.model.memory, "the case waits for a line that is never spilled"
+        self.emit(OP_WAIT_MEMORY, d=tid)
+
+    def cpl_ready(self, ready):
+        self.model.set_cpl_ready(bool(ready))
+        self.emit(OP_CPL_READY, a=int(ready))
+
+    def fill_latency(self, cycles):
+        self.emit(OP_FILL_LATENCY, a=cycles)
+
     def drain(self):
         self.model.answer_fills()
         self.emit(OP_DRAIN)
@@ -405,7 +463,7 @@ def split(rng, length, pieces):
 def collide_case():
     """X,Y,X / X,Y,Z,X / X,X,Y,X back to back in one bank, with and without cpl_ready."""
     case = Case("collide", 13)
-    case.emit(OP_FILL_LATENCY, a=40)
+    case.fill_latency(40)
     patterns = ["XYX", "XYZX", "XXYX", "XYXYX", "XYZXYZX", "XXXYXX"]
     for stall in (False, True):
         for bank in range(BANKS):
@@ -420,12 +478,12 @@ def collide_case():
                         case.request(ids[name], sum(sizes[name]), count & 0xFFFF)
                     case.wait(30)
                     if stall:
-                        case.emit(OP_CPL_READY, a=0)
+                        case.cpl_ready(0)
                     for name in pattern:
                         case.fragment(ids[name], sizes[name].pop(0))
                     if stall:
                         case.wait(60)
-                        case.emit(OP_CPL_READY, a=1)
+                        case.cpl_ready(1)
                     case.wait(20)
             case.settle()
 
@@ -455,7 +513,7 @@ def collide_case():
 def errors_case():
     """Every error case of the interface, each counted in its own counter."""
     case = Case("errors", 7)
-    case.emit(OP_FILL_LATENCY, a=60)
+    case.fill_latency(60)
     case.read_counters()
 
     # length 0, then fragments to the dropped slot
@@ -617,7 +675,7 @@ def registers_case():
 def lines_case():
     """Opens into full sets with spills, misses and fills, one step at a time, so every victim is exact."""
     case = Case("lines", 5)
-    case.emit(OP_FILL_LATENCY, a=30)
+    case.fill_latency(30)
     for bank in range(BANKS):
         line_set = case.random.randrange(SETS)
         hash_value = (line_set << 2) | bank
@@ -659,11 +717,49 @@ def lines_case():
     return case
 
 
+def reissue_case():
+    """An ID issued again while the fill of its earlier transfer's excess fragment is still out."""
+    case = Case("reissue", 17)
+    case.write(REG_CTRL, 0x103)
+    case.fill_latency(30)
+    hash_value = (0x2F << 2) | 2
+    tid = case.new_id(hash_value)
+    case.request(tid, 10, 1)
+    case.wait(QUIET)
+
+    # the excess fragment misses while the completion waits, and its fill comes back late
+    case.cpl_ready(0)
+    case.fragment(tid, 10)
+    case.wait(QUIET)
+    case.fill_latency(900)
+    case.fragment(tid, 3)
+    case.wait(2 * QUIET)
+    case.fill_latency(30)
+    case.cpl_ready(1)
+    case.wait(32)
+
+    # the same ID again, spilled by five opens into its set before its first fragment
+    case.request(tid, 7, 1)
+    case.wait(QUIET)
+    others = [case.new_id(hash_value) for _ in range(5)]
+    for other in others:
+        case.request(other, 100, 1)
+        case.wait(QUIET)
+    case.wait_memory(tid)
+    case.fragment(tid, 7)
+    case.settle()
+    for other in others:
+        case.fragment(other, 100)
+        case.drain()
+    case.settle()
+    return case
+
+
 def main():
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     folder = os.path.join(root, "tests", "cases")
     os.makedirs(folder, exist_ok=True)
-    for builder in (collide_case, errors_case, registers_case, lines_case):
+    for builder in (collide_case, errors_case, registers_case, lines_case, reissue_case):
         case = builder()
         case.save(folder)
         print(f"{case.name}: {len(case.words)} operations", file=sys.stderr)

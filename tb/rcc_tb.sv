@@ -60,6 +60,7 @@ module rcc_tb;
   localparam logic [7:0] OP_CORE_RESET = 8'h0E;
   localparam logic [7:0] OP_MEM_HOLD = 8'h0F;
   localparam logic [7:0] OP_MEM_RELEASE = 8'h10;
+  localparam logic [7:0] OP_WAIT_MEMORY = 8'h11;
 
   typedef enum logic [1:0] {
     SLOT_FREE,
@@ -1876,6 +1877,7 @@ module rcc_tb;
     logic [1:0] resp;
     logic [31:0] mask;
     int index;
+    longint start;
     fill_entry_t entry;
     for (int i = 0; i < CASE_WORDS; i++) begin
       case_words[i] = '1;
@@ -1962,6 +1964,16 @@ module rcc_tb;
         end
         OP_MEM_RELEASE: begin
           release_fills();
+        end
+        OP_WAIT_MEMORY: begin
+          start = cycle;
+          while (!memory_line.exists(d[31:0])) begin
+            if (cycle - start > 4000) begin
+              fail($sformatf("%s line %0d: line %h never spilled", path, index + 1, d[31:0]));
+              break;
+            end
+            step();
+          end
         end
         default: begin
           fail($sformatf("%s line %0d: unknown operation %h", path, index + 1, op));
@@ -2755,6 +2767,15 @@ module rcc_tb;
     check_counters("every slot reused");
 
     late_fragment_sweep();
+
+    // an ID issued again while the fill of its earlier transfer is out, last because a transfer
+    // that the block loses stays outstanding
+    port_log_on = 1'b1;
+    tracking_reissue(6'd46);
+    port_log_on = 1'b0;
+    check_counters("ID issued again");
+    run_case(case_file("reissue"));
+    check_counters("reissue case");
   endtask
 
   // a fragment for a completed transfer, sent once its slot is free again, in every slot
@@ -5847,7 +5868,8 @@ module rcc_tb;
     test_directed();
   endtask
 
-  // transfer tracking: the slot state that a waiting fragment is checked against
+  // transfer tracking: the slot state that a waiting fragment is checked against, and an ID issued
+  // again while a fill of its earlier transfer is out
 
   localparam int STALL_NONE = 0;
   localparam int STALL_COMPLETIONS = 1;
@@ -6055,6 +6077,186 @@ module rcc_tb;
                where, line_t, fragment_at, request_at, w_taken, first_event(PORT_COMPLETION, line_t, start),
                errors == errors_before ? "ok" : "failed");
     end
+  endtask
+
+  // X completes while cpl_ready is low, and an excess fragment of X misses and sends a fill request
+  // that the memory answers with present = 0 only after 900 cycles. X is issued again in the
+  // meantime, and five opens into its set spill the new line before its own fragment misses. That
+  // miss must send a fill request of its own and complete X from the returned line.
+  task automatic tracking_reissue(logic [5:0] set_x);
+    string where;
+    logic [7:0] hash;
+    logic [31:0] line_x;
+    logic [31:0] others [5];
+    logic [31:0] none [$];
+    logic [31:0] all_lines [$];
+    logic [31:0] spilled [$];
+    logic [95:0] victims [$];
+    logic [31:0] victim;
+    logic [95:0] request;
+    logic [63:0] new_line;
+    logic [127:0] data;
+    longint start;
+    longint excess_at;
+    longint old_request_at;
+    longint old_fill_at;
+    longint done_at;
+    longint reissue_at;
+    longint spill_at;
+    longint new_request_at;
+    longint new_fill_at;
+    longint completion_at;
+    int errors_before;
+    int delta;
+    int bank_errors;
+    int slot;
+
+    hash = {set_x, 2'd2};
+    where = $sformatf("ID issued again while its excess fragment's fill is out, set %h", hash);
+    errors_before = errors;
+    model_snapshot();
+    port_log.delete();
+    request_seen.delete();
+    start = cycle;
+    case_set_clear();
+
+    line_x = new_transfer(hash, 10, 1);
+    slot = int'(line_x[9:0]);
+    issue(line_x);
+    wait_queues();
+    step(QUIET_EDGES);
+    void'(case_install(line_x, none));
+
+    // X completes and waits, then its excess fragment misses and gets a late fill
+    cpl_ready_mode = 0;
+    push_rsp(line_x, 32'd10);
+    wait_queues();
+    step(QUIET_EDGES);
+    case_free(line_x);
+    fill_latency_min = 900;
+    fill_latency_max = 900;
+    push_rsp(line_x, 32'd3);
+    wait_queues();
+    excess_at = cycle;
+    wait_event(PORT_FILL_REQUEST, line_x, start, where, "the fill request of the excess fragment");
+    fill_latency_min = 8;
+    fill_latency_max = 40;
+    while (cycle - excess_at < BEYOND_CHECK_EDGES) begin
+      step();
+    end
+    cpl_ready_mode = 1;
+    wait_event(PORT_COMPLETION, line_x, start, where, "the completion");
+    done_at = first_event(PORT_COMPLETION, line_x, start);
+
+    // the same ID again, 32 edges after its completion, and five more opens into its set
+    while (cycle - done_at < 32) begin
+      step();
+    end
+    request = {8'(rand32()), 8'(rand32()), 16'd1, 32'd7, line_x};
+    planned_request[line_x] = request;
+    slot_planned[slot] = 1'b1;
+    plan_id[slot] = line_x;
+    issue(line_x);
+    wait_queues();
+    void'(case_install(line_x, none));
+    new_line = {request[95:88], request[87:80], 16'd1, 32'd7};
+    step(QUIET_EDGES);
+    for (int i = 0; i < 5; i++) begin
+      others[i] = new_transfer(hash, 100, 1);
+      victim = case_install(others[i], none);
+      if (victim != 0) begin
+        victims.push_back({line_of(victim), victim});
+      end
+      issue(others[i]);
+      wait_queues();
+      step(12);
+    end
+
+    // X's own fragment once its new line has left
+    reissue_at = first_event(PORT_REQUEST, line_x, done_at);
+    wait_event(PORT_SPILL, line_x, reissue_at, where, "the spill of the new line");
+    push_rsp(line_x, 32'd7);
+    wait_queues();
+    while (slot_state[slot] != SLOT_RETIRE || slot_id[slot] != line_x || slot_cpl_cycle[slot] < reissue_at) begin
+      if (cycle - reissue_at > 3000) begin
+        fail($sformatf("%s: %h issued again at %0d never completed", where, line_x, reissue_at));
+        // the block keeps the transfer open, and so does the scoreboard
+        if (slot_state[slot] == SLOT_DONE) begin
+          slot_state[slot] = SLOT_OPEN;
+          done_waiting--;
+        end
+        slot_poisoned[slot] = 1'b1;
+        break;
+      end
+      step();
+    end
+    new_request_at = first_event(PORT_FILL_REQUEST, line_x, reissue_at);
+    if (new_request_at >= 0 && count_events(PORT_FILL, line_x, new_request_at) > 0) begin
+      victim = case_install(line_x, none);
+      if (victim != 0) begin
+        victims.push_back({line_of(victim), victim});
+      end
+      case_free(line_x);
+    end
+
+    // the other lines, spilled ones last
+    for (int i = 0; i < 5; i++) begin
+      all_lines.push_back(others[i]);
+    end
+    foreach (victims[i]) begin
+      if (victims[i][31:0] != line_x) begin
+        spilled.push_back(victims[i][31:0]);
+      end
+    end
+    model_finish(all_lines, spilled);
+
+    // preconditions at the ports
+    excess_at = first_event(PORT_FRAGMENT, line_x, first_event(PORT_FRAGMENT, line_x, start) + 1);
+    old_request_at = first_event(PORT_FILL_REQUEST, line_x, start);
+    old_fill_at = first_event(PORT_FILL, line_x, start);
+    if (excess_at < 0 || excess_at >= done_at) begin
+      precondition_failed(where, $sformatf("excess fragment at %0d, not before the completion at %0d", excess_at, done_at));
+    end
+    if (old_request_at < 0 || reissue_at < done_at + RETIRE_EDGES || old_fill_at <= reissue_at) begin
+      precondition_failed(where, $sformatf("fill request at %0d and fill at %0d of the excess fragment, completion at %0d, ID issued again at %0d",
+                                           old_request_at, old_fill_at, done_at, reissue_at));
+    end
+
+    // expectations
+    data = first_data(PORT_FILL, line_x, start);
+    if (data[96]) begin
+      fail($sformatf("%s: the fill for the excess fragment's request came back with present = 1 (%h)", where, data));
+    end
+    spill_at = first_event(PORT_SPILL, line_x, reissue_at);
+    data = first_data(PORT_SPILL, line_x, reissue_at);
+    if (spill_at < 0 || data[95:32] != new_line) begin
+      fail($sformatf("%s: new line of %h spilled at %0d as %h, expected %h", where, line_x, spill_at, data[95:32], new_line));
+    end
+    if (count_events(PORT_FILL_REQUEST, line_x, start) != 2 || new_request_at < 0 || new_request_at < spill_at) begin
+      fail($sformatf("%s: %0d fill requests for %h, expected 2, the second after the spill at %0d (first after the new request at %0d)",
+                     where, count_events(PORT_FILL_REQUEST, line_x, start), line_x, spill_at, new_request_at));
+    end
+    new_fill_at = new_request_at < 0 ? -1 : first_event(PORT_FILL, line_x, new_request_at);
+    data = first_data(PORT_FILL, line_x, new_request_at < 0 ? cycle : new_request_at);
+    if (new_fill_at < 0 || !data[96] || data[95:32] != new_line) begin
+      fail($sformatf("%s: fill for the new transfer at %0d is %h, expected present = 1 with line %h", where, new_fill_at, data, new_line));
+    end
+    completion_at = first_event(PORT_COMPLETION, line_x, reissue_at);
+    data = first_data(PORT_COMPLETION, line_x, reissue_at);
+    if (count_events(PORT_COMPLETION, line_x, reissue_at) != 1 || data[63:0] != {request[95:88], request[87:80], 16'd0, line_x} ||
+        completion_at < new_fill_at) begin
+      fail($sformatf("%s: %0d completions for the new %h, the first %h at %0d, expected one with %h after the fill at %0d", where,
+                     count_events(PORT_COMPLETION, line_x, reissue_at), line_x, data[63:0], completion_at,
+                     {request[95:88], request[87:80], 16'd0, line_x}, new_fill_at));
+    end
+    check_spills(where, hash, start, victims);
+    expect_delta(where, C_BANK_ERRORS, 1, 1, bank_errors);
+    expect_delta(where, C_STALE, 0, 0, delta);
+    expect_delta(where, C_REQ_ERRORS, 0, 0, delta);
+    expect_delta(where, C_COMPLETIONS, 7, 7, delta);
+    $display("tracking %s: X %h, excess at %0d, fill request at %0d, completion at %0d, issued again at %0d, spilled at %0d, fill request at %0d, old fill at %0d, new fill at %0d, completion at %0d, BANK_ERRORS +%0d: %s",
+             where, line_x, excess_at, old_request_at, done_at, reissue_at, spill_at, new_request_at, old_fill_at, new_fill_at,
+             completion_at, bank_errors, errors == errors_before ? "ok" : "failed");
   endtask
 
   task automatic tracking_stale();
