@@ -7,7 +7,8 @@ worked through as a concrete case, cycle by cycle or number by number, before
 it was recorded. Findings 1 to 13 come from the first reading and findings 14
 to 17 from a second reading of the revised plan. Findings 18 to 20 are the
 counterexamples of the Murphi models, which the protocol model checks
-document describes. Every fix is in the specification (``doc/plan.rst``) or in
+document describes. Findings 22 and 23 were found at the ports of release
+1.1 and repaired in the RTL of release 1.2. Every fix is in the specification (``doc/plan.rst``) or in
 the interface specification, and the fix column says where the RTL builds it
 differently.
 
@@ -247,3 +248,30 @@ models, and its three runs pass.
        macros are free and the register drains. 98.3 to 98.5% in all four
        banks. The Murphi models do not include this reuse.
      - ``+test=workload`` (full-bank windows in every bank)
+   * - 22
+     - Bank 2 stops taking fragments (twelve completions wait on a low
+       ``cpl_ready``, or its miss queue is full behind a held fill), so the
+       request table has no fragment credit for it. A request and a fragment
+       of its transfer are taken at one edge, or the fragment up to 4 edges
+       earlier. The fragment waits in the request table, reads the slot when
+       it leaves, and is applied to the request instead of being dropped as
+       stale.
+     - serious
+     - The response input, skid and check registers each carry a late bit,
+       set when the fragment's slot is written after the edge that follows
+       its handshake. A late fragment fails the slot check.
+     - ``+test=reqfrag`` (both stalls, offsets 0 to 4 and one fragment
+       ahead, with controls at -1 and -2 and without a stall)
+   * - 23
+     - An excess fragment of a finished transfer X misses and its fill
+       request is answered with present = 0 only 900 cycles later. X is
+       issued again with the same ID, its new line is spilled, and its
+       fragment misses. The miss joins the old list by ID, sends no fill
+       request, and is dropped with it, so the new X never completes.
+     - serious
+     - An open waits in its bank while a miss of its slot is queued, staged
+       for replay, being entered or a fragment of it is in the lookup stage.
+       Fills and replays go ahead, so the wait ends when the old fill is
+       answered, and the new transfer's miss sends its own fill request.
+     - ``+test=errors`` (directed sequence with port order checks, and the
+       reference model's ``reissue`` case)

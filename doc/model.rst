@@ -66,7 +66,9 @@ that the receiving state does not expect stops the check with an error.
      - 2 bytes, 3
 
 The model leaves out the pipeline timing, the hash (all IDs meet in one set),
-slot reuse with a new generation, the core reset (apart from the stray fill),
+slot reuse with a new generation or with the same ID (the bank's open wait
+for a reissued ID is tested by the bench's ``errors`` run), the core reset
+(apart from the stray fill),
 fragments that underflow a live line, the event counters and the register
 block. Retire follows the acceptance of the completion at once instead of
 within 8 cycles. The two collisions that need more transfers at this size (an
