@@ -76,8 +76,10 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha | $(BUILD)/$(1)/$(3).$(if $(filte
 	@grep -h "^result " $(BUILD)/$(1)/logs/$(2).log || true
 endef
 
-# The top's outline and placement follow the partitions' abstracts. Their timing views are read at each stage.
-PARTITION_VIEWS = $(BUILD)/rcc_bank/views/rcc_bank.lef $(BUILD)/rcc_reqtab/views/rcc_reqtab.lef
+# The top's outline and placement follow the partitions' abstracts. Their timing views are read at each stage,
+# so they are inputs of the floorplan stamp too, and every later stage follows from it.
+PARTITION_VIEWS = $(foreach level,rcc_bank rcc_reqtab,$(BUILD)/$(level)/views/$(level).lef \
+  $(foreach corner,slow typical fast,$(BUILD)/$(level)/views/$(level)_$(corner).lib))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),floorplan,synth,flow/$(level)/floorplan.tcl $(if $(filter rcc_top,$(level)),$(PARTITION_VIEWS) flow/rcc_top/outline.tcl))))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),pdn,floorplan,flow/$(level)/pdn.tcl)))
 $(foreach level,$(filter-out rcc_top,$(LEVELS)),$(eval $(call stage_rules,$(level),scan,pdn,)))

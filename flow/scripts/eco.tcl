@@ -110,6 +110,50 @@ unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 # Sign-off's 5% derate read hold 1.4 ps worse than this session on the bank's fill inputs (bank_route_7),
 # so endpoints within 5 ps get a delay cell.
 repair_hold_endpoints 5 ""
+
+# An endpoint left within the margin because its load had too little setup slack for one more delay cell
+# gets the delay cell already on its path one size larger, while setup at that endpoint keeps 20 ps. The
+# bank's reset and credit input registers, clocked 37 ps after the mean, stayed 1.7 ps short at FF without it.
+set heavier {
+  HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L
+  HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L
+  HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+}
+set upsized 0
+for {set round 0} {$round < 3} {incr round} {
+  set shorts {}
+  foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 200 -endpoint_path_count 1 -slack_max 5] {
+    if {[get_property [get_property $path endpoint] is_port]} continue
+    set cell ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port]} continue
+      set name [get_full_name [$pin instance]]
+      if {[dict exists $heavier [[[$block findInst $name] getMaster] getName]]} {
+        set cell $name
+      }
+    }
+    if {$cell ne ""} {
+      lappend shorts [get_full_name [get_property $path endpoint]] $cell
+    }
+  }
+  set count 0
+  foreach {endpoint name} $shorts {
+    set inst [$block findInst $name]
+    set original [[$inst getMaster] getName]
+    set hold [get_property [sta::find_pin $endpoint] slack_min]
+    if {$hold >= 5} continue
+    $inst swapMaster [[ord::get_db] findMaster [dict get $heavier $original]]
+    if {[get_property [sta::find_pin $endpoint] slack_max] < 20 || [get_property [sta::find_pin $endpoint] slack_min] <= $hold} {
+      $inst swapMaster [[ord::get_db] findMaster $original]
+    } else {
+      incr count
+    }
+  }
+  incr upsized $count
+  if {!$count} break
+}
+puts "result eco upsized_delay_cells $upsized"
 set_dont_use {HB*xp67_ASAP7*}
 report_corner_slack eco_repair
 
