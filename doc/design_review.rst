@@ -7,7 +7,7 @@ worked through as a concrete case, cycle by cycle or number by number, before
 it was recorded. Findings 1 to 13 come from the first reading and findings 14
 to 17 from a second reading of the revised plan. Findings 18 to 20 are the
 counterexamples of the Murphi models, which the protocol model checks
-document describes. Findings 22 and 23 were found at the ports of release
+document describes. Findings 22 to 24 were found at the ports of release
 1.1 and repaired in the RTL of release 1.2. Every fix is in the specification (``doc/plan.rst``) or in
 the interface specification, and the fix column says where the RTL builds it
 differently.
@@ -275,3 +275,15 @@ models, and its three runs pass.
        answered, and the new transfer's miss sends its own fill request.
      - ``+test=errors`` (directed sequence with port order checks, and the
        reference model's ``reissue`` case)
+   * - 24
+     - Bank 2 has no completion credit, so an excess fragment F of a finished
+       transfer X, accepted while X's slot was still outstanding, waits in the
+       bank's fragment buffer. X's completion is taken, X is issued again,
+       and its open is taken ahead of F, since an open needs no completion
+       credit. F then hits the new line, and the new X's own fragment
+       underflows, so the new X never completes.
+     - serious
+     - The request table keeps the slots of the fragments sent to each bank
+       until their credits return, and an open waits while a fragment of its
+       slot is among them.
+     - ``+test=errors`` (the sequence with F held behind a completion credit)

@@ -297,11 +297,14 @@ Resource collisions
      - every fragment is applied once, at any offset between the two
    * - open into a set whose four ways are locked
      - the open waits until a way unlocks; fills and replays go ahead
-   * - request reusing the ID of a finished transfer whose excess fragment
-       still waits in the bank for its fill
-     - the open waits in the bank until that fill is answered and the
-       excess fragment is dropped, and the bank takes no fragment meanwhile.
-       The new transfer's misses then send a fill request of their own
+   * - request reusing the ID of a finished transfer whose excess fragment,
+       accepted while the slot was outstanding, is still in the block
+     - the excess fragment is dropped and ``BANK_ERRORS`` counts it, and it
+       is never applied to the new transfer. The new transfer's open waits
+       until the excess fragment has been looked up and, if it waits for a
+       fill, until that fill is answered. Its bank takes no fragment
+       meanwhile, and the new transfer's misses send a fill request of their
+       own
    * - completions of several banks in one cycle
      - merged one per cycle onto ``cpl_*``, order free
    * - spill of line X and a fill request for X

@@ -246,6 +246,15 @@ that follows its handshake (E0 + 1). A late fragment fails the slot check. The
 slot check therefore sees the slot as it stood at E0 + 1 however long the
 fragment waits, and a request accepted at E0 or later never takes it.
 
+The response path keeps, for each bank, the slots of the fragments that it has
+sent and whose credits have not yet come back, in the order sent, since a bank
+returns a credit when it takes the fragment from its input buffer. An open
+leaves the request table only while no such fragment of its slot is waiting
+for its bank. A bank takes an open without a completion credit, so an open
+could otherwise pass an excess fragment of the slot's earlier transfer that
+waits for one, and that fragment would be applied to the new line. Only an
+excess fragment can match, so normal traffic never waits here.
+
 A bank takes opens ahead of fragments, so the order holds inside the bank too.
 The one exception, an open that cannot proceed in the bank, is covered under
 Miss, spill and fill.

@@ -25,6 +25,13 @@ module rcc_reqtab_request
   input  logic [SLOT_W-1:0] pending_slot,
   output logic              pending,
 
+  output logic [SLOT_W-1:0] open_check_slot,
+  output logic [1:0]        open_check_bank,
+  input  logic              open_check_waits,
+  output logic [SLOT_W-1:0] open_head_slot,
+  output logic [1:0]        open_head_bank,
+  input  logic              open_head_waits,
+
   output logic              event_request,
   output logic              event_req_error
 );
@@ -114,8 +121,12 @@ module rcc_reqtab_request
   assign check_bank = check_entry[OPEN_W-HASH_W +: 2];
   assign queue_empty = queue_count == '0;
   assign head_bank = head_data[OPEN_W-HASH_W +: 2];
-  assign pop = !queue_empty && credit_available[head_bank];
-  assign bypass = accept && queue_empty && credit_available[check_bank];
+  assign open_check_slot = check_entry[SLOT_W-1:0];
+  assign open_check_bank = check_bank;
+  assign open_head_slot = head_data[SLOT_W-1:0];
+  assign open_head_bank = head_bank;
+  assign pop = !queue_empty && credit_available[head_bank] && !open_head_waits;
+  assign bypass = accept && queue_empty && credit_available[check_bank] && !open_check_waits;
   assign push = accept && !bypass;
 
   rcc_reqtab_open_queue #(

@@ -128,9 +128,8 @@ for {set round 0} {$round < 3} {incr round} {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       if {[$pin is_top_level_port]} continue
-      set name [get_full_name [$pin instance]]
-      if {[dict exists $heavier [[[$block findInst $name] getMaster] getName]]} {
-        set cell $name
+      if {[dict exists $heavier [[[$pin instance] cell] name]]} {
+        set cell [get_full_name [$pin instance]]
       }
     }
     if {$cell ne ""} {
