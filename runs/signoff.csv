@@ -17,24 +17,24 @@ rcc_bank,setup_slack_ns,0.014759
 rcc_bank,synth_cells,23836
 rcc_bank,timed_endpoints,20386
 rcc_bank,wire_length_um,216991
-rcc_reqtab,bench_cycles,38073
+rcc_reqtab,bench_cycles,37857
 rcc_reqtab,bench_hit_throughput_pct,100
 rcc_reqtab,bench_mixed_one_line_throughput_pct,98.4
 rcc_reqtab,bench_mixed_throughput_pct,98.4
 rcc_reqtab,bench_mixed_two_line_throughput_pct,98.9
 rcc_reqtab,bench_rsp_to_cpl_cycles,8
-rcc_reqtab,cell_area_um2,2151.02
-rcc_reqtab,core_area_um2,8224.99
-rcc_reqtab,die_area_um2,8680.58
+rcc_reqtab,cell_area_um2,2156.94
+rcc_reqtab,core_area_um2,8258.7
+rcc_reqtab,die_area_um2,8714.76
 rcc_reqtab,excepted_endpoints,0
 rcc_reqtab,exceptions,2
-rcc_reqtab,hold_slack_ns,0.006491
+rcc_reqtab,hold_slack_ns,0.005219
 rcc_reqtab,period_ns,1.25
-rcc_reqtab,power_mw,55.7978
-rcc_reqtab,setup_slack_ns,0.026738
-rcc_reqtab,synth_cells,14312
-rcc_reqtab,timed_endpoints,10274
-rcc_reqtab,wire_length_um,169193
+rcc_reqtab,power_mw,55.8475
+rcc_reqtab,setup_slack_ns,0.021866
+rcc_reqtab,synth_cells,14377
+rcc_reqtab,timed_endpoints,10290
+rcc_reqtab,wire_length_um,168373
 rcc_top,bench_cycles,38073
 rcc_top,bench_hit_throughput_pct,100
 rcc_top,bench_mixed_one_line_throughput_pct,98.4

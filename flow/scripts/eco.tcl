@@ -139,6 +139,7 @@ for {set round 0} {$round < 3} {incr round} {
   set count 0
   foreach {endpoint name} $shorts {
     set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
     set original [[$inst getMaster] getName]
     set hold [get_property [sta::find_pin $endpoint] slack_min]
     if {$hold >= 5} continue
