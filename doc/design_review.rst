@@ -283,7 +283,7 @@ models, and its three runs pass.
        credit. F then hits the new line, and the new X's own fragment
        underflows, so the new X never completes.
      - serious
-     - The request table keeps the slots of the fragments sent to each bank
-       until their credits return, and an open waits while a fragment of its
-       slot is among them.
+     - At every retire the request table keeps, for each bank, the number of
+       fragments sent to it and not yet taken, and counts it down as their
+       credits return. An open waits until that count of its bank is zero.
      - ``+test=errors`` (the sequence with F held behind a completion credit)

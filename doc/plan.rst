@@ -246,14 +246,17 @@ that follows its handshake (E0 + 1). A late fragment fails the slot check. The
 slot check therefore sees the slot as it stood at E0 + 1 however long the
 fragment waits, and a request accepted at E0 or later never takes it.
 
-The response path keeps, for each bank, the slots of the fragments that it has
-sent and whose credits have not yet come back, in the order sent, since a bank
-returns a credit when it takes the fragment from its input buffer. An open
-leaves the request table only while no such fragment of its slot is waiting
-for its bank. A bank takes an open without a completion credit, so an open
-could otherwise pass an excess fragment of the slot's earlier transfer that
-waits for one, and that fragment would be applied to the new line. Only an
-excess fragment can match, so normal traffic never waits here.
+An excess fragment of a transfer passes the slot check until the slot is
+retired, and a bank takes an open without a completion credit. Such a fragment
+could therefore wait in its bank's input buffer for a credit while the slot's
+next transfer is opened, and would then be applied to the new line. The
+response path counts, for each bank, the fragments sent and not yet taken,
+since a bank returns a fragment's credit when it takes it from its input
+buffer. At every retire each bank keeps that count, and counts it down as its
+credits return. An open leaves the request table only when the count of its
+bank is zero, so every fragment sent before the retire has been looked up
+first. The wait follows a retire by the few cycles that a bank needs to take
+the fragments already sent to it.
 
 A bank takes opens ahead of fragments, so the order holds inside the bank too.
 The one exception, an open that cannot proceed in the bank, is covered under

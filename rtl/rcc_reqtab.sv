@@ -60,10 +60,8 @@ module rcc_reqtab
   logic [31:0]       lookup_member;
   logic              check_slot_valid;
   logic              check_open_pending;
-  logic [SLOT_W-1:0] open_check_slot;
   logic [1:0]        open_check_bank;
   logic              open_check_waits;
-  logic [SLOT_W-1:0] open_head_slot;
   logic [1:0]        open_head_bank;
   logic              open_head_waits;
   logic              unused_scan;
@@ -139,10 +137,8 @@ module rcc_reqtab
     .store_write_word(store_write_word),
     .pending_slot(check_slot),
     .pending(check_open_pending),
-    .open_check_slot(open_check_slot),
     .open_check_bank(open_check_bank),
     .open_check_waits(open_check_waits),
-    .open_head_slot(open_head_slot),
     .open_head_bank(open_head_bank),
     .open_head_waits(open_head_waits),
     .event_request(event_request),
@@ -172,10 +168,9 @@ module rcc_reqtab
     .lookup_member(lookup_member),
     .check_slot_valid(check_slot_valid),
     .check_open_pending(check_open_pending),
-    .open_check_slot(open_check_slot),
+    .retire_clear(retire_pending),
     .open_check_bank(open_check_bank),
     .open_check_waits(open_check_waits),
-    .open_head_slot(open_head_slot),
     .open_head_bank(open_head_bank),
     .open_head_waits(open_head_waits),
     .event_fragment(event_fragment),

@@ -25,10 +25,8 @@ module rcc_reqtab_request
   input  logic [SLOT_W-1:0] pending_slot,
   output logic              pending,
 
-  output logic [SLOT_W-1:0] open_check_slot,
   output logic [1:0]        open_check_bank,
   input  logic              open_check_waits,
-  output logic [SLOT_W-1:0] open_head_slot,
   output logic [1:0]        open_head_bank,
   input  logic              open_head_waits,
 
@@ -121,9 +119,7 @@ module rcc_reqtab_request
   assign check_bank = check_entry[OPEN_W-HASH_W +: 2];
   assign queue_empty = queue_count == '0;
   assign head_bank = head_data[OPEN_W-HASH_W +: 2];
-  assign open_check_slot = check_entry[SLOT_W-1:0];
   assign open_check_bank = check_bank;
-  assign open_head_slot = head_data[SLOT_W-1:0];
   assign open_head_bank = head_bank;
   assign pop = !queue_empty && credit_available[head_bank] && !open_head_waits;
   assign bypass = accept && queue_empty && credit_available[check_bank] && !open_check_waits;

@@ -27,10 +27,9 @@ module rcc_reqtab_response
   input  logic                   check_slot_valid,
   input  logic                   check_open_pending,
 
-  input  logic [SLOT_W-1:0]      open_check_slot,
+  input  logic                   retire_clear,
   input  logic [1:0]             open_check_bank,
   output logic                   open_check_waits,
-  input  logic [SLOT_W-1:0]      open_head_slot,
   input  logic [1:0]             open_head_bank,
   output logic                   open_head_waits,
 
@@ -204,62 +203,38 @@ module rcc_reqtab_response
     );
   end
 
-  // fragments sent and not yet taken by their bank
-  // A bank returns a fragment's credit when it takes the fragment from its input buffer, in the order in
-  // which they were sent, so each bank's sent slots form a queue as deep as its credits. An open waits
-  // while a fragment of its slot is in that queue, so that it never passes an excess fragment of the
-  // slot's earlier transfer in the bank, which would then be applied to the new line.
-  localparam int SENT_W = $clog2(CMD_CREDITS);
+  // fragments in flight at the last retire
+  // An excess fragment of a transfer passes the slot check until its slot is retired, and can then wait in
+  // its bank's input buffer for a completion credit, which an open does not need. So every bank counts the
+  // fragments sent to it and not yet taken, and at a retire each bank keeps that count as the fragments
+  // that may belong to the retired slot. A bank returns a credit when it takes a fragment, in the order
+  // sent, so an open to that bank waits until those fragments have been taken and never passes one.
+  localparam int FLIGHT_W = $clog2(CMD_CREDITS + 1);
 
-  logic [SLOT_W-1:0]      sent_slot [4][CMD_CREDITS];
-  logic [CMD_CREDITS-1:0] sent_valid [4];
-  logic [SENT_W-1:0]      sent_write [4];
-  logic [SENT_W-1:0]      sent_read [4];
+  logic [FLIGHT_W-1:0] in_flight [4];
+  logic [FLIGHT_W-1:0] in_flight_next [4];
+  logic [FLIGHT_W-1:0] retired_flight [4];
 
-  for (genvar b = 0; b < 4; b++) begin : g_sent
+  for (genvar b = 0; b < 4; b++) begin : g_flight
+    assign in_flight_next[b] = in_flight[b] + FLIGHT_W'(send[b]) - FLIGHT_W'(credit_return[b]);
+
     always_ff @(posedge clk) begin
       if (!reset_n) begin
-        sent_write[b] <= '0;
-        sent_read[b] <= '0;
-        sent_valid[b] <= '0;
+        in_flight[b] <= '0;
+        retired_flight[b] <= '0;
       end else begin
-        if (send[b]) begin
-          sent_write[b] <= sent_write[b] + 1'b1;
-        end
-        if (credit_return[b]) begin
-          sent_read[b] <= sent_read[b] + 1'b1;
-        end
-        for (int i = 0; i < CMD_CREDITS; i++) begin
-          if (send[b] && sent_write[b] == SENT_W'(i)) begin
-            sent_valid[b][i] <= 1'b1;
-          end else if (credit_return[b] && sent_read[b] == SENT_W'(i)) begin
-            sent_valid[b][i] <= 1'b0;
-          end
-        end
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      for (int i = 0; i < CMD_CREDITS; i++) begin
-        if (send[b] && sent_write[b] == SENT_W'(i)) begin
-          sent_slot[b][i] <= check_slot;
+        in_flight[b] <= in_flight_next[b];
+        if (retire_clear) begin
+          retired_flight[b] <= in_flight_next[b];
+        end else if (credit_return[b] && retired_flight[b] != '0) begin
+          retired_flight[b] <= retired_flight[b] - 1'b1;
         end
       end
     end
   end
 
-  always_comb begin
-    open_check_waits = 1'b0;
-    open_head_waits = 1'b0;
-    for (int i = 0; i < CMD_CREDITS; i++) begin
-      if (sent_valid[open_check_bank][i] && sent_slot[open_check_bank][i] == open_check_slot) begin
-        open_check_waits = 1'b1;
-      end
-      if (sent_valid[open_head_bank][i] && sent_slot[open_head_bank][i] == open_head_slot) begin
-        open_head_waits = 1'b1;
-      end
-    end
-  end
+  assign open_check_waits = retired_flight[open_check_bank] != '0;
+  assign open_head_waits = retired_flight[open_head_bank] != '0;
 
   // E2: fragment channel output register
   always_ff @(posedge clk) begin
