@@ -12,6 +12,38 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 check_placement -verbose
 global_connect
 
+# memory bar patches
+# The power stage widens the M4 enclosure of each via onto a memory's 96 nm supply bar to 120 nm, because a
+# deck that drew the memory without layout saw the enclosure alone (M4.W.3). Sign-off now draws such a memory
+# from its LEF pins, so the enclosure lies inside its bar, and the wider patch only bends the bar's outline
+# (M4.AUX.3 at the top bar of a line memory in bank_route_11). The patches are taken off before the GDS.
+set patch_height [expr {round(0.120 * [$block getDbUnitsPerMicron])}]
+set memories {}
+foreach inst [$block getInsts] {
+  if {[string match fake* [[$inst getMaster] getName]]} {
+    lappend memories [$inst getBBox]
+  }
+}
+set patches {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M4" || [$sbox getDY] != $patch_height} continue
+      foreach box $memories {
+        if {[$sbox xMax] > [$box xMin] && [$sbox xMin] < [$box xMax] && [$sbox yMax] > [$box yMin] && [$sbox yMin] < [$box yMax]} {
+          lappend patches $sbox
+          break
+        }
+      }
+    }
+  }
+}
+foreach sbox $patches {
+  odb::dbSBox_destroy $sbox
+}
+puts "result final memory_bar_patches_removed [llength $patches]"
+
 # The router's patches live only in the database until extraction, so both files are written first.
 save_design final
 write_def $build/final.def
