@@ -8,19 +8,16 @@ hardened partitions. The chip sees only the top's ports, which are specified
 in the interface specification. This note gives what is needed to place the
 block, close timing around it and check it in flat sign-off.
 
-Release 1.1
+Release 1.2
 ===========
 
-Release 1.1 adds the register HIGH_WATER (interface specification,
-Registers) as a functional ECO on the routed top of release 1.0, built by the
-fixed flow of doc/plan.rst (Release 1.1 ECO). Only the top changes. The
-partitions, their views and every port, pin and clock of the top stay as they
-are, and the top's LEF is the same file. The chip replaces the top's GDS,
-netlist, Liberty views, SPEF, SDC, clock arrival table and budgets with those
-of ``build/handoff/rcc_top_eco/``, whose files keep the design's names
-(``rcc_top.gds`` and so on), and keeps every other view. ``make
-views-compare`` lists which views differ from release 1.0's top and fails if
-the LEF does.
+Release 1.2 is laid out again from synthesis, so every level changes: the
+request table and the bank carry the transfer-tracking repairs (design review,
+findings 22 to 24), the top carries the register HIGH_WATER (interface
+specification, Registers), and the outlines change (bank 174.53 x 53.19 um,
+request table 55.51 x 158.22 um, top 487.08 x 160.65 um). Ports, pin sides,
+clocks and budgets keep their names and values. The chip replaces every view
+of release 1.0 with those of ``build/handoff/``.
 
 Views
 =====

@@ -805,8 +805,10 @@ bank and 7% in the request table, measured on the placed databases of
 bank_route_7 and reqtab_route_8), plus the macros. ``flow/scripts/floorplan.tcl``
 computes the outline. The die-area goals of the locked limits (bank 9,300 um²,
 request table 8,900 um², top 78,300 um²) follow from the same targets. The
-figures below are those of the release run top_route_6, whose partitions
-repeated bank_route_9 and reqtab_route_10.
+figures below are those of release 1.2's run top_route_7, whose partitions are
+bank_route_11 and reqtab_route_12. The bank's target is 54.5%, within its band,
+because its open wait (findings 23 and 24 of the design review) added 117 um²
+of synthesized cells, and at 54% its die would have been 9,364 um².
 
 .. list-table::
    :header-rows: 1
@@ -819,31 +821,31 @@ repeated bank_route_9 and reqtab_route_10.
      - core outline (um)
      - die (um²)
    * - rcc_bank
-     - 3,720.2 x 1.01 = 3,757.4
+     - 3,836.6 x 1.01 = 3,875.0
      - 4 x 87.8 + 2 x 280.9 = 912.9
-     - 54%
-     - 4,670.3 / 0.54 = 8,649
-     - 169.56 x 51.03
-     - 171.72 x 53.19 = 9,134
+     - 54.5%
+     - 4,787.9 / 0.545 = 8,785
+     - 172.37 x 51.03
+     - 174.53 x 53.19 = 9,283
    * - rcc_reqtab
-     - 1,894.1 x 1.07 = 2,026.7
+     - 1,929.1 x 1.07 = 2,064.1
      - 8 x 280.9 = 2,247.2
      - 52%
-     - 4,273.9 / 0.52 = 8,219
-     - 52.70 x 156.06
-     - 54.86 x 158.22 = 8,681
+     - 4,311.3 / 0.52 = 8,291
+     - 53.35 x 156.06
+     - 55.51 x 158.22 = 8,783
    * - rcc_top
-     - 2,708.5
+     - 2,698.5
      - 2 x 234.1 = 468.2
      -
      -
-     - 478.66 x 158.49
-     - 480.82 x 160.65 = 77,243
+     - 484.92 x 158.49
+     - 487.08 x 160.65 = 78,249
 
 Widths are rounded up to the 0.216 um site and heights to the 0.27 um row, and
 every level has a margin of 1.08 um around its core. The bank's core is 51.03
-um tall (189 rows) and its die 53.19 um. At 54% a bank 53.73 um tall would
-have made the top 2.8 times as wide as tall, and 189 rows bring it to 3.0. The
+um tall (189 rows) and its die 53.19 um. A bank 53.73 um tall would have made
+the top 2.8 times as wide as tall, and 189 rows bring it to 3.0. The
 request table spans the top's full core height less one row,
 2 x (51.03 + 2.16) + 12 + 2 x 20 - 2.16 - 0.27 = 155.95 um before rounding,
 because the top places macros on a 48 nm grid that can lift it by up to 0.048
@@ -851,10 +853,11 @@ um.
 
 The top's outline follows from the partitions' views. Its core is
 20 + 2 x 53.19 + 12 + 20 = 158.38 um tall, rounded to 158.49 um, and
-4.32 + 54.86 + 3 x 12 + 2 x 171.72 + 40 = 478.62 um wide, rounded to
-478.66 um. The 4.32 um are a column of rows between the west edge and the
+4.32 + 55.51 + 3 x 12 + 2 x 174.53 + 40 = 484.89 um wide, rounded to
+484.92 um. The 4.32 um are a column of rows between the west edge and the
 request table, which holds one buffer for each request and response port. The
-die is 480.8 x 160.7 um (77,243 um²), 2.99 times as wide as tall.
+die is 487.1 x 160.7 um (78,249 um², against the goal of 78,300 um²), 3.03
+times as wide as tall.
 
 .. list-table::
    :header-rows: 1
@@ -865,18 +868,18 @@ die is 480.8 x 160.7 um (77,243 um²), 2.99 times as wide as tall.
      - pins
    * - u_reqtab
      - (5.40, 1.25), behind the port buffer column, full core height,
-       54.86 x 158.22
+       55.51 x 158.22
      - R0
      - req and rsp on the west edge, open channel at the north end and
        fragment channel at the south end of the east edge, clock pin at the
        middle of the east edge with the other signals within 18 um of it
    * - u_bank2, u_bank3
-     - (72.24, 86.13) and (255.94, 86.13), upper row, 171.72 x 53.19 each
+     - (72.91, 86.13) and (259.44, 86.13), upper row, 174.53 x 53.19 each
      - R0
      - signal pins on the north edge, inputs in the west half and outputs in
        the east half, clock pin at the middle of the south edge
    * - u_bank0, u_bank1
-     - (72.24, 21.06) and (255.94, 21.06), lower row
+     - (72.91, 21.06) and (259.44, 21.06), lower row
      - MX
      - the same pins, facing south, clock pin facing north
    * - north strip
@@ -895,12 +898,12 @@ die is 480.8 x 160.7 um (77,243 um²), 2.99 times as wide as tall.
        banks
      -
      - merger, fill input register, spill staging and spill/fill buffer with
-       its two macros stacked against the east edge at (471.38, 52.42) and
-       (471.38, 80.50), R0 with pins facing west, cpl pins on the east edge,
+       its two macros stacked against the east edge at (477.64, 52.42) and
+       (477.64, 80.50), R0 with pins facing west, cpl pins on the east edge,
        spill and fill pins on the north edge above the strip
 
-The channel between the request table and the banks is 11.98 um wide and the
-one between the bank columns 11.98 um, and the channel between the bank rows
+The channel between the request table and the banks is 12.00 um wide and the
+one between the bank columns 12.00 um, and the channel between the bank rows
 is 11.88 um, because the rows are placed on the 0.27 um row grid. The limit is
 12 um. The channel between the bank rows carries the top clock tree, whose
 root lies where it crosses the channel between the bank columns, with the
@@ -1562,15 +1565,21 @@ placer's mirroring step tried its cells in an order that follows memory
 addresses (runs/top_repeat_1.rst). The top no longer runs that step, so the
 top of release 1.0 that ``make`` now builds, and on which release 1.1's ECO
 is made, differs from top_route_6's in placement, tree and routes, with the
-same RTL, floorplan and partitions. Its figures are those of the README.
+same RTL, floorplan and partitions.
+
+Release 1.1 added HIGH_WATER by the functional ECO below. Release 1.2 carries
+HIGH_WATER in the RTL with the repairs of findings 22 to 24 of the design
+review, and every level was laid out again from synthesis (runs/top_route_7.rst).
+Its figures are those of the README.
 
 Release 1.1 ECO
 ---------------
 
-Release 1.1 adds the read-only register HIGH_WATER at 0x34, the peak of the
-outstanding count, as a functional ECO on release 1.0's routed top. Release
-1.0's RTL, tests and scripts stay as they are, so ``make`` still rebuilds and
-signs off 1.0. The RTL, model and testbench changes are the patches in
+Release 1.1 added the read-only register HIGH_WATER at 0x34, the peak of the
+outstanding count, as a functional ECO on release 1.0's routed top. Its scripts
+(``eco/top_eco.mk`` and the files that it names) run at commit 3d637fa, where
+release 1.0's RTL, tests and scripts stood as they were, and are outside the
+build and CI since release 1.2 took the change into the RTL. The RTL, model and testbench changes are the patches in
 ``eco/``, which ``flow/scripts/eco_tree.py`` applies to a copy under
 ``build/eco``. The change stays in the top, and no partition, port, pin, LEF
 or clock changes.

@@ -3521,7 +3521,56 @@ module rcc_tb;
     end
     check_counters("after the offset sweep");
 
+    reset_in_flight();
     high_water_resets();
+  endtask
+
+  // Fragments that wait in bank 2 for a completion credit are lost in a core reset, also when a retire has
+  // just made them the ones that opens of bank 2 wait for. After the reset one transfer of bank 2 completes
+  // and retires its slot, and the open of the next one must leave, although no fragment of bank 2 is in
+  // flight any more.
+  task automatic reset_in_flight();
+    logic [31:0] fillers [$];
+    logic [31:0] first;
+    logic [31:0] second;
+    int errors_before;
+
+    errors_before = errors;
+    cpl_ready_mode = 0;
+    for (int i = 0; i < CPL_CREDITS + CMD_CREDITS; i++) begin
+      fillers.push_back(new_transfer({6'(10 + i), 2'd2}, 3, 1));
+      issue(fillers[i]);
+    end
+    wait_queues();
+    step(QUIET_EDGES);
+    foreach (fillers[i]) begin
+      push_rsp(fillers[i], 32'd3);
+    end
+    wait_queues();
+    step(QUIET_EDGES);
+
+    // one or two completions leave and retire their slots while fragments of bank 2 still wait
+    cpl_ready_mode = 1;
+    step(2);
+    cpl_ready_mode = 0;
+    step(QUIET_EDGES);
+    core_reset(16);
+    cpl_ready_mode = 1;
+
+    first = new_transfer({6'd30, 2'd2}, 3, 1);
+    issue(first);
+    wait_queues();
+    step(QUIET_EDGES);
+    push_rsp(first, 32'd3);
+    drain();
+    second = new_transfer({6'd31, 2'd2}, 3, 1);
+    issue(second);
+    wait_queues();
+    step(QUIET_EDGES);
+    push_rsp(second, 32'd3);
+    drain();
+    check_counters("bank 2 after a core reset with fragments in flight");
+    $display("reset in flight: second transfer of bank 2 after the reset %s", errors == errors_before ? "completed" : "failed");
   endtask
 
   // HIGH_WATER across each reset, read in the first clk_reg cycle after it
