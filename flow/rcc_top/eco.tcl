@@ -410,4 +410,83 @@ if {[file exists $build/reports/eco_drc.rpt]} {
   close $handle
 }
 puts "result eco drc $markers"
+
+# bank clock pins on the routed wires
+# The tree balances the four bank clock pins on estimated wires, and the routed trunk left the west pair
+# 13.0 ps (SS) and 16.6 ps (FF) later than the east pair in top_route_7, against 1.3 and 7.1 ps at the tree.
+# The LVT cells of the later pin's own branch, from the pin back to the first cell that drives another branch,
+# change to SLVT, nearest the pin first, until the four pins are within 6 ps at both corners. The swap keeps
+# each cell's footprint and pins, so no wire changes.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco_routed.spef
+foreach corner $corners {
+  read_spef -corner $corner $build/eco_routed.spef
+}
+read_sdc constraints/$level.sdc
+set banks {u_bank0 u_bank1 u_bank2 u_bank3}
+proc bank_pin_arrivals {banks} {
+  global corners
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach bank $banks {
+    set vertex [lindex [[sta::find_pin $bank/clk] vertices] 0]
+    dict for {clock times} [::clock_arrival::at_vertex $vertex rise 1] {
+      foreach corner $corners {
+        dict set arrivals $corner $bank [sta::time_sta_ui [dict get $times $corner]]
+      }
+    }
+  }
+  return $arrivals
+}
+proc branch_cells {bank} {
+  set cells {}
+  set net [[[ord::get_db_block] findInst $bank] findITerm clk]
+  set net [$net getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [llength [$net getITerms]] > 2 || [$driver findITerm A] eq "NULL"} break
+    lappend cells $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $cells
+}
+set swapped 0
+for {set round 0} {$round < 12} {incr round} {
+  set arrivals [bank_pin_arrivals $banks]
+  set spread 0.0
+  set latest ""
+  foreach corner $corners {
+    set times [dict get $arrivals $corner]
+    set low [tcl::mathfunc::min {*}[dict values $times]]
+    foreach bank $banks {
+      set gap [expr {[dict get $times $bank] - $low}]
+      if {$gap > $spread} {
+        set spread $gap
+        set latest $bank
+      }
+    }
+  }
+  if {$spread <= 6.0} break
+  set cell ""
+  foreach inst [branch_cells $latest] {
+    if {[string match *_ASAP7_75t_L [[$inst getMaster] getName]]} {
+      set cell $inst
+      break
+    }
+  }
+  if {$cell eq ""} break
+  $cell swapMaster [[ord::get_db] findMaster [regsub {_L$} [[$cell getMaster] getName] _SL]]
+  incr swapped
+}
+foreach corner $corners {
+  foreach bank $banks {
+    puts [format "result eco bank_pin %s %s arrival_ps %.1f" $corner $bank [dict get [bank_pin_arrivals $banks] $corner $bank]]
+  }
+}
+puts "result eco bank_pin_slvt_cells $swapped"
 save_design eco
