@@ -234,6 +234,22 @@ foreach name [dict keys $slew_nets] {
 }
 puts "result eco slew_pins $slew_pins slew_cells $slew_cells"
 
+# clock pins far from their leaf
+# The tree can leave a register tens of microns from its leaf buffer. spill_data[25] sat 78 um from its leaf,
+# which read 80 ps of slew at SS and 74 ps at TT against sign-off's 60 ps clock slew limit (top_route_7). A
+# register clock pin over 50 ps at the slow corner gets a clock buffer of its own beside it.
+set clock_slew_cells 0
+foreach pin [sta::all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew <= 50.0} continue
+  puts [format "result eco clock_slew_pin %s slew_ps %.1f" [get_full_name $pin] $slew]
+  lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list $pin] -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+    -buffer_name eco_clock_${clock_slew_cells}_ -net_name eco_clock_net_${clock_slew_cells}_
+  incr clock_slew_cells
+}
+puts "result eco clock_slew_cells $clock_slew_cells"
+
 # output port buffers on the way to their ports
 # The placer left the buffers of six scan outputs under their bank pins, up to 116 um from the port, and the
 # path from u_bank3 to scan_out[9] ran 94 um past its port and back (top_route_2). A buffer is moved to its
