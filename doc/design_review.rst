@@ -286,4 +286,5 @@ models, and its three runs pass.
      - At every retire the request table keeps, for each bank, the number of
        fragments sent to it and not yet taken, and counts it down as their
        credits return. An open waits until that count of its bank is zero.
-     - ``+test=errors`` (the sequence with F held behind a completion credit)
+     - ``+test=errors`` (the sequence with F held behind a completion credit,
+       F of 4 bytes and of the new length)

@@ -2776,6 +2776,13 @@ module rcc_tb;
     check_counters("ID issued again");
     run_case(case_file("reissue"));
     check_counters("reissue case");
+
+    // an ID issued again while an excess fragment of its earlier transfer waits for a completion credit
+    port_log_on = 1'b1;
+    tracking_excess(4, 1'b0);
+    tracking_excess(7, 1'b1);
+    port_log_on = 1'b0;
+    check_counters("ID issued again behind its excess fragment");
   endtask
 
   // a fragment for a completed transfer, sent once its slot is free again, in every slot
@@ -6306,6 +6313,214 @@ module rcc_tb;
     $display("tracking %s: X %h, excess at %0d, fill request at %0d, completion at %0d, issued again at %0d, spilled at %0d, fill request at %0d, old fill at %0d, new fill at %0d, completion at %0d, BANK_ERRORS +%0d: %s",
              where, line_x, excess_at, old_request_at, done_at, reissue_at, spill_at, new_request_at, old_fill_at, new_fill_at,
              completion_at, bank_errors, errors == errors_before ? "ok" : "failed");
+  endtask
+
+  // X completes while cpl_ready is low, and Y0 to Y6 take bank 2's other completion credits, so G
+  // and then X's excess fragment F wait in the bank's fragment buffer while X's slot is still
+  // outstanding. One cpl_ready edge hands over X's completion, the credit that comes back goes to G,
+  // and X is issued again while F still waits. F must be dropped as a bank error, and the new X must
+  // complete from its own 7 bytes. Four fragments of W in bank 0 behind F show that F has left the
+  // request table.
+  task automatic tracking_excess(int excess, bit own_late);
+    string where;
+    logic [31:0] line_x;
+    logic [31:0] line_g;
+    logic [31:0] line_w;
+    logic [31:0] lines_y [$];
+    logic [31:0] held [COUNTERS];
+    logic [95:0] request;
+    logic [63:0] expected;
+    logic [127:0] data;
+    logic [1:0] resp;
+    longint start;
+    longint excess_at;
+    longint done_at;
+    longint reissue_at;
+    longint own_at;
+    longint fill_request_at;
+    longint fill_at;
+    longint completion_at;
+    int fragments;
+    int requests;
+    int errors_before;
+    int delta;
+    int bank_errors;
+    int slot;
+
+    where = $sformatf("ID issued again while its %0d-byte excess fragment waits for a completion credit", excess);
+    if (own_late) begin
+      where = {where, ", own fragment after cpl_ready rises"};
+    end else begin
+      where = {where, ", own fragment before cpl_ready rises"};
+    end
+    errors_before = errors;
+    model_snapshot();
+    port_log.delete();
+    request_seen.delete();
+    start = cycle;
+
+    // X, Y0 to Y6 and G in bank 2, each in its own set, and W in bank 0
+    line_x = new_transfer({6'd50, 2'd2}, 10, 1);
+    slot = int'(line_x[9:0]);
+    issue(line_x);
+    for (int i = 0; i < CPL_CREDITS - 1; i++) begin
+      lines_y.push_back(new_transfer({6'(51 + i), 2'd2}, 3, 1));
+      issue(lines_y[i]);
+    end
+    line_g = new_transfer({6'd58, 2'd2}, 3, 1);
+    issue(line_g);
+    line_w = new_transfer({6'd58, 2'd0}, 4, 4);
+    issue(line_w);
+    requests = CPL_CREDITS + 2;
+    wait_queues();
+    step(QUIET_EDGES);
+
+    // X completes and waits at the port, then the Y transfers use up the credits
+    cpl_ready_mode = 0;
+    push_rsp(line_x, 32'd10);
+    wait_queues();
+    step(QUIET_EDGES);
+    foreach (lines_y[i]) begin
+      push_rsp(lines_y[i], 32'd3);
+    end
+    wait_queues();
+    step(QUIET_EDGES);
+
+    // G and F, then W's fragments
+    push_rsp(line_g, 32'd3);
+    push_rsp(line_x, 32'(excess));
+    for (int i = 0; i < 4; i++) begin
+      push_rsp(line_w, 32'd1);
+    end
+    fragments = CPL_CREDITS + 6;
+    step(BEYOND_CHECK_EDGES + QUIET_EDGES);
+    excess_at = first_event(PORT_FRAGMENT, line_x, first_event(PORT_FRAGMENT, line_x, start) + 1);
+    if (excess_at < 0 || count_events(PORT_FRAGMENT, line_w, start) != 4) begin
+      precondition_failed(where, $sformatf("F taken at %0d and %0d of W's 4 fragments behind it while completions waited",
+                                           excess_at, count_events(PORT_FRAGMENT, line_w, start)));
+    end
+    if (!cpl_valid_s || cpl_data_s[31:0] != line_x) begin
+      precondition_failed(where, $sformatf("cpl_data holds %h, not X's completion", cpl_data_s));
+    end
+
+    // one cpl_ready edge, then X again as soon as its slot is free
+    cpl_ready_mode = 1;
+    step();
+    cpl_ready_mode = 0;
+    step();
+    done_at = first_event(PORT_COMPLETION, line_x, start);
+    if (done_at < 0) begin
+      precondition_failed(where, "X's completion was not handed over");
+      done_at = cycle;
+    end
+    while (cycle - done_at < RETIRE_EDGES - 2) begin
+      step();
+    end
+    request = {8'(rand32()), 8'(rand32()), 16'd1, 32'd7, line_x};
+    planned_request[line_x] = request;
+    slot_planned[slot] = 1'b1;
+    plan_id[slot] = line_x;
+    issue(line_x);
+    wait_queues();
+    reissue_at = first_event(PORT_REQUEST, line_x, done_at);
+    step(QUIET_EDGES);
+
+    // F has passed its slot check and still waits in the bank
+    for (int i = 0; i < COUNTERS; i++) begin
+      reg_read(8'(REG_REQUESTS + 4 * i), held[i], resp);
+    end
+    if (held[C_REQUESTS] - model_base[C_REQUESTS] != 32'(requests + 1) ||
+        held[C_FRAGMENTS] - model_base[C_FRAGMENTS] != 32'(fragments) ||
+        held[C_COMPLETIONS] - model_base[C_COMPLETIONS] != 1 || held[C_STALE] != model_base[C_STALE] ||
+        held[C_BANK_ERRORS] != model_base[C_BANK_ERRORS] || count_events(PORT_COMPLETION, line_x, start) != 1) begin
+      precondition_failed(where, $sformatf("with X issued again at %0d: REQUESTS +%0d, FRAGMENTS +%0d, COMPLETIONS +%0d, STALE_FRAGMENTS +%0d, BANK_ERRORS +%0d, expected +%0d, +%0d, +1, +0, +0",
+                                           reissue_at, held[C_REQUESTS] - model_base[C_REQUESTS],
+                                           held[C_FRAGMENTS] - model_base[C_FRAGMENTS],
+                                           held[C_COMPLETIONS] - model_base[C_COMPLETIONS],
+                                           held[C_STALE] - model_base[C_STALE],
+                                           held[C_BANK_ERRORS] - model_base[C_BANK_ERRORS], requests + 1, fragments));
+    end
+
+    // X's own bytes, before or after cpl_ready rises
+    own_at = -1;
+    if (!own_late) begin
+      own_at = cycle;
+      push_rsp(line_x, 32'd7);
+      wait_queues();
+      step(QUIET_EDGES);
+      cpl_ready_mode = 1;
+    end else begin
+      cpl_ready_mode = 1;
+      while (count_events(PORT_FILL, line_x, reissue_at) == 0 && count_events(PORT_COMPLETION, line_x, reissue_at) == 0 &&
+             cycle - reissue_at < 2000) begin
+        step();
+      end
+      step(QUIET_EDGES);
+      if (count_events(PORT_COMPLETION, line_x, reissue_at) != 0) begin
+        data = first_data(PORT_COMPLETION, line_x, reissue_at);
+        fail($sformatf("%s: the new %h completed with %h at %0d, before its own bytes were sent, so F taken at %0d was applied to the request of %0d",
+                       where, line_x, data[63:0], first_event(PORT_COMPLETION, line_x, reissue_at), excess_at, reissue_at));
+        // the block has let the slot go, and so does the scoreboard
+        slot_state[slot] = SLOT_RETIRE;
+        slot_cpl_cycle[slot] = first_event(PORT_COMPLETION, line_x, reissue_at);
+        slot_planned[slot] = 1'b0;
+      end else begin
+        own_at = cycle;
+        push_rsp(line_x, 32'd7);
+        wait_queues();
+      end
+    end
+    fragments += own_at < 0 ? 0 : 1;
+
+    // the new X completes, or the block has lost it
+    while (own_at >= 0 && (slot_state[slot] != SLOT_RETIRE || slot_cpl_cycle[slot] <= reissue_at)) begin
+      if (cycle - own_at > 3000) begin
+        fail($sformatf("%s: %h issued again at %0d never completed", where, line_x, reissue_at));
+        // the block keeps the transfer open, and so does the scoreboard
+        if (slot_state[slot] == SLOT_DONE) begin
+          slot_state[slot] = SLOT_OPEN;
+          done_waiting--;
+        end
+        slot_poisoned[slot] = 1'b1;
+        break;
+      end
+      step();
+    end
+    drain();
+
+    // F missed and was dropped by its fill, and then the new X completed from its own bytes
+    fill_request_at = first_event(PORT_FILL_REQUEST, line_x, start);
+    fill_at = first_event(PORT_FILL, line_x, start);
+    data = first_data(PORT_FILL, line_x, start);
+    if (count_events(PORT_FILL_REQUEST, line_x, start) != 1 || fill_request_at < reissue_at || fill_at < 0 || data[96]) begin
+      fail($sformatf("%s: %0d fill requests for %h, the first at %0d, answered at %0d with present = %0b, expected one for F after the request at %0d, answered with present = 0",
+                     where, count_events(PORT_FILL_REQUEST, line_x, start), line_x, fill_request_at, fill_at, data[96], reissue_at));
+    end
+    expected = {request[95:88], request[87:80], 16'd0, line_x};
+    completion_at = first_event(PORT_COMPLETION, line_x, reissue_at);
+    data = first_data(PORT_COMPLETION, line_x, reissue_at);
+    if (count_events(PORT_COMPLETION, line_x, reissue_at) != 1 || data[63:0] != expected) begin
+      fail($sformatf("%s: %0d completions for the new %h, the first %h, expected one with %h", where,
+                     count_events(PORT_COMPLETION, line_x, reissue_at), line_x, data[63:0], expected));
+    end else if (completion_at < own_at || completion_at < fill_at) begin
+      fail($sformatf("%s: the new %h completed at %0d, before its own bytes at %0d or F's fill at %0d", where, line_x,
+                     completion_at, own_at, fill_at));
+    end
+    if (count_events(PORT_COMPLETION, line_g, start) != 1 || count_events(PORT_COMPLETION, line_w, start) != 1) begin
+      fail($sformatf("%s: %0d completions of G and %0d of W, expected one each", where,
+                     count_events(PORT_COMPLETION, line_g, start), count_events(PORT_COMPLETION, line_w, start)));
+    end
+    expect_delta(where, C_REQUESTS, requests + 1, requests + 1, delta);
+    expect_delta(where, C_FRAGMENTS, fragments, fragments, delta);
+    expect_delta(where, C_BANK_ERRORS, 1, 1, bank_errors);
+    expect_delta(where, C_STALE, 0, 0, delta);
+    expect_delta(where, C_REQ_ERRORS, 0, 0, delta);
+    expect_delta(where, C_MISSES, 1, 1, delta);
+    expect_delta(where, C_FILLS, 1, 1, delta);
+    expect_delta(where, C_COMPLETIONS, requests + 1, requests + 1, delta);
+    $display("tracking %s: X %h, F at %0d, completion at %0d, issued again at %0d, F's fill request at %0d and fill at %0d, own fragment at %0d, completion at %0d, BANK_ERRORS +%0d: %s",
+             where, line_x, excess_at, done_at, reissue_at, fill_request_at, fill_at, own_at, completion_at, bank_errors,
+             errors == errors_before ? "ok" : "failed");
   endtask
 
   task automatic tracking_stale();
