@@ -46,8 +46,32 @@ technology = db.Technology()
 technology.load(f"{platform}/KLayout/asap7.lyt")
 load_options = technology.load_layout_options
 load_options.lefdef_config.lef_files = [os.path.abspath(path) for path in lefs]
+# A short stub after a via can carry an explicit zero extension at its far point, "( 481650 * ) ( 481653 * 0 )",
+# which the database applies at the near point and the DEF reader at the far one, so 9 nm of the routed wire
+# were missing from the GDS (top_route_7). Such a point gets the default extension, which covers both.
+stubs = []
+
+
+def default_extension(match):
+    near_x, near_y, far_x, far_y = match.group(1, 2, 3, 4)
+    short = (far_y == "*" and near_x != "*" and far_x != "*" and abs(int(far_x) - int(near_x)) < 20) or \
+            (far_x == "*" and near_y != "*" and far_y != "*" and abs(int(far_y) - int(near_y)) < 20)
+    if not short:
+        return match.group(0)
+    stubs.append(match.group(0))
+    return f"( {near_x} {near_y} ) ( {far_x} {far_y} )"
+
+with open(options["def_file"]) as handle:
+    def_text = handle.read()
+def_text = re.sub(r"\(\s*(\d+|\*)\s+(\d+|\*)\s*\)\s*\(\s*(\d+|\*)\s+(\d+|\*)\s+0\s*\)",
+                          default_extension, def_text)
+print(f"top_gds.py: {len(stubs)} short stubs given the default extension")
+def_copy = tempfile.NamedTemporaryFile("w", suffix=".def", delete=False)
+def_copy.write(def_text)
+def_copy.close()
 layout = db.Layout()
-layout.read(options["def_file"], load_options)
+layout.read(def_copy.name, load_options)
+os.unlink(def_copy.name)
 top = layout.cell(top_name)
 if top is None:
     sys.exit(f"top_gds.py: no cell {top_name} in {options['def_file']}")
