@@ -11,10 +11,10 @@ TOP_PARTITIONS = rcc_bank rcc_reqtab
 # the routed database that the final stage starts from: route, or eco after the top's own repair stage
 TOP_ROUTED ?= eco
 
-# $(1): stage, $(2): stage before, $(3): script
+# $(1): stage, $(2): stage before, $(3): script, $(4): other scripts it runs
 define top_stage
 $(TOP_BUILD)/$(1).sha: $(TOP_BUILD)/$(2).sha FORCE
-	@flow/stamp.sh $$@ "$(SIGNOFF_MODE) $(if $(filter final,$(1)),$(TOP_ROUTED))" $(TOP_BUILD)/$(2).sha $(TOP_SCRIPTS) $(3)
+	@flow/stamp.sh $$@ "$(SIGNOFF_MODE) $(if $(filter final,$(1)),$(TOP_ROUTED))" $(TOP_BUILD)/$(2).sha $(TOP_SCRIPTS) $(3) $(4)
 
 $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).sha | $(TOP_BUILD)/$(2).odb
 	LEVEL=rcc_top STAGE=$(1) BUILD_DIR=$(TOP_BUILD) PLATFORM_DIR=$(TOP_PLATFORM) FINAL_SOURCE=$(TOP_ROUTED) \
@@ -46,7 +46,7 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.sha | $(TOP_BUILD)/placed.odb
 
 $(eval $(call top_stage,groute,cts,flow/rcc_top/groute.tcl))
 $(eval $(call top_stage,route,groute,flow/scripts/route.tcl))
-$(eval $(call top_stage,eco,route,flow/rcc_top/eco.tcl))
+$(eval $(call top_stage,eco,route,flow/rcc_top/eco.tcl,flow/rcc_top/eco_swap.tcl))
 $(eval $(call top_stage,final,$(TOP_ROUTED),flow/scripts/final.tcl))
 
 # The partitions' own layouts replace their abstracts in the top's GDS.

@@ -426,13 +426,16 @@ if {[file exists $build/reports/eco_drc.rpt]} {
   close $handle
 }
 puts "result eco drc $markers"
+# The router's patches live only in the database until extraction, so the database is written first.
+save_design eco
 
 # bank clock pins on the routed wires
 # The tree balances the four bank clock pins on estimated wires, and the routed trunk left the west pair
 # 13.0 ps (SS) and 16.6 ps (FF) later than the east pair in top_route_7, against 1.3 and 7.1 ps at the tree.
 # The LVT cells of the later pin's own branch, from the pin back to the first cell that drives another branch,
 # change to SLVT, nearest the pin first, until the four pins are within 6 ps at both corners. The swap keeps
-# each cell's footprint and pins, so no wire changes.
+# each cell's footprint and pins, so no wire changes. The swaps are written to a file and made by a second
+# session on the database written above.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/eco_routed.spef
 foreach corner $corners {
@@ -472,6 +475,7 @@ proc branch_cells {bank} {
   return $cells
 }
 set swapped 0
+set bank_pin_swaps {}
 for {set round 0} {$round < 12} {incr round} {
   set arrivals [bank_pin_arrivals $banks]
   set spread 0.0
@@ -496,7 +500,9 @@ for {set round 0} {$round < 12} {incr round} {
     }
   }
   if {$cell eq ""} break
-  $cell swapMaster [[ord::get_db] findMaster [regsub {_L$} [[$cell getMaster] getName] _SL]]
+  set twin [regsub {_L$} [[$cell getMaster] getName] _SL]
+  $cell swapMaster [[ord::get_db] findMaster $twin]
+  lappend bank_pin_swaps [list [$cell getName] $twin]
   incr swapped
 }
 foreach corner $corners {
@@ -505,4 +511,9 @@ foreach corner $corners {
   }
 }
 puts "result eco bank_pin_slvt_cells $swapped"
-save_design eco
+set handle [open $build/reports/eco_bank_pin_swaps.txt w]
+foreach swap $bank_pin_swaps {
+  puts $handle $swap
+}
+close $handle
+exec openroad -no_init -exit flow/rcc_top/eco_swap.tcl >@ stdout 2>@ stderr
