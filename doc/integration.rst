@@ -185,9 +185,10 @@ Port budgets
 The top's port delays are the specification's. Each counts from the clock
 arrival at the reference register named in the hand-off SDC (``-reference_pin``),
 the register whose arrival is nearest the mean of its clock's registers, and not
-from the ``clk`` port. In the released top that arrival is @CLK_SS@ ps after the
-port at SS and @CLK_FF@ ps at FF for ``clk``, and @REG_SS@ ps and @REG_FF@ ps for
-``clk_reg`` (@RUN@). Inside the top, each partition is constrained by a share of the
+from the ``clk`` port. That register is the one nearest the mean arrival of
+the top's registers of the clock, which in release 1.2 (top_route_7, ``make
+clock-table``) is 490.8 ps after the port at SS and 301.1 ps at FF for ``clk``,
+and 502.2 ps and 293.9 ps for ``clk_reg``. Inside the top, each partition is constrained by a share of the
 period from its own mean clock arrival, so that the partition can be closed
 alone.
 
@@ -272,9 +273,9 @@ Clock arrivals
 ==============
 
 The table gives the clock arrival at every register and SRAM clock pin of
-each instance, from the flat timing sessions of the routed levels of the
-release run top_route_6, ``make clock-table``.
-The full per-pin table is ``build/own/clock_arrivals.tsv`` (26,243 pins).
+each instance, from the flat timing sessions of the routed levels of
+release 1.2's run top_route_7, ``make clock-table``.
+The full per-pin table is ``build/own/clock_arrivals.tsv`` (26,282 pins).
 
 .. list-table:: Clock arrival at SS (ps, from the ``clk`` port)
    :header-rows: 1
@@ -289,73 +290,70 @@ The full per-pin table is ``build/own/clock_arrivals.tsv`` (26,243 pins).
      - spread
    * - top
      - ``clk``
-     - 4,516
+     - 4,527
      - 4
-     - 453.4
-     - 534.3
-     - 494.8
-     - 80.9
+     - 443.6
+     - 522.8
+     - 490.8
+     - 79.2
    * - top
      - ``clk_reg``
      - 122
      - 0
-     - 524.6
-     - 531.1
-     - 527.9
-     - 6.4
+     - 499.5
+     - 506.1
+     - 502.2
+     - 6.6
    * - ``u_bank0``
      - ``clk``
      - 4,842
      - 8
-     - 473.8
-     - 515.8
-     - 492.6
-     - 42.0
+     - 454.6
+     - 519.9
+     - 482.0
+     - 65.3
    * - ``u_bank1``
      - ``clk``
      - 4,842
      - 8
-     - 469.9
-     - 511.9
-     - 488.9
-     - 42.0
+     - 455.5
+     - 521.0
+     - 482.9
+     - 65.5
    * - ``u_bank2``
      - ``clk``
      - 4,842
      - 8
-     - 473.9
-     - 515.9
-     - 492.7
-     - 42.0
+     - 450.6
+     - 515.7
+     - 477.9
+     - 65.1
    * - ``u_bank3``
      - ``clk``
      - 4,842
      - 8
-     - 469.0
-     - 510.9
-     - 487.9
-     - 42.0
+     - 455.9
+     - 521.5
+     - 483.4
+     - 65.6
    * - ``u_reqtab``
      - ``clk``
-     - 2,185
+     - 2,213
      - 16
-     - 460.2
-     - 521.2
-     - 484.4
-     - 61.0
+     - 468.5
+     - 526.6
+     - 489.4
+     - 58.1
 
 
-The bank clock pins arrive at 253.3 to 254.5 ps (within 1.2 ps) and the
-request table's at 285.2 ps at SS. The latest core register arrives at 534.3 ps,
-under the 595 ps limit, and the skew across levels is 80.9 ps at SS and
-52.1 ps at FF, against 100 ps. At SS it is set by the top's own registers at
-both ends, the merger's head registers (453.4 ps) and the fill input's output
-register for bank 2 (534.3 ps) in the east strip. The gate taps of the top's
-tree are aimed 20 ps under the other taps, because the routed clock wires in
-the crowded fences come later than the tree's estimate, and every tap is
-calibrated again after the tree's cells are legalized. A tree that balanced
-each gated branch on its latest register rather than its mean would lower the
-skew further.
+The bank clock pins arrive at 238.1 to 241.7 ps (within 3.7 ps) at SS and within
+13.6 ps at FF, and the request table's at 293.7 ps at SS. The latest core register
+or SRAM clock pin arrives at 526.6 ps and the latest ``clk_reg`` register at 506.1
+ps, under the 595 and 714 ps limits, and the skew across levels is 83.1 ps at SS
+and 65.5 ps at FF, against 100 ps. At SS its ends are ``u_spill_buffer.write_low_data[29]$_DFF_P_/CLK`` and ``u_reqtab/u_store.u_sram5/u_macro/wclk``.
+The routed trunk left the west banks later than the east ones, so the top's
+ECO stage changes the LVT cells of the west branches to SLVT (5 cells), with
+their footprints and wires kept.
 
 Resets
 ======

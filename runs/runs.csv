@@ -54,3 +54,8 @@ reqtab_route_11,rcc_reqtab,final (from eco; release run top_route_6 at 23b740f; 
 top_route_6,rcc_top,final (from eco; release run at 23b740f; make signoff uninterrupted; SIGNOFF PASS),23.6,0.0,8.9,0,0,4054.9
 top_repeat_1,rcc_top,final (fixed flow without mirroring; release build and a second build on the same partitions equal; SIGNOFF PASS),25.9,0.0,7.3,0,0,4061.0
 top_eco_1,rcc_top_eco,final (HIGH_WATER ECO on top_repeat_1; every net routed again; release 1.1; SIGNOFF FAIL on one clock pin slew at TT),18.3,0.0,2.9,0,0,4148.2
+bank_route_11a,rcc_bank,final (release 1.2 build at 54.5%; figures of the final stage's report; sign-off stopped after timing: hold -1.7 ps at FF at three input registers),6.7,0.0,-1.8,0,,4229.7
+bank_route_11b,rcc_bank,final (delay cells on those paths one size larger; sign-off FAIL on DRC alone: two M4.AUX.3 markers at a memory bar patch),3.7,0.0,3.2,0,2,4230.1
+bank_route_11,rcc_bank,final (memory bar patches taken off; release 1.2; SIGNOFF PASS),3.7,0.0,3.2,0,0,4230.1
+reqtab_route_12a,rcc_reqtab,floorplan (queues of sent slots; outline 57.46 x 158.22 um over the 8900 um2 goal; stopped),,,,,,
+reqtab_route_12,rcc_reqtab,final (fragments-at-retire counters; release 1.2; SIGNOFF PASS),15.9,0.0,4.4,0,0,2165.1
