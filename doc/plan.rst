@@ -1455,14 +1455,12 @@ Surviving mutants
 
 The mutants that the bench leaves alive are listed with the reason that no
 port sequence reveals them, or with what the bench lacks. Figures are those of
-``signoff run --only lock,design,bench,mutants`` (folders
-``build/signoff/tb_clear_mut`` for the top, ``tb_mut_reqtab`` and
-``tb_bank_check``). The bench catches all 30 of the top's, 28 of the request
-table's 30 and 27 of the bank's 30 in the general draw, and 20, 20 and 19 of
-20 in the draw of control logic. The top has no survivor since the exact
-clear trials of ``+test=axil``, which catch ``clear_seen`` inverted in
-``rcc_top_counters``. The reasons below come from reading the RTL and the
-interface, and none of them is proved.
+release 1.2's ``signoff run --record`` on each level (run top_route_7). The
+bench catches all 30 of the top's, 28 of the request table's 30 and 27 of
+the bank's 30 in the general draw, and 20, 19 and 19 of 20 in the draw of
+control logic. The request table's general draw also holds one mutant that
+the command proved equivalent (``in_flight`` reset to all ones). The reasons
+below come from reading the RTL and the interface, and none of them is proved.
 
 .. list-table::
    :header-rows: 1
@@ -1479,6 +1477,12 @@ interface, and none of them is proved.
      - extra reads of one request-store SRAM
      - The read word is selected by the slot of the latest read, so the extra
        word is used only at an edge where the real design made the same read.
+   * - rcc_reqtab (control draw)
+     - the reset value of ``retired_flight`` stuck at 0
+     - The reset value is 0, so the mutant is the design itself. The command
+       did not prove it equivalent. The reset run's case of fragments lost in
+       a core reset just after a retire catches a ``retired_flight`` that
+       keeps its value across the reset.
    * - rcc_bank
      - extra reads of one line SRAM
      - The line word is used only at the edge after a lookup's read, which
@@ -1501,16 +1505,16 @@ interface, and none of them is proved.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 9cbc882, the last change to ``rtl/``. Coverage of
-that RTL by the bench reads 100% of lines (920 of 920) and 99.7% of branches
-(379 of 380) in ``signoff run signoff/rcc_top.toml --only coverage`` (run
-cov_top), with no exclusion. The branch left is the ``then`` arm at
-``rtl/rcc_reqtab_response.sv`` line 134. CI runs the coverage check from the
-freeze on. A later change to ``rtl/`` needs a reason from a report, a review
-finding or a failing test, given in its commit. Commit 30bd6e2 is the one such
-change: the assertions, which synthesis does not read, wait for the block's
+The RTL was frozen at commit 9cbc882. A later change to ``rtl/`` needs a
+reason from a report, a review finding or a failing test, given in its commit.
+The changes since are commit 30bd6e2 (the assertions wait for the block's
 first reset, because the top's gate-level runs from random register states
-failed at the first edge (signoff gatesim, 0 of 24 runs before, 24 of 24 after).
+failed at the first edge), commit 2f69a4a (HIGH_WATER, release 1.1's change,
+taken into the RTL), and the repairs of design review findings 22 to 24
+(commits 0fce870, 06536c2 and ae16a01, release 1.2). Coverage of
+release 1.2's RTL by the bench reads 100% of lines (967 of 967) and 99.0% of branches (395 of 399) in the top's ``signoff run
+--record`` of top_route_7, with no exclusion. The branches left are the
+``else`` arms of four assertions. CI runs the coverage check.
 
 The project's own scripts measure the targets that the sign-off command does
 not.
