@@ -30,15 +30,15 @@ signoff-eco`), where the HIGH_WATER patches still apply to release 1.0's sources
 ## Targets and results
 
 Figures of release 1.2's build (runs/top_route_7.rst): the sign-off runs `signoff run --record` on each level
-(`build/signoff/NAME`) and the project's own checks (`make own-checks` targets, `make fourstate`,
-`make check-floorplan-all`). SRAM paths rest on the kit's typical-only views and are estimates.
+(`build/signoff/NAME`) and the project's own checks (the `make own-checks` targets with `OWN_FROM=views`, on the final views of every
+level, `make fourstate`, `make check-floorplan-all`). SRAM paths rest on the kit's typical-only views and are estimates.
 
 | target | specification | measured | from |
 |---|---|---|---|
 | hit throughput | 100% | 100% | bench, workload run |
 | mixed throughput, one request per 16 fragments | at least 97.7% | 98.4% one line, 98.9% two lines | bench, workload run |
 | response to completion | at most 14 cycles | 8 | bench |
-| transfer tracking (findings 22 to 24) | a held fragment checked as at its handshake; a reissued ID's miss never served by the earlier fill; no open passes an earlier excess fragment | every case passes: reqfrag run (12 stale variants and their controls), errors run (the reissued ID, directed and from the model, and the excess fragment held behind a completion credit), reset run (fragments lost in a core reset just after a retire); each fails on the RTL before its repair | bench |
+| transfer tracking (findings 22 to 24) | a held fragment checked as at its handshake; a reissued ID's miss never served by the earlier fill; no open passes an earlier excess fragment | every case passes: reqfrag run (12 stale variants and their controls), errors run (the reissued ID, directed and from the model, and the excess fragment held behind a completion credit), reset run (fragments lost in a core reset just after a retire); the reqfrag and errors cases fail on the RTL before their repairs, and the reset case on counters that keep their value across a reset | bench |
 | coverage | 90% of lines and branches | lines 100% (967 of 967), branches 99.0% (395 of 399) | rcc_top sign-off |
 | mutants caught | 85% of the drawn set | top 100% (30 of 30) and 100% control (20 of 20), bank 90.0% (27 of 30) and 95% control, request table 93.3% (28 of 30) and 95% control | sign-off runs |
 | cells | about 118,000 placed | 151,035 final over the instances (27,833 x 4, request table 16,673, top 23,030), 131,496 at placement; doc/plan.rst (Size) gives each class from release 1.0's run | top_route_7 |
