@@ -12,27 +12,50 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 check_placement -verbose
 global_connect
 
-# memory bar patches
-# The power stage widens the M4 enclosure of each via onto a memory's 96 nm supply bar to 120 nm, because a
-# deck that drew the memory without layout saw the enclosure alone (M4.W.3). Sign-off now draws such a memory
-# from its LEF pins, so the enclosure lies inside its bar, and the wider patch only bends the bar's outline
-# (M4.AUX.3 at the top bar of a line memory in bank_route_11). The patches are taken off before the GDS.
-set patch_height [expr {round(0.120 * [$block getDbUnitsPerMicron])}]
+# memory bar vias
+# The memories have no layout, so each 96 nm M4 supply bar exists only where sign-off draws the memory from
+# its LEF pins. The power stage's vias onto a bar have an M4 enclosure of the bar's height, an even multiple of
+# the M4 width (M4.W.3 in the top, which draws no bar inside a partition), and its 120 nm patches stick out of
+# the bar (M4.AUX.3 in the partition's own run). The patches are taken off, and each such via is replaced by
+# one row of cuts with a 72 nm enclosure that lies inside the bar.
+set dbu [$block getDbUnitsPerMicron]
+set patch_height [expr {round(0.120 * $dbu)}]
+set m4_width [expr {round(0.024 * $dbu)}]
+set m4_limit [expr {round(0.481 * $dbu)}]
+set enclosure [expr {round(0.024 * $dbu)}]
 set memories {}
 foreach inst [$block getInsts] {
   if {[string match fake* [[$inst getMaster] getName]]} {
     lappend memories [$inst getBBox]
   }
 }
+proc over_memory {sbox memories} {
+  foreach box $memories {
+    if {[$sbox xMax] > [$box xMin] && [$sbox xMin] < [$box xMax] && [$sbox yMax] > [$box yMin] && [$sbox yMin] < [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
 set patches {}
+set bar_vias {}
 foreach net [$block getNets] {
   if {![$net isSpecial]} continue
   foreach swire [$net getSWires] {
     foreach sbox [$swire getWires] {
-      if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M4" || [$sbox getDY] != $patch_height} continue
-      foreach box $memories {
-        if {[$sbox xMax] > [$box xMin] && [$sbox xMin] < [$box xMax] && [$sbox yMax] > [$box yMin] && [$sbox yMin] < [$box yMax]} {
+      if {![over_memory $sbox $memories]} continue
+      if {![$sbox isVia]} {
+        if {[[$sbox getTechLayer] getName] eq "M4" && [$sbox getDY] == $patch_height} {
           lappend patches $sbox
+        }
+        continue
+      }
+      set via [$sbox getBlockVia]
+      if {$via eq "NULL" || ![$via hasParams] || [[[$via getViaParams] getBottomLayer] getName] ne "M4"} continue
+      foreach box [$via getBoxes] {
+        set height [$box getDY]
+        if {[[$box getTechLayer] getName] eq "M4" && $height < $m4_limit && $height % (2 * $m4_width) == 0} {
+          lappend bar_vias [list $swire $sbox $via]
           break
         }
       }
@@ -42,7 +65,26 @@ foreach net [$block getNets] {
 foreach sbox $patches {
   odb::dbSBox_destroy $sbox
 }
-puts "result final memory_bar_patches_removed [llength $patches]"
+set single {}
+foreach bar_via $bar_vias {
+  lassign $bar_via swire sbox via
+  set name [$via getName]
+  if {![dict exists $single $name]} {
+    set params [$via getViaParams]
+    $params setNumCutRows 1
+    $params setYBottomEnclosure $enclosure
+    $params setYTopEnclosure 0
+    set replacement [odb::dbVia_create $block ${name}_single]
+    $replacement setViaGenerateRule [$via getViaGenerateRule]
+    $replacement setViaParams $params
+    dict set single $name $replacement
+  }
+  lassign [$sbox getViaXY] x y
+  set shape [$sbox getWireShapeType]
+  odb::dbSBox_destroy $sbox
+  odb::dbSBox_create $swire [dict get $single $name] $x $y $shape
+}
+puts "result final memory_bar_patches_removed [llength $patches] bar_vias_replaced [llength $bar_vias]"
 
 # The router's patches live only in the database until extraction, so both files are written first.
 save_design final

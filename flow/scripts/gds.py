@@ -64,53 +64,6 @@ for cell in result.each_cell():
         print(f"gds.py: orphan cell {cell.name}")
         errors += 1
 
-# memory supply bars
-# A via onto a memory's 96 nm M4 supply bar leaves an M4 enclosure of the bar's height, and the memory has no
-# layout, so where no one draws the bar (the top, which takes this GDS) the enclosure stands alone at an even
-# multiple of the M4 width (M4.W.3). Each bar that carries such an enclosure is drawn 12 nm taller on both
-# sides over its whole length, which is also a plain rectangle where the bar is drawn from the LEF pins.
-m4 = result.layer(40, 0)
-bar_height = round(0.096 / result.dbu)
-bar_margin = round(0.012 / result.dbu)
-bars = {}
-for path in lefs:
-    macro = None
-    in_supply = False
-    layer = None
-    with open(path) as handle:
-        for line in handle:
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "MACRO":
-                macro = words[1]
-                bars.setdefault(macro, [])
-            elif words[0] == "PIN" and macro:
-                in_supply = words[1] in ("VDD", "VSS")
-            elif words[0] == "LAYER":
-                layer = words[1]
-            elif words[0] == "RECT" and macro and in_supply and layer == "M4":
-                x1, y1, x2, y2 = (round(float(value) / result.dbu) for value in words[1:5])
-                bars[macro].append(db.Box(x1, y1, x2, y2))
-            elif words[0] == "END" and len(words) > 1 and words[1] in ("VDD", "VSS"):
-                in_supply = False
-m4_shapes = db.Region(result_top.begin_shapes_rec(m4))
-widened = 0
-for instance in result_top.each_inst():
-    name = instance.cell.name
-    if not allow_empty.match(name) or not bars.get(name):
-        continue
-    for bar in bars[name]:
-        placed = bar.transformed(instance.trans)
-        if placed.height() != bar_height:
-            continue
-        enclosures = [shape for shape in m4_shapes.interacting(db.Region(placed)).each()
-                      if shape.bbox().height() == bar_height and placed.contains(shape.bbox().center())]
-        if enclosures:
-            result_top.shapes(m4).insert(placed.enlarged(0, bar_margin))
-            widened += 1
-print(f"gds.py: {widened} memory supply bars drawn over their whole length")
-
 # pin labels
 # Each pin text must also stand on the metal's label datatype, where the layout check looks for port names.
 labels = 0
