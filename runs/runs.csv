@@ -62,3 +62,6 @@ reqtab_route_12,rcc_reqtab,final (fragments-at-retire counters; release 1.2; SIG
 top_route_7a,rcc_top,final (release 1.2 build on the final partition views; sign-off FAIL on one clock pin slew at TT (74.4 ps) and clock table bank pins 16.6 ps at FF),21.4,0.0,,0,0,4030.0
 top_route_7b,rcc_top,final (clock buffer beside the far pin and SLVT west H-tree cells; sign-off FAIL on LVS gds/wires (short stub) then on routing (patches dropped by extraction)),18.2,0.0,,0,0,4035.6
 top_route_7,rcc_top,final (patches kept and swaps in a second session; release 1.2; sign-off FAIL on DRC M4.S.2 at bank memory bar ends and on levels),18.2,0.0,8.2,0,92,4035.6
+bank_route_12,rcc_bank,final (bank_route_11's final stage again with one-row vias onto the memory bars; release 1.2; SIGNOFF PASS),3.7,0.0,3.2,0,0,4230.1
+reqtab_route_13,rcc_reqtab,final (reqtab_route_12's final stage again; release 1.2; SIGNOFF PASS),15.9,0.0,4.4,0,0,2165.1
+top_route_8,rcc_top,final (top_route_7's final stage again on the new partition GDS; release 1.2; SIGNOFF PASS),18.2,0.0,8.2,0,0,4035.6

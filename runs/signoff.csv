@@ -48,7 +48,7 @@ rcc_top,excepted_endpoints,0
 rcc_top,exceptions,2
 rcc_top,hold_slack_ns,0.00821
 rcc_top,period_ns,1.25
-rcc_top,power_mw,14.5102
+rcc_top,power_mw,187.361
 rcc_top,setup_slack_ns,0.01818
 rcc_top,synth_cells,15890
 rcc_top,timed_endpoints,22084

@@ -6,7 +6,7 @@ four banks of 256 context lines, and writes one completion when the last byte la
 cycle. It is built hierarchically in the ASAP7 PDK at 800 MHz: one request-table partition (`u_reqtab`),
 four instances of one bank partition (`u_bank0` to `u_bank3`) and a top, with 34 SRAMs.
 
-![release 1.2 top, final layout (top_route_7)](runs/rcc_top_layout.png)
+![release 1.2 top, final layout (top_route_8)](runs/rcc_top_layout.png)
 
 Release 1.2 carries release 1.1's register HIGH_WATER in the RTL and repairs three transfer-tracking faults
 (doc/design_review.rst, findings 22 to 24): a fragment that waited in the request table for a stopped bank
@@ -15,12 +15,9 @@ transfer's ID joined that transfer's fill and was lost with it; and an open coul
 of the slot's earlier transfer waiting in its bank, which was then applied to the new line. The request
 table, the bank and the top were laid out again from synthesis (runs/top_route_7.rst).
 
-Release 1.2 is **not signed off** at the top. `signoff run --record` gave SIGNOFF PASS on rcc_bank (28 checks)
-and rcc_reqtab (28 checks), and SIGNOFF FAIL on rcc_top with 27 checks passing: DRC found 92 M4 spacing
-markers where the bank's memory supply bars, which the bank's GDS draws whole, end next to the wires to the
-memories' edge pins, and the level check found that the partitions' final GDS files had not been judged by runs
-of their own before the top's run. signoff/pending lists both with their causes. Every own check passed, and
-the top passed every other check, timing, LVS and equivalence included.
+Release 1.2 is signed off. `signoff run --record` gave SIGNOFF PASS on rcc_bank (28 checks), rcc_reqtab
+(28 checks) and rcc_top (29 checks, the level check included), and every own check passed
+(runs/top_route_8.rst).
 
 Release 1.1 was a functional ECO on release 1.0's routed top (runs/top_eco_1.rst). Its scripts and patches
 stay in the tree outside the build and CI (`eco/top_eco.mk`, `eco/*.patch`, `flow/scripts/eco_*.py`,
@@ -29,7 +26,7 @@ signoff-eco`), where the HIGH_WATER patches still apply to release 1.0's sources
 
 ## Targets and results
 
-Figures of release 1.2's build (runs/top_route_7.rst): the sign-off runs `signoff run --record` on each level
+Figures of release 1.2's build (runs/top_route_7.rst, with the final stage of runs/top_route_8.rst): the sign-off runs `signoff run --record` on each level
 (`build/signoff/NAME`) and the project's own checks (the `make own-checks` targets with `OWN_FROM=views`, on the final views of every
 level, `make fourstate`, `make check-floorplan-all`). SRAM paths rest on the kit's typical-only views and are estimates.
 
@@ -47,9 +44,9 @@ level, `make fourstate`, `make check-floorplan-all`). SRAM paths rest on the kit
 | top die | at most 78,300 um², about three times as wide as tall | 487.08 x 160.65 um, 78,249 um², 3.03 to 1 | top_route_7 |
 | utilization, placed | 53 to 55% bank, 51 to 53% request table | 54.14% and 51.67%; final 58.92% and 54.13% (reported only) | top_route_7, make utilization |
 | channels between partitions | at most 12 um | 11.88 to 12.00 um | top_route_7, make utilization |
-| request table, whole sign-off | SIGNOFF PASS | PASS, 28 checks: setup +15.9 ps, hold +4.4 ps, IR drop 0.41%, worst slew 0.2844 ns (SS) | reqtab_route_12 |
-| bank, whole sign-off | SIGNOFF PASS | PASS, 28 checks: setup +3.7 ps, hold +3.2 ps, IR drop 0.37%, worst slew 0.2988 ns (FF) | bank_route_11 |
-| top, whole sign-off, func and shift | SIGNOFF PASS | FAIL on DRC (92 M4.S.2 markers at the bank's memory bar ends) and on the level check (signoff/pending); 27 checks passing: setup +18.2 ps at SS, hold +8.2 ps at FF, worst slew 0.2968 ns at `eco_slew_3_12793/A` (FF), clock slew 41.5 ps, IR drop 2.10%, DRC on 167 of 833 windows, LVS clean, equivalence proved (func and shift) | top_route_7 |
+| request table, whole sign-off | SIGNOFF PASS | PASS, 28 checks: setup +15.9 ps, hold +4.4 ps, IR drop 0.41%, worst slew 0.2844 ns (SS), DRC on 36 of 96 windows | reqtab_route_13 |
+| bank, whole sign-off | SIGNOFF PASS | PASS, 28 checks: setup +3.7 ps, hold +3.2 ps, IR drop 0.39%, worst slew 0.2988 ns (FF), DRC on 36 of 108 windows and two more draws of 36 | bank_route_12 |
+| top, whole sign-off, func and shift | SIGNOFF PASS | PASS, 29 checks: setup +18.2 ps at SS, hold +8.2 ps at FF, worst slew 0.2968 ns at `eco_slew_3_12793/A` (FF), clock slew 41.5 ps, IR drop 2.12%, DRC on 167 of 833 windows, LVS clean, equivalence proved (func and shift), both partitions' runs PASS on the same GDS | top_route_8 |
 | flat timing, func and shift, SS and FF | met | met: worst setup +3.67 ps (func SS), worst hold +4.95 ps (FF, both modes); shift SS +6,833.60 ps, FF +7,051.93 ps | make flat-timing |
 | partition spread (skew) | 80 ps | bank 65.6 ps, request table 58.1 ps at SS, SRAM pins included | make clock-table |
 | skew across levels | 100 ps | 83.1 ps at SS, 65.5 ps at FF | make clock-table |
@@ -57,7 +54,7 @@ level, `make fourstate`, `make check-floorplan-all`). SRAM paths rest on the kit
 | insertion delay, flat | 595 ps core, 714 ps divided | core up to 526.6 ps, divided up to 506.1 ps at SS | make clock-table |
 | hold buffers | under 8% of cell area a level | bank 3.27%, request table 3.70%, top 1.58% | make hold-share |
 | SLVT share | at most 25% | bank 15.0%, request table 15.4%, top 9.8% | make slvt |
-| static IR drop | 0.5% a partition, 2.5% top | bank 0.37%, request table 0.41%, top 2.10% (bump model) | sign-off runs |
+| static IR drop | 0.5% a partition, 2.5% top | bank 0.39%, request table 0.41%, top 2.12% (bump model) | sign-off runs |
 | scan shift | every chain of every level | every chain of both partitions and all 12 chains of the assembled top (26,230 scan flops) shift the pattern with no mismatch | make scan-shift |
 | four-state reset | no control output unknown | pass, 400 edges | make fourstate |
 | routing layers | partitions M1-M6, top M1-M7 | held by the flow; sign-off routing check | sign-off runs |
@@ -116,27 +113,25 @@ what changed.
 
 ## Open items
 
-## Open items
+signoff/pending is empty. The following limits of the release are known.
 
-signoff/pending lists the top's DRC and level-check misses (above). The following limits of the release are known.
-
-- The top is not signed off (signoff/pending). `make signoff` was not run from an empty build folder in one piece at the release commit. The build folder
-  started empty on this machine and each stage was rebuilt by `make` on the content of its inputs as the flow
-  changed, in the steps of runs/top_route_7.rst, and the sign-off runs were started by hand with the commands
-  of `make signoff` once the levels were final. `signoff run --release` was not run on this build.
+- The release build was made in steps: each stage was rebuilt by `make` on the content of its inputs as the
+  flow changed (runs/top_route_7.rst, runs/top_route_8.rst), and the sign-off runs were started by hand with
+  the commands of `make signoff`. `make signoff` was not run from an empty build folder in one piece, and
+  `signoff run --release` was not run.
 - The bank keeps 3.7 ps of setup slack at SS, against 14.8 ps in release 1.0: the open wait's compare sits
   beside the set lookup in the bank's command selection, and the bank is 1.6% wider at a higher density.
 - Bank clock pins are within 13.6 ps of each other at FF against 15 ps. The routed trunk leaves the west
   banks later than the east ones, and the top's ECO stage makes five cells of the west branches SLVT to
   bring them back; the plan's clock buffers are otherwise LVT. A tree balanced on routed wires would do
   better.
-- The power stage still puts 120 nm M4 patches on the vias onto memory supply bars. The final stage takes them
-  off again, because the bank's sign-off draws its memories from their LEF pins and the patches bent the bars'
-  outline, and the partition GDS writer draws each such bar whole, 120 nm tall, because the top draws no bar
-  inside a partition. The GDS therefore holds metal that the database does not (240 bar rectangles in the
-  bank). Doing it once in the power stage is the clean form, and it rebuilds every level.
+- The power stage puts 120 nm M4 patches on the vias onto the memories' supply bars, which keep the router
+  clear of them, and the final stage takes the patches off and replaces each such via by one row of cuts with
+  a 72 nm M4 enclosure that lies inside the bar (runs/top_route_8.rst). Making that via in the power stage
+  would be the plain form. It changes no wire and lays out every level again, so it was left for the next
+  layout.
 - The top's GDS writer gives short stubs with an explicit zero extension the default extension, because the
-  database and the DEF reader apply that extension at different ends (7 stubs in the top; the partitions'
+  database and the DEF reader apply that extension at different ends (3 stubs in top_route_8; the partitions'
   GDS matched their databases without it).
 - Worst slew margins are under the 10% that repair aims at: bank 0.2988 ns at FF (6.6%), request table
   0.2844 ns (11.1%), top 0.2968 ns at `eco_slew_3_12793/A` (FF, 7.2%).
