@@ -99,14 +99,12 @@ pin from each Liberty view, and the arrivals of each instance and clock from
 the clock table. The budgets of the section Clock latency budgets are not in
 the file, because no constraint file holds them.
 
-The views of release 1.0 are those of the release run top_route_6 at commit
-23b740f, collected with ``RUN_NAME=release_1.0``. Their manifests read
-``23b740f-dirty``, because the sign-off runs had rewritten ``runs/signoff.csv``
-in that checkout before the views were collected. The MANIFEST names the
+The views of release 1.2 are those of run top_route_8, collected at commit
+cb2e3f2 with ``RUN_NAME=release_1.2``. The MANIFEST names the
 commit (``git rev-parse --short HEAD``, with
 ``-dirty`` when the tree holds uncommitted changes) and the run name, which is
 set by ``RUN_NAME`` (``unnamed`` unless given), for example
-``make handoff RUN_NAME=release_1.0``. ``HANDOFF_FROM`` names another folder
+``make handoff RUN_NAME=release_1.2``. ``HANDOFF_FROM`` names another folder
 laid out as ``build/`` to collect from, and ``HANDOFF_OUT`` the output folder.
 With a folder other than ``build/``, no layout stage and no clock table is
 run.
@@ -385,10 +383,10 @@ Known limits
 The SRAM macros have typical Liberty views only, so every timing, power and
 IR-drop figure that involves an SRAM path is an estimate. The DRC deck runs
 on the windows that sign-off draws (167 of 833 at the top, 36 of 108 in the
-bank and 36 of 96 in the request table in top_route_6), not on the whole
+bank and 36 of 96 in the request table in top_route_8), not on the whole
 die. The kit has no LVS deck, so LVS traces the GDS's metal and vias to the
 cells' pins and extracts no device, and the partitions are traced to their
 pins at the top. The worst slew keeps less than the 10% margin that repair
-aims at on two pins: 0.300 ns at FF in the bank (the miss queue's write data
-into ``u_miss_queue/g_entry[12].id[14]``) and 0.2902 ns at SS at the top
-(``_24841_/A1``), against 0.32 ns.
+aims at on two pins in top_route_8: 0.2988 ns at FF in the bank
+(``u_lookup/_09184_/B1``) and 0.2968 ns at FF at the top
+(``eco_slew_3_12793/A``), against 0.32 ns.

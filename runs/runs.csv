@@ -65,3 +65,6 @@ top_route_7,rcc_top,final (patches kept and swaps in a second session; release 1
 bank_route_12,rcc_bank,final (bank_route_11's final stage again with one-row vias onto the memory bars; release 1.2; SIGNOFF PASS),3.7,0.0,3.2,0,0,4230.1
 reqtab_route_13,rcc_reqtab,final (reqtab_route_12's final stage again; release 1.2; SIGNOFF PASS),15.9,0.0,4.4,0,0,2165.1
 top_route_8,rcc_top,final (top_route_7's final stage again on the new partition GDS; release 1.2; SIGNOFF PASS),18.2,0.0,8.2,0,0,4035.6
+full_1,rcc_bank,final (make signoff from an empty build folder; SIGNOFF PASS),3.7,0.0,3.2,0,0,4230.1
+full_1,rcc_reqtab,final (make signoff from an empty build folder; SIGNOFF PASS),15.9,0.0,4.4,0,0,2165.1
+full_1,rcc_top,final (make signoff from an empty build folder; SIGNOFF PASS),18.2,0.0,8.2,0,0,4035.6

@@ -35,7 +35,7 @@ each via whose M4 enclosure is an even multiple of the M4 width over a memory by
 one row of cuts, an M4 enclosure of 72 nm (24 nm beyond the cut on both sides, three times the M4 width)
 and an M5 enclosure of the cut. The enclosure lies inside the bar wherever the bar is drawn, and is a legal
 width where it is not. The partition GDS writer no longer draws bars. The patches stay in the power stage,
-where they keep the router 12 nm further from the bars, and changing that stage would have laid out every
+where they keep the router 12 nm further from the bars (the GDS writer's bar drawing of top_route_7 is at commit a441d64), and changing that stage would have laid out every
 level again for no change in the wires.
 
 ::
@@ -78,3 +78,43 @@ scan-shift``): every one passes with top_route_7's figures. The views of every l
 top_route_7's apart from the SPEF's date line (the top's were compared after ``make top-views``), so the
 flat timing runs were taken as up to date by their own stamps and not run again; the clock table, hold share,
 utilization, SLVT share and scan shift ran again.
+
+Release bars
+------------
+
+``signoff run --release`` on each configuration, on this build folder, after the runs above
+(``build/signoff/NAME.release``): rcc_bank SIGNOFF PASS (29 checks), rcc_reqtab SIGNOFF PASS (29),
+rcc_top SIGNOFF PASS (30).
+
+Hand-off
+--------
+
+``make views-check RUN_NAME=release_1.2`` on this build folder: the hand-off set of every level (manifest at
+commit cb2e3f2) was read back in OpenROAD, sta and KLayout, and views_check passed. It does not judge the
+Liberty figures, the SPEF values or the GDS below its top cell.
+
+full_1: make signoff from an empty build folder
+-----------------------------------------------
+
+``make -j3 signoff SIGNOFF_J=5`` on a clean clone of commit 0cd3e9c with an empty build folder, from 20:27
+to 00:18 (3 h 51 min). The clone was brought to commit cb2e3f2, which changes only the records and empties
+signoff/pending, while the top's layout was being built and before the top's sign-off run; with the older
+runs/signoff.csv the top's record check would have compared its power with a figure that left out the
+partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - rcc_bank, rcc_reqtab, rcc_top layout
+     - final databases equal this build's (DEF equal apart from the date line)
+   * - ``signoff run`` (with ``--record``)
+     - rcc_bank SIGNOFF PASS (29 checks), rcc_reqtab SIGNOFF PASS (29), rcc_top SIGNOFF PASS (30), with the
+       figures above
+   * - own checks, on sign-off's own netlists and parasitics
+     - every one PASS: flat timing func SS setup +3.67 ps and hold +24.75 ps, func FF +214.08 and +4.95 ps,
+       shift SS +6,833.60 ps, shift FF +7,051.93 ps; skew across levels 83.1 and 65.5 ps; bank clock pins
+       within 3.7 and 13.6 ps; scan shift through every chain; four-state reset; floorplan on every level
+
+A trial of ``.ci/run`` with an empty HOME on a clean clone of commit cb2e3f2 passed in 18 min 49 s.

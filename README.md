@@ -17,7 +17,9 @@ table, the bank and the top were laid out again from synthesis (runs/top_route_7
 
 Release 1.2 is signed off. `signoff run --record` gave SIGNOFF PASS on rcc_bank (28 checks), rcc_reqtab
 (28 checks) and rcc_top (29 checks, the level check included), and every own check passed
-(runs/top_route_8.rst).
+(runs/top_route_8.rst). `make signoff` was then run in one piece from an empty build folder on a clean clone
+(run full_1): it gave SIGNOFF PASS at every level, its own checks passed, and its final databases equal the
+release build's. `signoff run --release` gave SIGNOFF PASS on every level.
 
 Release 1.1 was a functional ECO on release 1.0's routed top (runs/top_eco_1.rst). Its scripts and patches
 stay in the tree outside the build and CI (`eco/top_eco.mk`, `eco/*.patch`, `flow/scripts/eco_*.py`,
@@ -92,7 +94,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs `signoff run signoff/rcc_top.toml --only lock,design,bench,mutants,coverage`, the bank's flow through
 placement, `signoff run --early` on every level, and the floorplan and scan check on the placed bank.
-A trial of `.ci/run` with an empty HOME on a clean clone of commit 024be12 passed in 17 min.
+A trial of `.ci/run` with an empty HOME on a clean clone of commit cb2e3f2 passed in 19 min.
 
 | target | what it builds |
 |---|---|
@@ -115,10 +117,10 @@ what changed.
 
 signoff/pending is empty. The following limits of the release are known.
 
-- The release build was made in steps: each stage was rebuilt by `make` on the content of its inputs as the
-  flow changed (runs/top_route_7.rst, runs/top_route_8.rst), and the sign-off runs were started by hand with
-  the commands of `make signoff`. `make signoff` was not run from an empty build folder in one piece, and
-  `signoff run --release` was not run.
+- full_1 ran on a clone of commit 0cd3e9c, which was brought to commit cb2e3f2 (records and signoff/pending
+  only) before the top's sign-off run. The `--release` runs read the release build folder, whose stages
+  were rebuilt in steps (runs/top_route_7.rst, runs/top_route_8.rst); `make release`, which runs the whole
+  sign-off again first, was not run.
 - The bank keeps 3.7 ps of setup slack at SS, against 14.8 ps in release 1.0: the open wait's compare sits
   beside the set lookup in the bank's command selection, and the bank is 1.6% wider at a higher density.
 - Bank clock pins are within 13.6 ps of each other at FF against 15 ps. The routed trunk leaves the west
