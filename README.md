@@ -19,7 +19,9 @@ Release 1.2 is signed off. `signoff run --record` gave SIGNOFF PASS on rcc_bank 
 (28 checks) and rcc_top (29 checks, the level check included), and every own check passed
 (runs/top_route_8.rst). `make signoff` was then run in one piece from an empty build folder on a clean clone
 (run full_1): it gave SIGNOFF PASS at every level, its own checks passed, and its final databases equal the
-release build's. `signoff run --release` gave SIGNOFF PASS on every level.
+release build's. `signoff run --release` gave SIGNOFF PASS on every level. The release's RTL, constraints and flow
+are those of commit 0cd3e9c; the commits after it change records and documents only, and the hand-off set
+was collected at commit cb2e3f2 (`RUN_NAME=release_1.2`).
 
 Release 1.1 was a functional ECO on release 1.0's routed top (runs/top_eco_1.rst). Its scripts and patches
 stay in the tree outside the build and CI (`eco/top_eco.mk`, `eco/*.patch`, `flow/scripts/eco_*.py`,
