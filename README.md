@@ -145,6 +145,8 @@ signoff/pending is empty. The following limits of the release are known.
   estimates.
 - Utilization is judged at placement. The tree, hold and slew cells take the routed databases to 58.92%
   (bank) and 54.13% (request table), which is reported and not judged.
+- The errors run holds finding 24's excess fragment behind a completion credit in bank 2 only, so the
+  other banks and the other fragment-credit positions are not driven into that case.
 - The partitions still run the placer's mirroring step, whose order follows memory addresses; the top does
   not (runs/top_repeat_1.rst).
 - Mutants that the bench does not catch: request table 2 of 30 and 1 of 20 control, bank 3 of 30 and 1 of 20
