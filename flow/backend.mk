@@ -19,7 +19,7 @@ define backend_stage
 $(BUILD)/$(1)/$(2).sha: $(BUILD)/$(1)/$(3).sha FORCE
 	@$(BACKEND_STAMP) $$@ "$(SIGNOFF_MODE) $(if $(filter eco final,$(2)),$(ROUTED_$(1)),route)" $(BUILD)/$(1)/$(3).sha \
 	  $(BACKEND_SCRIPTS) flow/$(1)/settings.tcl flow/scripts/$(2).tcl constraints/$(1).sdc \
-	  $(if $(filter final,$(2)),flow/scripts/final_swap.tcl)
+	  $(if $(filter final,$(2)),flow/scripts/final_swap.tcl flow/scripts/rvt.tcl)
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha | $(BUILD)/$(1)/$(3).odb
 	LEVEL=$(1) STAGE=$(2) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(BACKEND_PLATFORM) FINAL_SOURCE=$(ROUTED_$(1)) \
@@ -44,7 +44,7 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/scripts/gds.py
 
 # views for the top, one session a corner
 $(BUILD)/$(1)/views.sha: $(BUILD)/$(1)/final.sha FORCE
-	@$(BACKEND_STAMP) $$@ "" $(BUILD)/$(1)/final.sha $(BACKEND_SCRIPTS) flow/scripts/views.tcl constraints/$(1).sdc
+	@$(BACKEND_STAMP) $$@ "" $(BUILD)/$(1)/final.sha $(BACKEND_SCRIPTS) flow/scripts/views.tcl flow/scripts/rvt.tcl constraints/$(1).sdc
 
 $(BUILD)/$(1)/views/$(1).spef: $(BUILD)/$(1)/views.sha | $(BUILD)/$(1)/final.odb
 	for corner in fast typical slow; do \

@@ -48,7 +48,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_level,$(1))_$(corner).spef): 
 	cp $$< $$@
 
 $(foreach mode,$(HANDOFF_MODES),$(call handoff_level,$(1))_$(mode).sdc): $(call handoff_level,$(1))_%.sdc: \
-  $(call handoff_views,$(1)).spef constraints/$(2).sdc flow/scripts/handoff_sdc.tcl flow/scripts/open.tcl \
+  $(call handoff_views,$(1)).spef constraints/$(2).sdc flow/scripts/handoff_sdc.tcl flow/scripts/open.tcl flow/scripts/rvt.tcl \
   $(if $(filter rcc_top,$(2)),$(foreach partition,$(HANDOFF_PARTITIONS),$(call handoff_views,$(partition)).spef)) \
   | $(HANDOFF_OUT)/$(1) $(HANDOFF_OUT)/logs
 	LEVEL=$(2) SDC_MODE=$$* SDC_OUT=$$@ BUILD_DIR=$(HANDOFF_FROM)/$(1) PLATFORM_DIR=$(HANDOFF_PLATFORM) \

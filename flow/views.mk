@@ -4,7 +4,7 @@ VIEWS_PLATFORM ?= /opt/orfs/flow/platforms/asap7
 
 $(BUILD)/rcc_top/views.sha: $(BUILD)/rcc_top/final.sha FORCE
 	@flow/stamp.sh $@ "" $(BUILD)/rcc_top/final.sha flow/scripts/open.tcl flow/scripts/report.tcl \
-	  flow/scripts/views.tcl constraints/rcc_top.sdc
+	  flow/scripts/views.tcl flow/scripts/rvt.tcl constraints/rcc_top.sdc
 
 $(BUILD)/rcc_top/views/rcc_top.spef: $(BUILD)/rcc_top/views.sha | $(BUILD)/rcc_top/final.gds
 	for corner in fast typical slow; do \

@@ -11,7 +11,7 @@ import odb
 
 PLATFORM = os.environ.get("FLOW_HOME", "/opt/orfs/flow") + "/platforms/asap7"
 LEFS = ["asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
-        "fakeram7_64x28.lef", "fakeregfile_128x64.lef", "fakeregfile_64x64.lef"]
+        "asap7sc7p5t_28_R_1x_220121a.lef", "fakeram7_64x28.lef", "fakeregfile_128x64.lef", "fakeregfile_64x64.lef"]
 
 # the placed utilization is held to a band around its target
 UTILIZATION_BELOW = 1.0

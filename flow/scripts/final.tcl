@@ -3,6 +3,14 @@ source flow/scripts/backend.tcl
 set ::clock_tree_built 1
 open_design [expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "route"}]
 set block [ord::get_db_block]
+
+# RVT for the hold swaps below
+if {$level ne "rcc_top"} {
+  source flow/scripts/rvt.tcl
+  read_lef -library $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+  read_rvt_liberty $platform $corners
+}
+
 set_wire_rc -clock -layer M5
 file mkdir $build/reports
 
@@ -105,11 +113,13 @@ source $platform/setRC.tcl
 report_corner_slack final_routed
 
 # last violations
-# Every signal wire is routed again after the ECO stage's repair, and the new wires left the bank 1.1 ps
-# short of setup on one path and 0.4 ps short of hold at one input (bank_route_9). Cells of such a path only
-# change flavor, LVT to SLVT for setup and SLVT to LVT for hold, which keeps their footprint and pins, so no
-# wire changes and the extraction stands. The swaps are written to a file and made by a second session on the
-# database saved before extraction, since a database written after extraction has other wires. The top is left out, because with both corners loaded its hold
+# Every signal wire is routed again after the ECO stage's repair, and the new wires can leave a few paths a
+# few ps short (bank_route_9: 1.1 ps of setup on one path, 0.4 ps of hold at one input). Cells of such a path
+# only change flavor, LVT to SLVT for setup, and SLVT to LVT or else LVT to RVT for hold, which keeps their
+# footprint and pins, so no wire changes and the extraction stands. The layout differs slightly from one host
+# to another, so a fill input whose path is all LVT delay cells can be short on one host alone. The swaps are
+# written to a file and made by a second session on the database saved before extraction, since a database
+# written after extraction has other wires. The top is left out, because with both corners loaded its hold
 # between clk and clk_reg reads up to 250 ps worse than it is.
 proc flavor_twin {master from to} {
   set name [$master getName]
@@ -171,7 +181,11 @@ for {set round 0} {$round < 6 && $level ne "rcc_top"} {incr round} {
     }
   }
   foreach cell $hold_cells {
-    set twin [flavor_twin [[sta::sta_to_db_inst $cell] getMaster] SL L]
+    set master [[sta::sta_to_db_inst $cell] getMaster]
+    set twin [flavor_twin $master SL L]
+    if {$twin eq ""} {
+      set twin [flavor_twin $master L R]
+    }
     if {$twin ne "" && [worst_setup_through $cell] > 30.0} {
       replace_cell $cell [$twin getName]
       dict set swaps [[sta::sta_to_db_inst $cell] getName] [$twin getName]

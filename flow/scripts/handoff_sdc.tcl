@@ -4,6 +4,13 @@ set ::SIGNOFF_MODE $::env(SDC_MODE)
 set output $::env(SDC_OUT)
 
 # views netlist and extraction
+# RVT, where the final stage's hold swaps chose it
+set handle [open $build/views/$level.v]
+if {[string match *_ASAP7_75t_R\ * [read $handle]]} {
+  source flow/scripts/rvt.tcl
+  read_rvt_liberty $platform $corners
+}
+close $handle
 read_verilog $build/views/$level.v
 link_design $level
 foreach corner $corners {

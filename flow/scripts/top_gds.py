@@ -29,6 +29,7 @@ lefs = [
     f"{platform}/lef/asap7_tech_1x_201209.lef",
     f"{platform}/lef/asap7sc7p5t_28_L_1x_220121a.lef",
     f"{platform}/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+    f"{platform}/lef/asap7sc7p5t_28_R_1x_220121a.lef",
     f"{platform}/lef/fakeram7_64x28.lef",
     f"{platform}/lef/fakeregfile_128x64.lef",
     f"{platform}/lef/fakeregfile_64x64.lef",
@@ -36,6 +37,7 @@ lefs = [
 cell_gds = [
     f"{platform}/gds/asap7sc7p5t_28_L_220121a.gds",
     f"{platform}/gds/asap7sc7p5t_28_SL_220121a.gds",
+    f"{platform}/gds/asap7sc7p5t_28_R_220121a.gds",
 ]
 # The memories have no layout in the kit and stay empty cells.
 allow_empty = re.compile(r"fake.*")

@@ -2,6 +2,12 @@ source flow/scripts/open.tcl
 set ::clock_tree_built 1
 read_db $build/final.odb
 
+# RVT, where the final stage's hold swaps chose it
+if {[[ord::get_db] findLib asap7sc7p5t_28_R_1x_220121a] ne "NULL"} {
+  source flow/scripts/rvt.tcl
+  read_rvt_liberty $platform $corners
+}
+
 # constraints without drivers
 # write_timing_model would count the driving cell of the clock port into every arc, so the views are
 # written from a copy of the constraints without set_driving_cell.

@@ -104,7 +104,7 @@ def patched_sequential(library, out):
 
 def kit_libraries(corner, out):
     libraries = []
-    for flavor in ("LVT", "SLVT"):
+    for flavor in ("LVT", "SLVT", "RVT"):
         for group, date in GROUP_DATES.items():
             libraries.append(need("%s/lib/NLDM/asap7sc7p5t_%s_%s_%s_nldm_%s.lib.gz" % (PLATFORM, group, flavor, corner, date)))
         sequential = need("%s/lib/NLDM/asap7sc7p5t_SEQ_%s_%s_nldm_220123.lib" % (PLATFORM, flavor, corner))

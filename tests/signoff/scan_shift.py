@@ -24,7 +24,7 @@ THREADS = int(os.environ.get("OWN_THREADS", "4"))
 
 def kit_views():
     views = []
-    for flavor in ("LVT", "SLVT"):
+    for flavor in ("LVT", "SLVT", "RVT"):
         for group in GROUPS:
             views.append(flat.need("%s/lib/NLDM/asap7sc7p5t_%s_%s_TT_nldm_%s.lib.gz" % (
                 flat.PLATFORM, group, flavor, flat.GROUP_DATES[group])))
