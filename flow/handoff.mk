@@ -11,7 +11,8 @@ HANDOFF_VARIANTS =
 HANDOFF_SETS = $(HANDOFF_LEVELS) $(HANDOFF_VARIANTS)
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES = func shift
-HANDOFF_VT = $(shell sed -n 's/^export ASAP7_USE_VT = //p' flow/rcc_top/config.mk)
+# the flavors of synthesis, and RVT, which the partitions' final stage may choose for hold
+HANDOFF_VT = $(shell sed -n 's/^export ASAP7_USE_VT = //p' flow/rcc_top/config.mk) RVT
 
 handoff_where = $(or $(realpath $(1)),$(abspath $(1)))
 handoff_design = $(if $(filter $(HANDOFF_VARIANTS),$(1)),rcc_top,$(1))

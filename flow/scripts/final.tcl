@@ -115,12 +115,14 @@ report_corner_slack final_routed
 # last violations
 # Every signal wire is routed again after the ECO stage's repair, and the new wires can leave a few paths a
 # few ps short (bank_route_9: 1.1 ps of setup on one path, 0.4 ps of hold at one input). Cells of such a path
-# only change flavor, LVT to SLVT for setup, and SLVT to LVT or else LVT to RVT for hold, which keeps their
-# footprint and pins, so no wire changes and the extraction stands. The layout differs slightly from one host
-# to another, so a fill input whose path is all LVT delay cells can be short on one host alone. The swaps are
-# written to a file and made by a second session on the database saved before extraction, since a database
-# written after extraction has other wires. The top is left out, because with both corners loaded its hold
-# between clk and clk_reg reads up to 250 ps worse than it is.
+# only change flavor, LVT to SLVT for setup, and SLVT to LVT or else, for a buffer or delay cell, LVT to RVT
+# for hold, which keeps their footprint and pins, so no wire changes and the extraction stands. The kit's RVT
+# half adders and XOR cells have other timing arcs at FF than at SS (STA-1111), so only buffers and delay
+# cells become RVT. The layout differs slightly from one host to another, so a fill input whose path is all
+# LVT delay cells can be short on one host alone. The swaps are written to a file and made by a second
+# session on the database saved before extraction, since a database written after extraction has other
+# wires. The top is left out, because with both corners loaded its hold between clk and clk_reg reads up to
+# 250 ps worse than it is.
 proc flavor_twin {master from to} {
   set name [$master getName]
   if {![string match *_ASAP7_75t_$from $name] || [string match SDF* $name] || [string match ICG* $name] || [string match DFF* $name]} {
@@ -133,7 +135,8 @@ proc path_cells {path_end} {
   set cells {}
   foreach point [get_property $path_end points] {
     set pin [get_property $point pin]
-    if {[get_property $pin direction] ne "output"} continue
+    # a port's properties crash this session's timer
+    if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
     set cell [get_cells -quiet -of_objects $pin]
     if {$cell ne "" && [get_property $pin is_clock] == 0 && [get_full_name $cell] ni [lmap c $cells {get_full_name $c}]} {
       lappend cells $cell
@@ -183,7 +186,7 @@ for {set round 0} {$round < 6 && $level ne "rcc_top"} {incr round} {
   foreach cell $hold_cells {
     set master [[sta::sta_to_db_inst $cell] getMaster]
     set twin [flavor_twin $master SL L]
-    if {$twin eq ""} {
+    if {$twin eq "" && [regexp {^(BUF|HB)} [$master getName]]} {
       set twin [flavor_twin $master L R]
     }
     if {$twin ne "" && [worst_setup_through $cell] > 30.0} {
