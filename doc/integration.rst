@@ -31,7 +31,10 @@ Each Liberty view is written in a session with its corner alone, because with
 several corners loaded the fast view takes the slow clock to output and hides
 hold misses at the level above. The views are written from a copy of the
 level's constraints without ``set_driving_cell``, since the timing model would
-otherwise count the clock port's driver into every arc.
+otherwise count the clock port's driver into every arc. A partition's netlist
+can hold RVT buffers and delay cells, which its final stage uses to repair the
+last hold misses, so a flat reading loads the kit's RVT LEF and Liberty beside
+LVT and SLVT. The netlists of the release build hold no RVT cell.
 
 .. list-table:: Hand-off views in ``build/handoff/LEVEL/``, LEVEL being ``rcc_bank``, ``rcc_reqtab`` or ``rcc_top``
    :header-rows: 1

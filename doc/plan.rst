@@ -1116,6 +1116,16 @@ critical paths and stays under 25% of cells at each level. On the final
 databases of the release run top_route_6 the SLVT share is 14.9% in the bank,
 16.5% in the request table and 2.5% in the top (``make slvt``).
 
+RVT is used only by the partitions' final stage, on a hold path that is left
+within 2 ps at either corner after the last routing. That stage changes the
+flavor of the path's cells, SLVT to LVT and else, for buffers and delay cells,
+LVT to RVT, where every path through the cell keeps 30 ps of setup slack. A
+flavor change keeps the footprint and the pins, so no wire changes. In the
+release build (bank_route_13, reqtab_route_14) the final stage finds no such
+path, and the final databases hold no RVT cell. A stand-in run with a 12 ps
+margin (bank_route_14) made 204 cells RVT in the bank and 91 in the request
+table.
+
 Clock and boundary budgets
 ==========================
 

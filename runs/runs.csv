@@ -68,3 +68,7 @@ top_route_8,rcc_top,final (top_route_7's final stage again on the new partition 
 full_1,rcc_bank,final (make signoff from an empty build folder; SIGNOFF PASS),3.7,0.0,3.2,0,0,4230.1
 full_1,rcc_reqtab,final (make signoff from an empty build folder; SIGNOFF PASS),15.9,0.0,4.4,0,0,2165.1
 full_1,rcc_top,final (make signoff from an empty build folder; SIGNOFF PASS),18.2,0.0,8.2,0,0,4035.6
+bank_route_13,rcc_bank,final (make signoff-bank from an empty build folder at 4719cbe; final stage again at d591a07 with no flavor swap; SIGNOFF PASS),3.7,0.0,3.2,0,0,4230.1
+reqtab_route_14,rcc_reqtab,final (as bank_route_13; SIGNOFF PASS),15.9,0.0,4.4,0,0,2165.1
+bank_route_14,rcc_bank,final (stand-in: bank_route_13's final stage with a 12 ps hold margin; 204 RVT cells; SIGNOFF PASS),3.7,0.0,3.2,0,0,4230.1
+bank_route_14,rcc_reqtab,final (stand-in: reqtab_route_14's final stage with a 12 ps hold margin; 91 RVT cells; SIGNOFF PASS),15.9,0.0,4.7,0,0,2165.1
