@@ -131,6 +131,39 @@ The bank's worst hold endpoint in both runs, fill_data[11] to ``u_fill_buffer/g_
 left as it was: its input buffer and its shared delay cell (both SLVT) also carry paths with less than 30 ps
 of setup. A hold miss on such a path cannot be repaired by a flavor change.
 
+Sign-off at the new flow
+------------------------
+
+``make -j3 signoff SIGNOFF_J=4`` ran at commit 34d6312 (first form of the fix), and again with
+``SIGNOFF_ARGS=--record`` at commit d591a07 for the flow (with records and documents changed after it). The
+second run made the final stages of every level, the views and GDS again, and every sign-off and own check.
+``signoff run --release`` then ran on every level in its own folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``signoff run --record``
+     - ``--release``
+   * - rcc_bank (bank_route_13)
+     - SIGNOFF PASS, 28 checks: setup +3.67 ps (SS), hold +3.24 ps (FF)
+     - SIGNOFF PASS, 29 checks
+   * - rcc_reqtab (reqtab_route_14)
+     - SIGNOFF PASS, 28 checks: setup +15.90 ps, hold +4.41 ps
+     - SIGNOFF PASS, 29 checks
+   * - rcc_top (top_route_9)
+     - SIGNOFF PASS, 29 checks with the level check: setup +18.18 ps, hold +8.21 ps, clock slew 41.5 ps,
+       power 187.4 mW
+     - not ended when these records were written
+
+``runs/signoff.csv``, written again by ``--record``, did not change, so every recorded figure equals release
+1.2's first sign-off (runs/top_route_8.rst). The own checks passed: flat timing with no violation in either
+mode at SS and FF, skew across levels 83.1 ps at SS and 65.5 ps at FF, bank clock pins within 3.7 ps at SS
+and 13.6 ps at FF, hold cells 3.27%, 3.70% and 1.58% of cell area, SLVT 15.01%, 15.41% and 9.82% of the
+cells with no cell of another flavor than LVT and SLVT, scan shift through every chain of every level, the
+four-state reset run and the floorplan check. The second run took 97 min from its start to the end of the
+own checks.
+
 Not checked
 -----------
 

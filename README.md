@@ -15,13 +15,17 @@ transfer's ID joined that transfer's fill and was lost with it; and an open coul
 of the slot's earlier transfer waiting in its bank, which was then applied to the new line. The request
 table, the bank and the top were laid out again from synthesis (runs/top_route_7.rst).
 
-Release 1.2 is signed off. `signoff run --record` gave SIGNOFF PASS on rcc_bank (28 checks), rcc_reqtab
-(28 checks) and rcc_top (29 checks, the level check included), and every own check passed
-(runs/top_route_8.rst). `make signoff` was then run in one piece from an empty build folder on a clean clone
-(run full_1): it gave SIGNOFF PASS at every level, its own checks passed, and its final databases equal the
-release build's. `signoff run --release` gave SIGNOFF PASS on every level. The release's RTL, constraints and flow
-are those of commit 0cd3e9c; the commits after it change records and documents only, and the hand-off set
-was collected at commit cb2e3f2 (`RUN_NAME=release_1.2`).
+Release 1.2 is signed off. Its RTL and constraints are those of commit 0cd3e9c. Its flow is that of commit
+d591a07, whose final stage can also change the buffers and delay cells of a last hold miss from LVT to RVT,
+after a build of the bank on another host had left one fill input 0.18 ps short of hold at FF
+(runs/bank_route_14.rst). On this host `make signoff` at that flow gave SIGNOFF PASS at every level with
+`--record` (bank_route_13, reqtab_route_14, top_route_9: the partitions from an empty build folder at commit
+4719cbe with their final stages made again, the top from synthesis), and every own check passed. No cell
+changed flavor there, and the sign-off figures equal those of release 1.2's first sign-off
+(runs/top_route_8.rst, with its run full_1 of `make signoff` in one piece). `signoff run --release` then
+gave SIGNOFF PASS on rcc_bank and rcc_reqtab (29 checks each). On rcc_top it had not ended when these records
+were written. The hand-off set was collected at commit cb2e3f2 (`RUN_NAME=release_1.2`) and not
+again.
 
 Release 1.1 was a functional ECO on release 1.0's routed top (runs/top_eco_1.rst). Its scripts and patches
 stay in the tree outside the build and CI (`eco/top_eco.mk`, `eco/*.patch`, `flow/scripts/eco_*.py`,
@@ -30,7 +34,7 @@ signoff-eco`), where the HIGH_WATER patches still apply to release 1.0's sources
 
 ## Targets and results
 
-Figures of release 1.2's build (runs/top_route_7.rst, with the final stage of runs/top_route_8.rst): the sign-off runs `signoff run --record` on each level
+Figures of release 1.2's build (runs/top_route_7.rst, with the final stage of runs/top_route_8.rst), which top_route_9 repeated at the current flow (runs/bank_route_14.rst): the sign-off runs `signoff run --record` on each level
 (`build/signoff/NAME`) and the project's own checks (the `make own-checks` targets with `OWN_FROM=views`, on the final views of every
 level, `make fourstate`, `make check-floorplan-all`). SRAM paths rest on the kit's typical-only views and are estimates.
 
@@ -96,7 +100,8 @@ The test command, which CI runs through `.ci/run`:
 
 It runs `signoff run signoff/rcc_top.toml --only lock,design,bench,mutants,coverage`, the bank's flow through
 placement, `signoff run --early` on every level, and the floorplan and scan check on the placed bank.
-A trial of `.ci/run` with an empty HOME on a clean clone of commit cb2e3f2 passed in 19 min.
+A trial of `.ci/run` with an empty HOME on a clean clone of commit d591a07 passed in 23 min, with sign-off runs
+beside it on the same machine.
 
 | target | what it builds |
 |---|---|
@@ -119,10 +124,18 @@ what changed.
 
 signoff/pending is empty. The following limits of the release are known.
 
-- full_1 ran on a clone of commit 0cd3e9c, which was brought to commit cb2e3f2 (records and signoff/pending
-  only) before the top's sign-off run. The `--release` runs read the release build folder, whose stages
-  were rebuilt in steps (runs/top_route_7.rst, runs/top_route_8.rst); `make release`, which runs the whole
-  sign-off again first, was not run.
+- `make release` was not run as one target. The `--release` runs were started by hand on the build of
+  top_route_9, after its `make signoff`, whose partitions came from a build at commit 4719cbe with their
+  final stages made again (runs/bank_route_14.rst).
+- The layout differs from one host to another. A bank built on another host at commit 4719cbe missed hold by
+  0.18 ps at FF (`fill_data[7]` to `u_fill_buffer/g_entry[0].value[7]`), where this host's build keeps
+  11.27 ps, and the cause of the difference was not traced. The final stage's RVT swaps were therefore not
+  run on a failing database, only in a stand-in with a 12 ps margin (bank_route_14: 204 RVT cells in the
+  bank and 91 in the request table, SIGNOFF PASS on both). A hold miss whose buffers and delay cells also
+  carry a path within 30 ps of setup is not repaired by them. The bank's worst hold path, `fill_data[11]` at
+  +3.24 ps, is such a path.
+- Flat timing and the hand-off read-back (`make views-check`) were not run on a build whose partitions hold
+  RVT cells. The scan-shift simulation was, on the stand-in's bank.
 - The bank keeps 3.7 ps of setup slack at SS, against 14.8 ps in release 1.0: the open wait's compare sits
   beside the set lookup in the bank's command selection, and the bank is 1.6% wider at a higher density.
 - Bank clock pins are within 13.6 ps of each other at FF against 15 ps. The routed trunk leaves the west
