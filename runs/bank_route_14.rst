@@ -154,7 +154,7 @@ second run made the final stages of every level, the views and GDS again, and ev
    * - rcc_top (top_route_9)
      - SIGNOFF PASS, 29 checks with the level check: setup +18.18 ps, hold +8.21 ps, clock slew 41.5 ps,
        power 187.4 mW
-     - not ended when these records were written
+     - SIGNOFF PASS, 30 checks
 
 ``runs/signoff.csv``, written again by ``--record``, did not change, so every recorded figure equals release
 1.2's first sign-off (runs/top_route_8.rst). The own checks passed: flat timing with no violation in either
