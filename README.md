@@ -23,8 +23,8 @@ after a build of the bank on another host had left one fill input 0.18 ps short 
 4719cbe with their final stages made again, the top from synthesis), and every own check passed. No cell
 changed flavor there, and the sign-off figures equal those of release 1.2's first sign-off
 (runs/top_route_8.rst, with its run full_1 of `make signoff` in one piece). `signoff run --release` then
-gave SIGNOFF PASS on rcc_bank (29 checks), rcc_reqtab (29) and rcc_top (30). The hand-off set was collected at commit cb2e3f2 (`RUN_NAME=release_1.2`) and not
-again.
+gave SIGNOFF PASS on rcc_bank (29 checks), rcc_reqtab (29) and rcc_top (30). The hand-off set was collected
+at commit cb2e3f2 (`RUN_NAME=release_1.2`) and not again.
 
 Release 1.1 was a functional ECO on release 1.0's routed top (runs/top_eco_1.rst). Its scripts and patches
 stay in the tree outside the build and CI (`eco/top_eco.mk`, `eco/*.patch`, `flow/scripts/eco_*.py`,
