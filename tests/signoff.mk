@@ -25,11 +25,12 @@ own_databases = $(foreach level,$(OWN_LEVELS),$(call own_name,$(level))=$(BUILD)
 own_before = $(if $(filter-out cts,$(OWN_STAGE)),$(foreach level,$(OWN_LEVELS),$(if $(wildcard $(BUILD)/$(level)/cts.odb),--before $(call own_name,$(level))=$(BUILD)/$(level)/cts.odb)))
 OWN_DESIGN = --from $(OWN_FROM) --build $(BUILD) --top-name $(OWN_TOP)
 
-OWN_CHECKS := flat-timing clock-table clock-slew hold-share utilization slvt scan-shift
+OWN_CHECKS := flat-timing clock-table clock-slew hold-share utilization slvt scan-shift handoff-rvt
 OWN_ECO_CHECKS := flat-timing clock-table clock-slew hold-share slvt scan-shift-top
 OWN_SELFTESTS := $(addsuffix -selftest,$(OWN_CHECKS)) views-check-selftest views-compare-selftest
 
-.PHONY: own-checks own-checks-eco own-selftests $(OWN_CHECKS) $(OWN_SELFTESTS) scan-shift-bank scan-shift-reqtab scan-shift-top
+.PHONY: own-checks own-checks-eco own-selftests $(OWN_CHECKS) $(OWN_SELFTESTS) scan-shift-bank scan-shift-reqtab scan-shift-top \
+  handoff-rvt-selftest
 
 $(OWN)/.dir:
 	mkdir -p $(OWN)
@@ -110,6 +111,19 @@ scan-shift-selftest: | $(OWN)/.dir
 	@$(OWN_SELFTEST) scan-shift tests/cases/scan_shift_bad $(OWN)/selftest/scan_shift.txt \
 	  $(OWN_PYTHON) tests/signoff/scan_shift.py --top tiny_scan --chains 0,1 --out $(OWN)/selftest/scan \
 	  tests/cases/scan_shift_bad/tiny_scan.v
+
+# the hand-off SDC of each partition made from its views netlist with RVT cells: the netlist as it stands
+# where the final stage chose RVT, else with one LVT hold buffer or delay cell made RVT
+handoff-rvt: | $(OWN)/.dir
+	@set -o pipefail; $(OWN_PYTHON) tests/signoff/handoff_rvt.py --out $(OWN)/handoff_rvt --build $(BUILD) \
+	  --platform $(HANDOFF_PLATFORM) $(HANDOFF_PARTITIONS) 2>&1 | tee $(OWN)/handoff_rvt.txt
+
+# The bad case is the hand-off SDC script without the RVT LEF. It needs the bank's views, so it is not among
+# OWN_SELFTESTS, whose cases stand alone.
+handoff-rvt-selftest: | $(OWN)/.dir
+	@$(OWN_SELFTEST) handoff-rvt tests/cases/handoff_rvt_bad $(OWN)/selftest/handoff_rvt.txt \
+	  $(OWN_PYTHON) tests/signoff/handoff_rvt.py --out $(OWN)/selftest/handoff_rvt --build $(BUILD) \
+	  --platform $(HANDOFF_PLATFORM) --script tests/cases/handoff_rvt_bad/handoff_sdc.tcl rcc_bank
 
 # every check runs, whatever the one before it gave
 own-checks:

@@ -4,9 +4,11 @@ set ::SIGNOFF_MODE $::env(SDC_MODE)
 set output $::env(SDC_OUT)
 
 # views netlist and extraction
-# RVT, where the final stage's hold swaps chose it
+# RVT, where the final stage's hold swaps chose it. The netlist is linked without a database, so every
+# instance needs its LEF master as well as its Liberty cell.
 set handle [open $build/views/$level.v]
 if {[string match *_ASAP7_75t_R\ * [read $handle]]} {
+  read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
   source flow/scripts/rvt.tcl
   read_rvt_liberty $platform $corners
 }
