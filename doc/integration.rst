@@ -34,7 +34,12 @@ level's constraints without ``set_driving_cell``, since the timing model would
 otherwise count the clock port's driver into every arc. A partition's netlist
 can hold RVT buffers and delay cells, which its final stage uses to repair the
 last hold misses, so a flat reading loads the kit's RVT LEF and Liberty beside
-LVT and SLVT. The netlists of the release build hold no RVT cell.
+LVT and SLVT. A tool that links the netlist without a database, as OpenROAD
+does for the hand-off SDC, needs the RVT LEF as well as the Liberty; sta needs
+the Liberty only. The netlists of the release build hold no RVT cell. The
+hand-off set and its read-back, flat timing and scan shift were run on a
+stand-in build whose partitions hold 204 and 91 RVT cells (run top_route_10,
+runs/handoff_rvt_1.rst).
 
 .. list-table:: Hand-off views in ``build/handoff/LEVEL/``, LEVEL being ``rcc_bank``, ``rcc_reqtab`` or ``rcc_top``
    :header-rows: 1
@@ -102,8 +107,10 @@ pin from each Liberty view, and the arrivals of each instance and clock from
 the clock table. The budgets of the section Clock latency budgets are not in
 the file, because no constraint file holds them.
 
-The views of release 1.2 are those of run top_route_8, collected at commit
-cb2e3f2 with ``RUN_NAME=release_1.2``. The MANIFEST names the
+The hand-off set of release 1.2 was collected from the build of run
+top_route_9 (runs/bank_route_14.rst), whose sign-off figures equal those of
+top_route_8, at commit d59c6c9 with ``RUN_NAME=release_1.2``
+(runs/handoff_rvt_1.rst). The MANIFEST names the
 commit (``git rev-parse --short HEAD``, with
 ``-dirty`` when the tree holds uncommitted changes) and the run name, which is
 set by ``RUN_NAME`` (``unnamed`` unless given), for example

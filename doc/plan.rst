@@ -1124,7 +1124,8 @@ flavor change keeps the footprint and the pins, so no wire changes. In the
 release build (bank_route_13, reqtab_route_14) the final stage finds no such
 path, and the final databases hold no RVT cell. A stand-in run with a 12 ps
 margin (bank_route_14) made 204 cells RVT in the bank and 91 in the request
-table.
+table. Every reader of a partition netlist loads the RVT views with the others;
+``make handoff-rvt`` makes the hand-off SDC from netlists with RVT cells.
 
 Clock and boundary budgets
 ==========================

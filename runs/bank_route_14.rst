@@ -68,7 +68,8 @@ RVT has the same footprint and pins. Only buffers and delay cells are taken, bec
 adders and XOR cells have other timing arcs at FF than at SS (``STA-1111`` when both are read). Only the
 final stage reads the RVT LEF and Liberty (``flow/scripts/rvt.tcl``), so no repair stage can choose it. The
 views, the hand-off SDC and read-back, both GDS writers, the floorplan and layout checks, flat timing and the
-scan-shift simulation read RVT too.
+scan-shift simulation read RVT too. (The hand-off SDC read the RVT Liberty but not the RVT LEF, so it could
+not link a netlist with RVT cells until commit d59c6c9; runs/handoff_rvt_1.rst.)
 
 The stand-in below also found that the final stage crashed (signal 11 in ``sta::Properties::getProperty``)
 when a hold path within the margin ended at an output port: the request table's ``open_data[32]`` path, at
@@ -173,5 +174,6 @@ Not checked
   final stage.
 - With RVT cells in the stand-in's bank, the scan-shift simulation of the bank's chains passed
   (``make scan-shift-bank OWN_FROM=views``: 2 chains of 2,421 flops, no mismatch). Flat timing across the
-  levels and the hand-off read-back (``make views-check``) were not run on the stand-in. The read-back ran
+  levels and the hand-off read-back (``make views-check``) were not run on the stand-in here;
+  runs/handoff_rvt_1.rst ran them later on a top laid out on its partitions (top_route_10). The read-back ran
   on its self-test case with RVT in the kit's lists.

@@ -73,3 +73,4 @@ reqtab_route_14,rcc_reqtab,final (as bank_route_13; SIGNOFF PASS),15.9,0.0,4.4,0
 bank_route_14,rcc_bank,final (stand-in: bank_route_13's final stage with a 12 ps hold margin; 204 RVT cells; SIGNOFF PASS),3.7,0.0,3.2,0,0,4230.1
 bank_route_14,rcc_reqtab,final (stand-in: reqtab_route_14's final stage with a 12 ps hold margin; 91 RVT cells; SIGNOFF PASS),15.9,0.0,4.7,0,0,2165.1
 top_route_9,rcc_top,final (top from synthesis on the partitions of bank_route_13 and reqtab_route_14 at d591a07; SIGNOFF PASS),18.2,0.0,8.2,0,0,4035.6
+top_route_10,rcc_top,final (stand-in: top from its floorplan stage on the partitions of bank_route_14 at d59c6c9; views and hand-off read-back PASS; SIGNOFF PASS),30.5,0.0,9.5,0,0,4031.6

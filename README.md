@@ -24,7 +24,8 @@ after a build of the bank on another host had left one fill input 0.18 ps short 
 changed flavor there, and the sign-off figures equal those of release 1.2's first sign-off
 (runs/top_route_8.rst, with its run full_1 of `make signoff` in one piece). `signoff run --release` then
 gave SIGNOFF PASS on rcc_bank (29 checks), rcc_reqtab (29) and rcc_top (30). The hand-off set was collected
-at commit cb2e3f2 (`RUN_NAME=release_1.2`) and not again.
+from that build at commit d59c6c9 (`make views-check RUN_NAME=release_1.2`, PASS; runs/handoff_rvt_1.rst),
+whose hand-off SDC reads the RVT LEF with the RVT Liberty; later commits change documents and records only.
 
 Release 1.1 was a functional ECO on release 1.0's routed top (runs/top_eco_1.rst). Its scripts and patches
 stay in the tree outside the build and CI (`eco/top_eco.mk`, `eco/*.patch`, `flow/scripts/eco_*.py`,
@@ -99,8 +100,8 @@ The test command, which CI runs through `.ci/run`:
 
 It runs `signoff run signoff/rcc_top.toml --only lock,design,bench,mutants,coverage`, the bank's flow through
 placement, `signoff run --early` on every level, and the floorplan and scan check on the placed bank.
-A trial of `.ci/run` with an empty HOME on a clean clone of commit d591a07 passed in 23 min, with sign-off runs
-beside it on the same machine.
+A trial of `.ci/run` with an empty HOME on a clean clone of commit d59c6c9 passed in 13 min 19 s, with a
+sign-off run beside it on the same machine.
 
 | target | what it builds |
 |---|---|
@@ -112,6 +113,7 @@ beside it on the same machine.
 | `make bank-views`, `reqtab-views` | the views (GDS, LEF, Liberty a corner, netlist, SPEF) of a partition |
 | `make views` | the views of every level and the hand-off set made from them (`make handoff`, below) |
 | `make handoff`, `views-check` | the hand-off set in build/handoff/LEVEL/ (views, SDC by mode, SPEF by corner, clock arrivals, budgets, manifest with commit and `RUN_NAME`), and its read-back in OpenROAD, sta and KLayout |
+| `make handoff-rvt`, `handoff-rvt-selftest` | each partition's hand-off SDC made from its views netlist with RVT cells (one LVT hold buffer made RVT where the final stage chose none); the self-test runs it with the script of commit d591a07, which lacks the RVT LEF, and passes only on its misses |
 | `make signoff` | every level to GDS, `signoff run` on each configuration, then the project's own checks |
 | `make release` | `make signoff`, then `signoff run --release` on every configuration in build/signoff/NAME.release |
 | `make model` | Murphi models (outside CI) |
@@ -133,8 +135,14 @@ signoff/pending is empty. The following limits of the release are known.
   bank and 91 in the request table, SIGNOFF PASS on both). A hold miss whose buffers and delay cells also
   carry a path within 30 ps of setup is not repaired by them. The bank's worst hold path, `fill_data[11]` at
   +3.24 ps, is such a path.
-- Flat timing and the hand-off read-back (`make views-check`) were not run on a build whose partitions hold
-  RVT cells. The scan-shift simulation was, on the stand-in's bank.
+- Partitions that hold RVT cells were built only as stand-ins with a 12 ps hold margin (bank_route_14, and
+  the top laid out on them, top_route_10; runs/handoff_rvt_1.rst). On them the views, the hand-off set and
+  its read-back, `make handoff-rvt`, flat timing, the clock table, scan shift of every level, hold share,
+  SLVT share, utilization and the sign-off of every level ran and passed; `--release`, the four-state run
+  and the floorplan check were not run on them.
+- The GDS rules depend on the dates of `flow/scripts/gds.py` and `flow/scripts/top_gds.py`, not on their
+  content, so a fresh checkout writes every GDS again with new dates. The release build's GDS files written
+  so at commit d59c6c9 equal those that sign-off read apart from those dates (runs/handoff_rvt_1.rst).
 - The bank keeps 3.7 ps of setup slack at SS, against 14.8 ps in release 1.0: the open wait's compare sits
   beside the set lookup in the bank's command selection, and the bank is 1.6% wider at a higher density.
 - Bank clock pins are within 13.6 ps of each other at FF against 15 ps. The routed trunk leaves the west
