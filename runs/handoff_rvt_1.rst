@@ -89,8 +89,8 @@ sign-off stands on equal layouts.
 Stand-in build (top_route_10)
 -----------------------------
 
-The partitions' final stage chose RVT for 252 cells in the bank (204 RVT) and 92 in the request table (91
-RVT), as in bank_route_14; the top's final stage makes no flavor swap. The top was laid out again from
+The partitions' final stage swapped the flavor of 252 cells in the bank (204 of them to RVT) and 92 in the
+request table (91 to RVT), as in bank_route_14; the top's final stage makes no flavor swap. The top was laid out again from
 its floorplan stage (22,963 cells at the final stage, setup +31.5 ps at SS in the final stage's own report)
 and is not a release layout.
 
